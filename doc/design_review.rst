@@ -1,0 +1,307 @@
+Design review
+=============
+
+Each row is a fault shown on a concrete case, with its severity, the fix that
+the design took (or the reason for none) and the run or check that covers it. Where that run does not exist yet, the table says so. The results
+of the runs are kept with the runs, not here.
+
+Architecture review
+-------------------
+
+These faults were found in the first review of the Firenzo-SFS architecture
+plan and were fixed in the plan before any design work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - All eight hypotheses give the same peak. A derotation ahead of a one-symbol
+       differential product turns every product by the same angle, so a 256-chip
+       SOSF at +0.013 cycles per symbol peaks at 252.6 for every hypothesis, and
+       ranking by \|I\| + \|Q\| picked the hypothesis farthest from the carrier.
+     - high
+     - Rank by the in-phase part of the accumulated sum, report I and Q of the
+       peak, take the largest peak I as the best hypothesis, add the peak's angle
+       in the loop and derotate the SFFI by the result.
+     - workload run (residual frequencies in every hypothesis sector), model
+       comparison in every bench run
+   * - A2
+     - The top never learns of a marker. With dwell k+1 filling during search k,
+       one busy period spans two dwells and the carrier is searched with the
+       previous beam's window. A window sent while the partition was still in
+       reset was lost.
+     - high
+     - ``dwell_start`` with ``dwell_bank``, windows held until taken with one
+       window register per bank, peaks and SFFI tagged with the bank, and a
+       search waits for its bank's window.
+     - dwells run (back-to-back dwells over a search, windows released a quarter
+       cycle apart from the partitions' reset release)
+   * - A3
+     - A beam's state is read before its last update is written. One beam on
+       consecutive dwells at the shortest spacing has its window for dwell k+1
+       read near cycle 34,000 while dwell k's update lands near 34,900, so the
+       correction is lost or applied twice.
+     - medium
+     - The read waits behind the pending update (narrowed by B2), and the
+       shortest dwell spacing is specified.
+     - workload run (one beam on consecutive dwells of one carrier)
+   * - A4
+     - Odd ``TAPS`` breaks the even/odd pairing and three passes have surplus
+       taps. At 87, pass 1 starts at offset 937 and every pair straddles a
+       half-rate edge, so one port gets two writes in a cycle. At 96, 32 taps
+       past chip 255 correlate with undefined signs and 288 taps overflow 16 bits.
+     - medium
+     - ``TAPS`` even only, rejected at elaboration, taps beyond chip 255 masked,
+       products scaled so that 256 taps fit 16 bits.
+     - elaboration check on an odd ``TAPS``, RTL assertions on offset parity and
+       revisit distance, model comparison at the chosen ``TAPS``
+   * - A5
+     - The hop and report ports run on clk_quarter with neither the clock nor its
+       phase at the boundary. A processor on clk_fast took one record four times,
+       and one that divides by four itself can sit three fast cycles off and miss
+       every 11 ns budget.
+     - high
+     - ``clk_quarter_out`` leaves the south edge, taken from the quarter tree at
+       the port registers' mean arrival.
+     - reports run (one transfer per ``clk_quarter_out`` cycle), top constraints
+       with the forwarded clock, sign-off timing of the hop and report ports (not
+       run yet)
+   * - A6
+     - Part of the crossing skew fell outside both levels. With the three clocks
+       in separate 2 mm chains to each partition and each partition signed off
+       with its clocks aligned at its pins, about 55 ps of fast-corner OCV plus
+       the chain mismatch showed only in flat timing.
+     - medium
+     - One clk_fast trunk and a gate trio beside each partition and one for the
+       top, inter-clock uncertainty in the partition constraints for the stubs,
+       and flat timing of every crossing.
+     - crossing arrival report at every crossing register, four partitions, both
+       corners (not built yet), flat timing across the hierarchy (not built yet)
+   * - A7
+     - Shift mode left the ring flops on clk_ring and the reset synchronizers
+       live. With only clk_scan pulsing the ring never shifts, and a 0 shifted
+       through a synchronizer's last stage resets its whole domain mid-shift.
+     - medium
+     - Scan mux on clk_ring, synchronizer outputs held inactive under
+       ``test_mode``, reset crossings declared for the functional mode only.
+     - scan shift simulation through every chain, ring and synchronizers included
+       (not built yet)
+   * - A8
+     - Too few west-east tracks beside the top memories. In a 200 um band beside
+       a 119 um memory about 540 nets cross the busiest cut against 668 gross
+       tracks, before power, halos and local routing.
+     - medium
+     - Band of about 260 um, a track budget for every cut in Floorplan from which
+       the band height and memory places follow, partition south pins clear of
+       the memories.
+     - floorplan check script (pin sides, keep-outs), top global route without
+       overflow (not run yet)
+   * - A9
+     - Memory hold and crossing margins were understated. Data-in hold is 1.03 ns
+       (two-port 512x32) and 1.05 ns (256x64) at the slow corner, not 0.85 ns,
+       and the crossing budget used the launching clock's uncertainty and left
+       out OCV on the non-common clock path.
+     - medium
+     - Hold per pin from the Liberty views, memory clocks early within the domain
+       skew, budgets with the capturing clock's uncertainty and the non-common
+       OCV (Design plan, Memory timing and Crossing budgets).
+     - sign-off hold at the slow and fast corners on every memory pin and
+       crossing path (not run yet)
+
+Second review of the plan
+-------------------------
+
+A second review worked further cases through the plan. The fixes are in
+Interface and Search arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The FHT was fed differential products. Row 16 is sixteen +1 symbols and
+       sixteen -1 symbols, so its products are +1 except one -1 at symbol 16, and a
+       noise-free row 16 decodes as row 0. With tap signs equal to the chips
+       ``c[n]``, the correlation of differential products is also near zero.
+     - high
+     - The SFFI is sent as derotated symbols, turned per symbol by the estimated
+       frequency, and decoded by a complex Hadamard transform with the largest
+       \|Re\| + \|Im\|. Tap signs are ``c[n] xor c[n-1]``.
+     - sffi run (row 16, noise-free SFFI)
+   * - B2
+     - Holding the read of a shared beam serialises the searches of different
+       carriers. With three carriers on beam 5 at once, each search waits for the
+       previous carrier's update and the third ends past 34,000 cycles.
+     - high
+     - The read waits only behind an earlier dwell of the same carrier on that
+       beam. Otherwise the last written state is read, and each dwell's result is
+       applied as a correction to the state current at its own update.
+     - workload run (one beam shared by two carriers at once)
+   * - B3
+     - For a peak above offset 736 the SFFI symbols run past the end of the bank
+       and the circular replay takes them from the start of the dwell. Above 768
+       the SOSF itself wraps.
+     - medium
+     - The SFFI is marked invalid above 736 (a single ``sffi_last`` transfer,
+       record bit 38 at 0), and offsets above 768 are left out of the peak search.
+     - sffi run (peaks at offsets 736, 737, 768 and above 768)
+   * - B4
+     - A dwell cut short by the next marker never writes an update, so its beam
+       stays held and every later dwell of that carrier on that beam waits
+       forever.
+     - high
+     - ``dwell_cancel`` with the bank releases the hold, leaves the state
+       unchanged and gives a kind 1 record. Every ``dwell_start`` ends in an
+       update or a cancel.
+     - dwells run (a dwell cut short)
+   * - B5
+     - Resetting the divider's enable counter with ``rst_n`` disturbs
+       ``clk_quarter_out`` and the memory clocks, with a runt pulse at assertion
+       and a 180 MHz or stopped divided clock during reset.
+     - medium
+     - The counter has no reset and runs freely, all four states are legal, and
+       simulations start from each state.
+     - random_start run, resets run, four-state reset simulation (not built yet)
+   * - B6
+     - Each block of the ring registered the load once but passed its last
+       segment bit on directly. The next block then took its settings one shift
+       late, with Firenzo's bit 0 as its own last bit, so the two blocks' settings
+       could not be chosen independently.
+     - medium
+     - The load is registered once and one output data register follows the
+       segment's last bit, so each block's 292 bits are contiguous at the host's
+       load cycle (Interface, Configuration ring).
+     - ring run with a model of the next block, settings of both blocks chosen
+       independently
+
+Cases found while writing the plan
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An overrun shifts the carrier's hop schedule by one entry. Carrier 1's
+       schedule holds beams 5 and 9. Its dwell for beam 5 arrives while both banks
+       are taken and is dropped with no dwell event, so it takes no entry. The
+       next dwell, meant for beam 9, takes entry 5, is searched with beam 5's
+       window and updates beam 5. Every later dwell of carrier 1 stays one entry
+       behind until ``rst_n``.
+     - medium
+     - Not adopted yet. We propose that an overrun takes the carrier's next
+       entry as a cancel does and carries that beam in its kind 2 record
+       (Interface, Hop schedule). Until then the processor must reset the block
+       after a kind 2 record (Integration notes).
+     - dwells run (dwell overrun), which checks the behaviour as specified today
+   * - C2
+     - A cancel before the hop entry breaks the record order. Carrier 0's dwell A
+       is cancelled before its entry arrives, carrier 1's dwell B then ends with
+       an update, and carrier 0's entry arrives after that. A's kind 1 record
+       carries the beam, so it can only be written after B's, although Interface
+       (Reports) orders records by the end of their dwells.
+     - low
+     - Not adopted yet. We propose that a cancelled dwell counts as ended when
+       it takes its entry (Interface, Reports).
+     - dwells run (a dwell cut short before its entry)
+   * - C3
+     - The partition's domains leave reset out of order. With one synchronizer per
+       domain, the clk_fast domain is released after three fast edges and the
+       clk_quarter domain after three quarter-rate edges, up to about 12 fast
+       cycles after ``rst_n`` rises. A marker in the first cycle after the clk_fast
+       release sends its first words to a bank controller and its ``dwell_start``
+       to a domain that are still in reset.
+     - medium
+     - The synchronizers of a level are chained from clk_quarter to clk_half to
+       clk_fast, so the domain that takes the samples leaves reset last (Design
+       plan, Resets).
+     - resets run (an access in the first cycle after each reset), random_start
+       run, four-state reset simulation (not built yet)
+   * - C4
+     - Two ring loads close together can tear the settings copy. With
+       ``ring_in_load`` high on two consecutive ``clk_ring`` edges, the settings
+       change 40 ns after the first load and again 40 ns later, while the
+       clk_quarter copy of the first load may be taken up to four clk_quarter
+       cycles (88.9 ns) after it. The copy can then mix bits of both loads.
+       Interface gives no spacing between loads.
+     - low
+     - Loads are kept at least four ``clk_ring`` cycles apart by the processor
+       (Integration notes). Proposed for Interface (Configuration ring) as well.
+     - ring run (loads a full group apart), no run places loads closer
+   * - C5
+     - The first dwell after ``rst_n`` can exceed the search-cycle limit without a
+       slower search. A marker in the first cycle after release fills its bank in
+       1,024 cycles, but its window waits for the beam table clear, which may take
+       up to 12 us (2,160 cycles). The figure then reaches 1,136 + 33,628 = 34,764
+       cycles.
+     - low
+     - The workload run starts its dwells after ``hop_ready`` has risen, because
+       the wait is not search time (Design plan, Search time).
+     - workload run
+   * - C6
+     - Every memory has a third supply pin, ``VDDARRAY!``, beside ``VDD!`` and
+       ``VSS!``. A grid that connects only the VDD and VSS pins leaves it open at
+       all 18 memories.
+     - low
+     - ``VDDARRAY!`` joins VDD in the power grid (Design plan, Memories).
+     - unconnected-supply check of the CI flow for ``sfs_search``, sign-off LVS at
+       both levels (not run yet)
+   * - C7
+     - The kit's memory views have no fast view at -40 C, only 1.32 V and -55 C,
+       while the fast corner is 1.32 V and -40 C.
+     - low
+     - None possible in the kit. The fast corner reads the -55 C memory views, and
+       the memory figures at the fast corner come from them (Design plan, Memory
+       timing).
+     - sign-off hold at the fast corner (not run yet)
+   * - C8
+     - ``TAPS`` = 52 needs five passes, which ``ref_pass[1:0]`` cannot name, and
+       the package accepts any even value from 32.
+     - low
+     - None needed at 64. Every value below 64 also misses the 34,000-cycle target
+       (Design plan, Search time), so only even values from 64 to 96 are useful.
+       Proposed that the package rejects values below 64 as it rejects odd ones.
+     - elaboration check, which today rejects odd values only
+   * - C9
+     - One ``hop_ready`` serves four carriers. If carrier 0 takes no dwells for a
+       while and the processor sends it four entries, ``hop_ready`` stays low for
+       every carrier, carrier 1's next entry cannot be sent, and its dwells wait
+       and overrun.
+     - low
+     - None in the design, since a shared ready is specified in Interface (Hop
+       schedule). The processor sends a carrier no more entries than it has
+       dwells due (Integration notes).
+     - dwells run (hop schedule full)
+   * - C10
+     - The clk_fast to clk_quarter crossing has less time than clk_fast to
+       clk_half. A path from the packer's registers to the partition's dwell event
+       registers has 5.555 - 0.667 - 0.5 - 0.3 = 4.088 ns, not 4.4 ns, because
+       clk_quarter's uncertainty is twice clk_half's.
+     - low
+     - Budgets for every pair of clocks (Design plan, Crossing budgets).
+     - sign-off setup at the slow corner (not run yet), CI flow through global
+       placement of ``sfs_search``
+   * - C11
+     - The architecture plan's search-time table used F = 100 for every
+       ``TAPS``, but a stream has ``P·1024 + TAPS`` elements, so F grows with
+       ``TAPS``. At 96 the estimate is 25,692 cycles, not 25,436. No target is
+       missed.
+     - low
+     - Table recomputed with F = ``TAPS`` + 36 (Design plan, Search time).
+     - workload run, which prints the figure at the chosen ``TAPS``

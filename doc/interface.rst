@@ -1,0 +1,315 @@
+Interface
+=========
+
+This page specifies what is seen at the ports of ``firenzo_sfs`` and of the
+search partition ``sfs_search``, and the settings held in the configuration
+ring. The arithmetic behind the results is given in Search arithmetic.
+
+A transfer on a valid/ready pair happens at a rising edge of its clock at
+which both are high. A valid stays high and its data stays unchanged until the
+transfer, unless a rule below says otherwise. Every output but
+``clk_quarter_out`` is driven from a register.
+
+Top level ports
+---------------
+
+========================= ===== =========== ========================================================
+port                      dir   clock       function
+========================= ===== =========== ========================================================
+clk_fast                  in                180 MHz master clock
+clk_scan                  in                scan shift clock, 25 MHz, used when test_mode is high
+rst_n                     in    async       reset of the clk_fast, clk_half and clk_quarter domains
+test_mode                 in    static      1 selects clk_scan for every clock and holds resets inactive
+scan_en                   in    clk_scan    1 shifts the scan chains
+scan_in[19:0]             in    clk_scan    chain inputs; [4c+3:4c] partition c, [19:16] the top
+scan_out[19:0]            out   clk_scan    chain outputs, same order
+sample{c}_valid           in    clk_fast    a sample of carrier c (c = 0 to 3)
+sample{c}_i[7:0]          in    clk_fast    in-phase part, signed
+sample{c}_q[7:0]          in    clk_fast    quadrature part, signed
+sample{c}_dwell           in    clk_fast    with valid: this sample starts a dwell
+hop_valid                 in    clk_quarter hop schedule entry offered
+hop_data[15:0]            in    clk_quarter [15:14] carrier, [13:8] zero, [7:0] beam
+hop_ready                 out   clk_quarter entry accepted
+report_valid              out   clk_quarter report record offered
+report_data[63:0]         out   clk_quarter report record
+report_ready              in    clk_quarter record accepted
+clk_quarter_out           out               clk_quarter, forwarded for the hop and report ports
+clk_ring                  in                ring clock, 25 MHz, asynchronous to clk_fast
+ring_rst_n                in    async       reset of the ring domain
+ring_in_data              in    clk_ring    ring serial data
+ring_in_load              in    clk_ring    ring load
+ring_out_data             out   clk_ring    to the next block of the ring
+ring_out_load             out   clk_ring    to the next block of the ring
+========================= ===== =========== ========================================================
+
+The hop and report ports are timed against ``clk_quarter_out``. Its rising
+edge is the one on which the top samples ``hop_*`` and ``report_ready`` and
+launches ``hop_ready`` and ``report_*``.
+
+Clocks
+------
+
+``clk_half`` and ``clk_quarter`` are made at the top by clock gates on
+``clk_fast``. A free-running 2-bit counter in the clk_fast domain enables
+``clk_half`` on every second ``clk_fast`` edge and ``clk_quarter`` on every
+fourth. Every rising edge of ``clk_quarter`` is also an edge of ``clk_half``
+and of ``clk_fast``. The counter is not reset: its four states are all legal,
+and the divided clocks keep their period through ``rst_n``. With
+``test_mode`` high all five clocks are ``clk_scan``.
+
+Samples and dwells
+------------------
+
+A carrier's samples arrive at any rate up to one per ``clk_fast`` cycle. The
+sample with ``sample{c}_dwell`` high (and ``valid``) starts a dwell. The
+dwell's first 1,024 samples are stored; later samples are ignored until the
+next marker. Markers must be at least 64 ``clk_fast`` cycles apart, and a
+valid sample before the first marker after reset is ignored. A dwell whose
+samples all arrive within 1,100 cycles of its marker can be repeated every
+35,000 ``clk_fast`` cycles on every carrier (the shortest dwell spacing).
+
+Each partition has two banks. A bank is free, filling, full (waiting for its
+search) or busy (searched or replayed for the SFFI). On a marker:
+
+============================================ =====================================================
+state of the banks                           outcome
+============================================ =====================================================
+a bank is filling                            that dwell is cut short: ``dwell_cancel`` for its
+                                             bank, and the new dwell fills the same bank
+none filling, one or both free               the new dwell takes a free bank (the one after the
+                                             bank last taken, if both are free)
+none filling, none free                      overrun: the dwell is dropped, no dwell event,
+                                             ``status[1]`` pulses, and the top takes the
+                                             carrier's next hop entry for it
+============================================ =====================================================
+
+A search starts when its bank is full, its window has been taken and the
+other bank is not busy. With both banks full and windowed, the older dwell
+is searched first. Its eight hypotheses are searched in order 0 to 7.
+
+Partition ports
+---------------
+
+``sfs_search`` takes ``TAPS`` from the package ``sfs_pkg`` and no parameter.
+``TAPS`` must be even and within 64 to 96: below 64 a search needs more than
+four passes, which ``ref_pass`` cannot name, and misses 34,000 cycles.
+All its transfers with the top are on ``clk_quarter``, registered at both
+ends.
+
+========================= ===== =========== ==================================================
+port                      dir   clock       function
+========================= ===== =========== ==================================================
+clk_fast                  in                from the partition's gate trio
+clk_half                  in                from the partition's gate trio
+clk_quarter               in                from the partition's gate trio
+rst_n                     in    async       reset
+test_mode                 in    static      as at the top
+scan_en                   in    clk_scan    as at the top
+scan_in[3:0]              in    clk_scan    chain inputs
+scan_out[3:0]             out   clk_scan    chain outputs
+sample_valid              in    clk_fast    as sample{c}_valid
+sample_i[7:0]             in    clk_fast    as sample{c}_i
+sample_q[7:0]             in    clk_fast    as sample{c}_q
+sample_dwell              in    clk_fast    as sample{c}_dwell
+dwell_start               out   clk_quarter a dwell has started in ``dwell_bank``
+dwell_cancel              out   clk_quarter the dwell in ``dwell_bank`` was cut short
+dwell_bank                out   clk_quarter bank of the dwell event
+window_valid              in    clk_quarter search window offered
+window_bank               in    clk_quarter bank that the window is for
+window_freq[15:0]         in    clk_quarter centre frequency
+window_step[11:0]         in    clk_quarter hypothesis spacing, unsigned
+window_beam[7:0]          in    clk_quarter beam number (not used by the search)
+window_ready              out   clk_quarter window taken
+ref_pass[1:0]             out   clk_quarter the pass whose chips are needed next
+ref_chips[TAPS-1:0]       in    clk_quarter reference bits ``r[ref_pass·TAPS + k]`` at bit k
+peak_valid                out   clk_quarter a hypothesis's peak report
+peak_bank                 out   clk_quarter bank of the searched dwell
+peak_hyp[2:0]             out   clk_quarter hypothesis
+peak_offset[9:0]          out   clk_quarter offset of the peak
+peak_i[15:0]              out   clk_quarter in-phase part of the peak
+peak_q[15:0]              out   clk_quarter quadrature part of the peak
+sffi_valid                out   clk_quarter an SFFI symbol
+sffi_bank                 out   clk_quarter bank of the dwell
+sffi_last                 out   clk_quarter last transfer of the dwell's SFFI
+sffi_data[11:0]           out   clk_quarter [11:6] Q, [5:0] I of the symbol
+status[1:0]               out   clk_quarter [0] busy: a search or SFFI replay runs; [1] overrun pulse
+========================= ===== =========== ==================================================
+
+Dwell events, peaks, SFFI symbols and status carry their own valid and are
+always taken by the top once it is out of reset, so they have no ready. At
+most one of ``dwell_start`` and ``dwell_cancel`` is high in a cycle.
+
+Window transfer
+   After ``dwell_start`` for bank b the top offers exactly one window for
+   that dwell, in dwell order. ``window_ready`` is high while the partition
+   has an announced dwell without a window, and the window is taken for the
+   oldest such dwell (``window_bank`` must name its bank). When a dwell is
+   cut short, ``window_ready`` is low from the edge that launches its
+   ``dwell_cancel`` until four cycles later, and the next ``dwell_start`` of
+   that bank comes no earlier than four cycles after the cancel. The top
+   withdraws a window that it offers for a cancelled dwell within two cycles
+   of registering the cancel. A window already taken for a cancelled dwell is
+   dropped by the partition. This is the one case in which a valid falls
+   without a transfer.
+
+Reference
+   ``ref_chips`` follows ``ref_pass`` within three cycles. The partition
+   names the next pass at least eight cycles before it needs the chips and
+   holds ``ref_pass`` until then. The reference bits are the same for all
+   four partitions.
+
+Peaks and SFFI
+   A search sends eight peak transfers, hypotheses 0 to 7 in order. Then,
+   if the best peak's offset is at most 736, it sends 32 SFFI transfers,
+   symbols 0 to 31 in order, the last with ``sffi_last``. Otherwise it sends
+   a single transfer with ``sffi_last`` high and ``sffi_data`` zero. At most
+   one SFFI transfer is sent per cycle. Every ``dwell_start`` is ended by
+   either ``dwell_cancel`` or a full set of peaks and SFFI for its bank.
+
+Latency
+   A peak reaches the top at most 12 ``clk_half`` cycles after the
+   correlator takes the last sample of its hypothesis.
+
+Hop schedule
+------------
+
+``hop_data`` names the next beam of one carrier. Each carrier has a
+schedule of up to four entries, taken in order, one for each ``dwell_start``
+and one for each overrun of that carrier, so a dropped dwell does not shift
+the later dwells onto the wrong beams. ``hop_ready`` is high when the top is out of reset, the
+beam table has been cleared, and every carrier's schedule has room after any
+transfer in the current cycle. A dwell whose carrier's schedule is empty waits
+for its entry; its bank can still fill and wait, so a long wait leads to
+overrun. ``hop_data[13:8]`` is ignored.
+
+Window and beam state
+---------------------
+
+When a dwell has its entry (beam b), the top reads beam b's state and offers
+the window: ``window_freq`` is the state's frequency estimate,
+``window_step`` the ring setting and ``window_beam`` b.
+
+The read is held while the same carrier has an earlier dwell on beam b whose
+update or cancel has not been written. It is not held for a dwell of another
+carrier: that dwell is searched from the last written state, and its update
+is applied as a correction to the state current at its own update
+(Search arithmetic, Loop update). A cancelled dwell leaves the state unchanged
+and releases its hold.
+
+Reports
+-------
+
+Each ended dwell gives one record, in the order in which the dwells end. A
+cancelled or overrun dwell ends when it has its hop entry, so its record can
+follow records of dwells that ended later if its carrier's schedule was
+empty.
+Records wait in a 256-entry report memory and leave through the report port.
+While ``report_ready`` is high, records leave at least one every four
+``clk_quarter`` cycles.
+
+================ ==================== ===========================================================
+kind [63:62]     name                 fields
+================ ==================== ===========================================================
+0                dwell result         [61:60] carrier, [59:52] beam, [51:49] best hypothesis,
+                                      [48:39] best offset, [38] SFFI valid, [37:33] SFFI row
+                                      (0 when not valid), [32] locked after the update,
+                                      [31:16] best peak I, [15:0] frequency estimate after the
+                                      update
+1                dwell cancelled      [61:60] carrier, [59:52] beam, others zero
+2                dwell overrun        [61:60] carrier, [59:52] beam, others zero
+3                records dropped      [15:0] records dropped (saturating at 65,535), others zero
+================ ==================== ===========================================================
+
+A cancelled dwell that had not yet taken its hop entry takes it when the entry
+arrives, and its kind 1 record names that beam. When the report
+memory is full, a new record is dropped and counted. When room is free again
+a kind 3 record with the count is written ahead of the next record, and the
+count restarts from zero.
+
+Configuration ring
+------------------
+
+The ring shifts on every ``clk_ring`` edge. Firenzo's part of the ring is a
+292-bit segment followed by one output register::
+
+    segment <= {ring_in_data, segment[291:1]}
+    ring_out_data register <= segment[0]
+    ring_out_load register <= ring_in_load
+    settings <= segment, in the cycle after ring_in_load is high
+
+So the settings take the segment as it stands after the edge that samples
+``ring_in_load`` high, including the bit that came with the load. The next
+block sees the load one cycle later, after one more shift, which moves the
+output register's bit into its segment. At the host's load cycle the ring
+therefore holds each block's 292 settings bits one after the other: bit 0 of
+Firenzo's settings is the first bit that the host sends of a 292-bit group,
+and the output register's bit belongs to the next block.
+
+============ =================== ===========================================
+bits         setting             function
+============ =================== ===========================================
+[255:0]      reference           tap signs ``r[n]`` at bit n
+[271:256]    lock_threshold      signed peak I of a hit
+[283:272]    window_step         hypothesis spacing, unsigned
+[287:284]    miss_limit          misses that end lock, unsigned
+[291:288]    loop_shift          correction shift while locked, unsigned
+============ =================== ===========================================
+
+Every setting resets to zero. Two loads must be at least four ``clk_ring``
+cycles apart. The settings reach the clk_quarter domain
+within four ``clk_quarter`` cycles after a load, and after either reset is
+released. A load during a search changes the reference from the next pass
+whose chips are served after it, so that search's peaks mix two references;
+the dwell still ends normally.
+
+Resets
+------
+
+``rst_n`` must be low for at least 16 ``clk_fast`` cycles with ``clk_fast``
+running, and ``ring_rst_n`` for at least two ``clk_ring`` cycles with
+``clk_ring`` running. Both assert asynchronously and release on each
+domain's clock through two synchronizer stages at the top and three in each
+partition, so the top never leaves reset after a partition. Within a level the
+clk_quarter domain is released first, then clk_half and then clk_fast: each
+synchronizer is held in reset until the slower domain's synchronizer has
+released, so a marker can never reach a bank whose dwell events are still in
+reset.
+
+``rst_n`` alone, in mid-traffic:
+   Every dwell in flight is lost without a record, both banks become free,
+   every schedule and the report memory are emptied, and ``hop_ready`` and
+   ``report_valid`` fall at once. The divided clocks run on. After release
+   the top clears the beam table (256 entries, under 12 us), with
+   ``hop_ready`` low, and then sends windows again. Markers are taken from the
+   first clk_fast cycle after the partition's clk_fast domain is released;
+   their windows wait for the clear. The ring is
+   unaffected, and the settings are copied into clk_quarter again.
+
+``ring_rst_n`` alone, in mid-traffic:
+   The segment, the output registers and the settings return to zero, in
+   both domains, and searches go on with those settings from the next pass.
+   Nothing in the other domains is lost.
+
+While a domain is in reset no port of it takes a transfer: ``hop_ready`` and
+``window_ready`` are low and no sample is stored.
+
+Order where requests meet
+-------------------------
+
+================================================ ===========================================================
+requests                                         outcome
+================================================ ===========================================================
+window and peak transfers of the two banks       windows in dwell order; peaks and SFFI of one search at a
+                                                 time, tagged with their bank
+beam-state read against a pending update         held only behind an earlier dwell of the same carrier on
+                                                 that beam; otherwise the last written state is read
+two updates of one beam                          applied in the order in which the dwells end, each to the
+                                                 state left by the other
+report memory full                               the record is dropped and counted (kind 3)
+hop schedule empty at a dwell                    the window waits for the entry
+hop schedule full                                ``hop_ready`` low
+dwell overrun                                    the new dwell is dropped, ``status[1]``, it takes its hop
+                                                 entry, a kind 2 record
+marker while a bank fills                        the filling dwell is cancelled (kind 1 record)
+ring load during a search                        new chips from the next pass served after the load
+================================================ ===========================================================

@@ -1,0 +1,562 @@
+Firenzo-SFS design plan
+=======================
+
+Firenzo-SFS finds the start of superframe (SOSF) of a DVB-S2X beam-hopping
+carrier in every dwell, on four carriers at once, and carries each beam's
+frequency, timing and lock state from one dwell on that beam to the next. It is
+built in IHP SG13G2 at 180 MHz as two levels. The search partition
+``sfs_search`` is hardened once and placed four times (``u_search0`` to
+``u_search3``, west to east), one per carrier. The top ``firenzo_sfs`` holds
+what the carriers share: the clocks, the configuration ring, the reference, the
+hop sequencer, the loop, the format indicator decoder and the reports.
+
+What is seen at the ports is specified in Interface, and every number that the
+search computes is defined bit for bit in Search arithmetic. This page explains
+how the design gets there and derives its sizes and margins.
+
+Data flow
+---------
+
+A carrier's samples enter its partition on the north edge. The packer pairs
+two 8-bit I/Q samples into one 32-bit word and writes the 1,024 samples that
+follow a dwell marker into a free bank of the dwell buffer. The partition
+announces the new dwell to the top with ``dwell_start``. The top's hop
+sequencer takes the carrier's next beam from its schedule, and the loop reads
+that beam's state and offers the partition a search window for the bank
+(centre frequency, hypothesis spacing, beam).
+
+Once the bank is full and its window is in, the search replays the bank once
+for each of eight frequency hypotheses. The derotator removes the hypothesis
+frequency, and the differential product multiplies each sample by the
+conjugate of the one before it, which leaves the residual frequency as a fixed
+turn per symbol. The correlator is direct-form, a delay line of ``TAPS``
+products feeding a pipelined adder tree of sign-weighted taps. One pass uses
+``TAPS`` chips of the 256-chip reference and gives one segment sum per fast
+cycle, for each of the 1,024 circular offsets in turn. Only the coefficients
+change from one pass to the next, so the passes of a hypothesis run back to
+back and the delay line is filled once per hypothesis.
+
+The accumulator adds each pass's segment sums to the running sum of that
+offset. Even offsets live in one two-port memory and odd offsets in the other.
+On the last pass the peak tracker keeps the offset whose sum has the largest
+in-phase part, and the partition sends that peak to the top. We rank by the
+in-phase part because a derotation ahead of a one-symbol differential product
+turns every product by the same angle, so all eight hypotheses show the same
+magnitude at the true offset. The in-phase part is largest for the hypothesis
+nearest the residual frequency, and the peak's angle gives the remainder.
+
+After the eighth peak the partition replays the 32 symbols of the superframe
+format indicator (SFFI) that follow the best peak, derotated by the estimated
+carrier frequency, and the top's fast Hadamard transform (FHT) decodes the row.
+The loop then updates the beam's state and writes a report record, which
+leaves through the report port on the south edge.
+
+Units
+-----
+
+Every unit is one module. SRAMs, clock gates and synchronizers are reached
+only through their wrappers.
+
+================== ============== ================================================================
+unit               clock          function
+================== ============== ================================================================
+sfs_packer         clk_fast       pairs samples into words, bank states, dwell markers
+sfs_dwell_buffer   clk_half       the two 512x32 banks and their port control
+sfs_replay         clk_half/fast  reads a bank as the circular stream of one hypothesis
+sfs_derotator      clk_fast       turns each element by the hypothesis phase
+sfs_diff_product   clk_fast       product of each element with the conjugate of the previous one
+sfs_correlator     clk_fast       delay line, coefficient registers, pipelined adder tree
+sfs_accumulator    clk_half       read-modify-write of the even and odd memories, peak tracker
+sfs_search_ctl     clk_quarter    interface with the top, search order, SFFI replay
+================== ============== ================================================================
+
+The top's units:
+
+================== ============== ================================================================
+unit               clock          function
+================== ============== ================================================================
+sfs_clock_ctrl     clk_fast       scan muxes, enable counter, the five gate trios
+sfs_ring           clk_ring       configuration segment, settings and their copy into clk_quarter
+sfs_reference      clk_quarter    serves each partition the chips of its next pass
+sfs_hop_sequencer  clk_quarter    four hop schedules of four entries
+sfs_loop           clk_quarter    beam-state reads and holds, windows, angle, loop update
+sfs_fht            clk_quarter    32-point complex Hadamard transform of the SFFI
+sfs_report         clk_quarter    report memory, drop count, report port
+================== ============== ================================================================
+
+The loop computes the peak angle with ``sfs_cordic``. The beam-state and report
+memories run on clk_half, so the loop and the report unit reach them through
+small half-rate port controllers in the top. Shared wrappers are
+``sfs_sram_sp512x32``, ``sfs_sram_tp512x32``, ``sfs_sram_sp256x64``,
+``sfs_clock_gate``, ``sfs_sync`` and ``sfs_reset_sync``.
+
+At the planned ``TAPS`` of 64 a partition has 18 pins on its north edge (the
+sample port) and 186 on its south edge, of which 64 are ``ref_chips``. Each
+extra tap adds one south pin, so ``TAPS`` = 96 gives 218. The top has 72
+ports on the north edge, 130 on the south edge, four on the west edge and two
+on the east edge.
+
+Clocking
+--------
+
+============= ======================== ========= ================== ========================================================
+clock         source                   period    setup uncertainty  units
+============= ======================== ========= ================== ========================================================
+clk_fast      port, 180 MHz            5.555 ns  0.167 ns           capture, replay output, derotator, product, correlator
+clk_half      gate trio, divide by 2   11.11 ns  0.334 ns           the 18 SRAMs and their controllers, accumulator
+clk_quarter   gate trio, divide by 4   22.22 ns  0.667 ns           loop, sequencer, reports, FHT, partition interface
+clk_ring      port, 25 MHz, async      40 ns     1.2 ns             configuration ring
+clk_scan      port, 25 MHz             40 ns     1.2 ns             scan shift only
+============= ======================== ========= ================== ========================================================
+
+The setup uncertainty is 3% of the period, rounded up as in the sign-off
+limits, and the hold uncertainty is 50 ps for every clock.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+clk_fast enters on the south edge and passes a scan mux in ``sfs_clock_ctrl``
+at the centre of the top band, which selects clk_scan while ``test_mode`` is
+high. From the mux one trunk runs west and one east along the band. The
+divider is a free-running 2-bit enable counter at the centre, clocked from the
+trunk, and its two enables are routed beside the trunk.
+
+Beside each partition's clock pins, and once at the centre for the top's own
+logic, a gate trio sits on the trunk. A trio is three ``sfs_clock_gate`` cells
+(``sg13g2_slgcp_1``) of the same type. One is always enabled and gives
+clk_fast, one is enabled every second cycle and gives clk_half, and one is
+enabled every fourth cycle and gives clk_quarter. The long path from the port
+to the trio is common to all three clocks of a partition, and only the short
+stubs from the trio to the partition's pins differ. The divided clocks are
+pulses that are high for half a fast period (2.78 ns), well above the
+memories' minimum pulse width, and their rising edges leave through the same
+cell type as clk_fast's.
+
+The constraints declare clk_half and clk_quarter as generated clocks on the
+gate outputs of every trio, with ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of
+the trunk clock. The enable paths are ordinary clk_fast paths into the gates'
+enable pins and are up to about 2 mm long at the outer trios. Their capturing
+clock arrives later than the counter's by the trunk delay, so the enables are
+repeated beside the trunk to keep their hold margin. clk_ring passes its own
+scan mux, so in shift mode every flop shifts on clk_scan.
+
+The hop and report ports are timed against ``clk_quarter_out``, which leaves
+the south edge beside them. It is taken from the top's clk_quarter tree at the
+mean arrival of the port registers, so that the 11 ns budgets on both sides
+start from the same edge.
+
+The targets are an insertion delay of at most 5.0 ns from the clk_fast port to
+any register or memory pin, dividers included, a skew of at most 0.6 ns within
+a domain, and at most 0.5 ns between clk_fast and either divided clock at every
+crossing register, at both corners.
+
+Crossing rules
+~~~~~~~~~~~~~~
+
+Every signal between the top and a partition is launched and captured in one
+clock. The partition interface runs on clk_quarter and is registered at both
+ends. The samples run on clk_fast and go straight from the die's north edge to
+the partition, with no logic of the top on them.
+
+All crossings among clk_fast, clk_half and clk_quarter therefore lie inside one
+level, between registers whose clocks come from the same trio, where one
+clock-tree run builds both ends. They are timed as synchronous paths on the
+generated clocks' edges. Logic on clk_fast learns the phase of a slower clock
+by sampling a toggle register of that clock, so no enable has to be aligned by
+hand.
+
+clk_ring is asynchronous to everything else. The ring passes one load toggle
+into clk_quarter through ``sfs_sync``, and the 292 settings bits stay still in
+the ring domain while clk_quarter copies them. The settings are therefore a
+held bus qualified by the synchronized toggle, not a synchronized bus. The
+resets cross as described under Resets.
+
+Crossing budgets
+~~~~~~~~~~~~~~~~
+
+A path from clk_fast to clk_half has one fast period at most, because it can be
+launched on the clk_fast edge just before a clk_half edge. From that period we
+take the setup uncertainty of the capturing clock, the skew between the two
+clocks at the registers, and the on-chip variation (OCV) on the part of the
+clock paths that the two clocks do not share. With a 5% derate the OCV term is
+5% of the launching clock's non-common delay plus 5% of the capturing clock's.
+We allow 0.3 ns, which covers up to 3 ns from the trio to the registers on each
+side at the slow corner. This is an estimate until the crossing arrival report
+and flat timing replace it with measured figures.
+
+======================== ========= ======================= ======= ======= ===========
+crossing                 period    capturing uncertainty   skew    OCV     budget
+======================== ========= ======================= ======= ======= ===========
+clk_fast to clk_half     5.555 ns  0.334 ns                0.5 ns  0.3 ns  4.421 ns
+clk_fast to clk_quarter  5.555 ns  0.667 ns                0.5 ns  0.3 ns  4.088 ns
+clk_half to clk_fast     5.555 ns  0.167 ns                0.5 ns  0.3 ns  4.588 ns
+clk_quarter to clk_fast  5.555 ns  0.167 ns                0.5 ns  0.3 ns  4.588 ns
+clk_half to clk_quarter  11.11 ns  0.667 ns                0.6 ns  0.3 ns  9.543 ns
+clk_quarter to clk_half  11.11 ns  0.334 ns                0.6 ns  0.3 ns  9.876 ns
+======================== ========= ======================= ======= ======= ===========
+
+The budget must cover the launching register's clock-to-output, the logic and
+wire, and the capturing pin's setup. Note that the tightest crossing is clk_fast
+to clk_quarter, because of clk_quarter's larger uncertainty. There is no skew
+target between the two divided clocks, so we take the domain's 0.6 ns for them.
+
+Hold works the other way. A crossing path must be slower than the capturing
+pin's hold time plus 0.05 ns of hold uncertainty, plus the skew when the
+capturing clock is late (0.5 ns), plus the non-common OCV. Clock paths are
+shorter at the fast corner than at the slow one, so the fast-corner OCV stays
+below the 0.3 ns above, and a crossing into a flop needs at most 0.85 ns of
+minimum path delay beyond the flop's own hold time.
+
+For example, a sample word from a clk_fast register into the data input of a
+dwell bank (clk_half) meets the memory's hold of 0.36 ns at the fast corner and
+needs at most 0.36 + 0.85 = 1.21 ns of minimum delay. At the slow corner the
+same path needs 0.91 + 0.05 + 0.5 + 0.3 = 1.76 ns. A delay cell is about 2.2
+times slower at the slow corner than at the fast one (``sg13g2_dlygate4sd3_1``,
+0.82 ns and 0.38 ns at a mid-table slew and load). A path of 1.21 ns at the
+fast corner therefore takes about 2.7 ns at the slow corner, clock-to-output
+included. That meets the slow-corner hold and leaves about 1.7 ns of the
+4.421 ns setup budget. The fast corner sets the hold repair on these paths, and
+the setup budget limits how much of it can sit in series with logic.
+
+Resets
+------
+
+``rst_n`` resets the clk_fast, clk_half and clk_quarter domains of both levels,
+and ``ring_rst_n`` resets the ring domain and the clk_quarter copy of the
+settings. Both assert asynchronously and release through ``sfs_reset_sync``
+on each domain's own clock, with two stages at the top and three in each
+partition. Their minimum lengths and what each does alone in mid-traffic are
+specified in Interface (Resets).
+
+The synchronizers of a level are chained from the slowest clock. The clk_quarter
+synchronizer takes ``rst_n``, the clk_half synchronizer takes the clk_quarter
+synchronizer's output, and the clk_fast synchronizer takes the clk_half
+synchronizer's output. Assertion still reaches every domain at once. On release
+a partition's clk_fast domain, which takes the samples, leaves reset last, so a
+marker in its first cycle finds the half-rate bank controller and the
+quarter-rate dwell events already running. Each domain of the top leaves reset
+no later than the same domain of a partition, because the top has fewer stages.
+Inside a level a request from a slower domain to a faster one is held until it
+is taken, because the faster domain can still be in reset for a few cycles.
+
+The clk_quarter copy of the settings is cleared by either reset and takes a new
+copy once both are released.
+
+The 2-bit divider counter has no reset. All four of its states are legal and
+the divided clocks keep their period through ``rst_n``. Because an unknown
+counter makes every divided clock unknown, the four-state reset simulation and
+the random-start bench run start from each of the four counter states.
+
+With ``test_mode`` high every synchronizer output is held inactive, so
+shifting through a synchronizer resets nothing. The reset crossings are
+therefore declared for the functional mode only.
+
+Modes and scan
+--------------
+
+The two modes are ``func`` and ``shift``. In shift mode ``test_mode`` is high,
+every clock is clk_scan at 25 MHz, and ``scan_en`` shifts the chains. The clk_fast
+scan mux, the gates' test enable and clk_ring's scan mux make this so. Every
+flop is a scan flop, the divider counter and the synchronizers included, and
+every clock gate takes the scan enable on its test input.
+
+There are 20 chains, four in each partition (``scan_in[4c+3:4c]`` for partition
+c) and four at the top (``scan_in[19:16]``), with ``scan_out`` in the same
+order. Chains are ordered by clock tree, and a lockup latch is placed where a
+chain passes from one tree to the next. No chain ends on a synchronizer's first
+stage, to keep that stage's output on a short net with light load instead of
+driving a scan output port. Chain lengths are balanced within a level once the
+flop count is known from synthesis.
+
+Memories
+--------
+
+================================= ================================ ================ =========== ====================
+memory                            macro                            count            clock       wrapper
+================================= ================================ ================ =========== ====================
+dwell buffer, banks 0 and 1       RM_IHPSG13_1P_512x32_c2_bm_bist  2 per partition  clk_half    sfs_sram_sp512x32
+accumulator, even and odd offsets RM_IHPSG13_2P_512x32_c2_bm_bist  2 per partition  clk_half    sfs_sram_tp512x32
+beam state, report records        RM_IHPSG13_1P_256x64_c2_bm_bist  2 at the top     clk_half    sfs_sram_sp256x64
+================================= ================================ ================ =========== ====================
+
+That makes 18 memories. The wrappers tie the BIST pins inactive and
+``A_DLY``/``B_DLY`` to 1, and register every memory output on the memory's
+clock with no logic in front. An accumulator word holds the 16-bit I and Q
+sums of one offset. The accumulator reads on port A and writes on port B.
+
+Memory timing
+~~~~~~~~~~~~~
+
+The figures below are read from the kit's Liberty views. The fast views exist
+only at 1.32 V and -55 C, so the fast corner (1.32 V, -40 C) uses them. The
+clock-to-output is the rise delay at the smallest slew and load of the table,
+with the largest value of the table in parentheses.
+
+================================ ====================== ======================
+macro                            clock-to-output, slow  clock-to-output, fast
+================================ ====================== ======================
+RM_IHPSG13_1P_512x32_c2_bm_bist  6.38 ns (6.69 ns)      2.34 ns (2.46 ns)
+RM_IHPSG13_2P_512x32_c2_bm_bist  6.56 ns (6.86 ns)      2.39 ns (2.51 ns)
+RM_IHPSG13_1P_256x64_c2_bm_bist  5.15 ns (5.46 ns)      1.88 ns (2.01 ns)
+================================ ====================== ======================
+
+A read that is registered on the next clk_half edge therefore has
+11.11 - 0.334 - 6.86 = 3.9 ns at most for the wire, the register's setup and
+the skew, which is why nothing may sit between a memory and its output
+register.
+
+The input hold is large and differs by pin. The table gives the rising-input
+hold at the table's smallest slews (8 ps on clock and pin), and in parentheses
+at a clock slew of 0.19 ns and a pin slew of 0.06 ns. The hold grows with the
+clock slew, so the clock tree's slew at the macros matters. Port B of the
+two-port macro has the same figures as port A.
+
+==================== ============================ ============================ ============================
+pin, corner          1P 512x32                    2P 512x32                    1P 256x64
+==================== ============================ ============================ ============================
+ADDR, slow           0.849 ns (0.970 ns)          0.849 ns (0.970 ns)          0.849 ns (0.970 ns)
+DIN, slow            0.908 ns (0.915 ns)          1.034 ns (1.043 ns)          1.051 ns (1.054 ns)
+MEN, slow            0.376 ns (0.497 ns)          0.376 ns (0.497 ns)          0.376 ns (0.497 ns)
+WEN, slow            0.372 ns (0.489 ns)          0.372 ns (0.489 ns)          0.372 ns (0.489 ns)
+REN, slow            0.411 ns (0.532 ns)          0.411 ns (0.532 ns)          0.411 ns (0.532 ns)
+ADDR, fast           0.341 ns (0.404 ns)          0.341 ns (0.404 ns)          0.341 ns (0.404 ns)
+DIN, fast            0.358 ns (0.355 ns)          0.396 ns (0.394 ns)          0.410 ns (0.407 ns)
+MEN, fast            0.177 ns (0.243 ns)          0.177 ns (0.243 ns)          0.177 ns (0.243 ns)
+WEN, fast            0.177 ns (0.239 ns)          0.177 ns (0.239 ns)          0.177 ns (0.239 ns)
+REN, fast            0.189 ns (0.251 ns)          0.189 ns (0.251 ns)          0.189 ns (0.251 ns)
+==================== ============================ ============================ ============================
+
+The hold margins are taken per pin from these views by sign-off timing, at the
+slews of the layout. The memories' clock pins may be clocked early within the
+0.6 ns domain skew, and delay cells cover the rest. The clock pins need a high
+phase of at least 0.40 ns at the slow corner, against 2.78 ns from the trio.
+
+Each macro has three supply pins, ``VDD!``, ``VDDARRAY!`` and ``VSS!``, on
+Metal4. ``VDDARRAY!`` joins VDD in the power grid.
+
+Throughput and sizing
+---------------------
+
+Search time
+~~~~~~~~~~~
+
+``TAPS`` is the one sizing parameter, set in the package and used by every
+partition without an override. A hypothesis needs ``P = ceil(256 / TAPS)``
+passes and streams ``P·1024 + TAPS`` elements, one per clk_fast cycle (Search
+arithmetic, Replay stream). We write the search time in clk_fast cycles as::
+
+    N = 8·(P·1024 + F) + E
+
+Here F is the stream's own extra ``TAPS`` elements plus any gap between two
+hypotheses, and E covers the start of the search and the latency of the eighth
+peak. The hypotheses stream back to back, so the pipeline through the
+derotator, product, tree and accumulator is paid once, inside E.
+
+The bench's figure ``FIGURE search_cycles N`` is the longest search of the
+workload run over all dwells and carriers. It is counted in clk_fast cycles
+from the cycle that writes a bank's 1,024th sample to the cycle in which the
+top registers that dwell's eighth peak, and the limit is 34,000. The workload
+run starts its dwells after ``hop_ready`` has risen after reset, because a
+window can wait for the beam table to be cleared, and that wait is not search
+time.
+
+At ``TAPS`` = 64 the streams alone take 8 · 4,160 = 33,280 cycles, so
+8·(F - 64) + E must stay within 720 cycles. The table takes F = ``TAPS`` + 36
+and E = 60, which is our estimate before the RTL. Its figures are estimates
+until the workload run prints a measured one.
+
+============ === =============== ====================== =================== ===================
+TAPS (even)  P   masked taps     last pass starts at    N (estimate)        within 34,000
+============ === =============== ====================== =================== ===================
+32           8   0               offset 800             66,140              no
+52 to 62     5   4 to 54         offset 816 to 776      41,724 to 41,804    no
+64           4   0               offset 832             33,628              yes, 372 to spare
+66 to 84     4   8 to 80         offset 826 to 772      33,644 to 33,788    yes, 212 to 356 to spare
+86           3   2               offset 852             25,612              yes
+96           3   32              offset 832             25,692              yes
+============ === =============== ====================== =================== ===================
+
+A value below 64 misses the target. Between 66 and 84 the pass count stays at
+four, so extra taps cost cells and time and gain nothing. The useful values are
+therefore 64 and the even values from 86 to 96. Cells are counted at the first
+synthesis with ``TAPS`` = 64. If the partition comes in well below 17,000
+cells, ``TAPS`` moves up to an even value from 86 to 96. If it comes in above,
+``TAPS`` stays at 64 and the planned size is corrected in the documents.
+Nothing is padded.
+
+Shortest dwell spacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank is busy through its search and its SFFI replay, and the next dwell's
+search waits for it. The SFFI replay sends 32 symbols at one per clk_quarter
+cycle, so it takes at least 128 fast cycles and about 200 with the read and the
+derotation. A dwell whose samples arrive within 1,100 cycles of its marker is
+therefore done with its bank at most 1,100 + 34,000 + 200 = 35,300 cycles after
+the marker. The next dwell's bank can be full 1,024 cycles after its own
+marker, which at a spacing of 35,000 cycles is cycle 36,024. Markers 35,000
+cycles apart therefore leave no wait even when a search takes the full 34,000
+cycles, with about 700 cycles to spare. The same margin covers a beam on
+consecutive dwells of one carrier, whose next window waits for the loop update
+that follows the SFFI. This
+is the shortest dwell spacing given in Interface. At closer spacing the
+searches fall behind until a marker finds both banks taken, which is a dwell
+overrun.
+
+Accumulator revisit distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We number the segment sums of one hypothesis ``u = 0, 1, ..., P·1024 - 1`` in
+the order in which the correlator makes them, one per fast cycle. In the terms
+of Search arithmetic ``u = m - TAPS + 1``. Sum u belongs to pass
+``p = floor(u / 1024)``, sits at position ``j = u mod 1024`` and has offset
+``o = (j - p·TAPS) mod 1024``. Within a pass o steps by one, so every offset is
+visited exactly once per pass.
+
+Offset o sits at position ``a = (o + p·TAPS) mod 1024`` in pass p and at
+``(a + TAPS) mod 1024`` in pass p + 1. The distance between the two visits is
+``1024 + TAPS`` when ``a + TAPS < 1024``, and ``TAPS`` when
+``a + TAPS >= 1024``. So the closest revisit of an offset is exactly ``TAPS``
+fast cycles. It happens only to the last ``TAPS`` offsets of a pass, which come
+back as the first ``TAPS`` offsets of the next. At ``TAPS`` = 64, for example,
+offset 960 is visited at u = 960 in pass 0 and again at u = 1024 as the first
+offset of pass 1.
+
+The pairing needs ``TAPS`` even. Then o, j and u have the same parity, because
+``p·TAPS`` and 1024 are even. Sums 2k and 2k + 1 always carry an even offset o
+and the odd offset o + 1, which share address o/2 in the two memories, so each
+memory sees one read and one write per half-rate cycle. A pair's address comes
+back after ``TAPS/2`` half-rate cycles at the earliest (32 at ``TAPS`` = 64).
+A pair's read-modify-write takes a few half-rate cycles from its read to its
+write, so the write always lands before the next read of that address and the
+accumulator needs no bypass. With an odd ``TAPS`` the parity flips in every odd
+pass. At ``TAPS`` = 87 pass 1 starts at offset 937, every pair straddles a
+half-rate edge, and one memory gets two writes in one cycle. This is why
+elaboration fails on an odd ``TAPS``. RTL assertions check the revisit
+distance and the offset parity during every bench run.
+
+Sum widths
+~~~~~~~~~~
+
+A differential product lies within -127 to 126 (Search arithmetic,
+Differential product), so ``|d| <= 127``. A segment sum of ``TAPS`` taps is at
+most 64 · 127 = 8,128 in size at ``TAPS`` = 64 and 12,192 at 96. The
+accumulated sum has at most 256 non-zero weights, because the taps beyond chip
+255 are masked, so ``|A| <= 256 · 127 = 32,512``. That is below 32,767, so the
+16-bit I and Q sums never wrap.
+
+Fixed latencies
+---------------
+
+A segment sum enters the accumulator within one fast period. The correlator's
+output register on clk_fast feeds the accumulator's input register on
+clk_half directly, and the even sum is held one extra fast cycle so that both
+sums of a pair are captured on the same half-rate edge. That path has the
+clk_fast to clk_half budget of 4.421 ns.
+
+A peak reaches the top at most 12 clk_half cycles after the correlator takes
+the last sample of its hypothesis, counted to the clk_quarter edge on which the
+top registers the report. The running maximum is kept during the last pass, so
+only the tree, the last read-modify-write, one compare and the transfer remain.
+Note that the last pass ends on offsets that the peak search leaves out. At
+``TAPS`` = 64 and 96 the last pass starts at offset 832, so offset 768 is
+compared 63 fast cycles before the last sample, and at 86 it is 83 cycles.
+
+Power
+-----
+
+There is one supply pair, VDD and VSS. Each partition has Metal1 rails,
+Metal5 and TopMetal1 straps, and macro grids of Metal5 stripes across the
+memories' Metal4 supply pins, with its own supply pins on TopMetal1. The top
+has the same grid in its band, and TopMetal2, the chip's power layer, reaches
+the partitions' TopMetal1 pins through a macro grid.
+
+The static IR drop target of 3% per rail is shared between the levels,
+because a cell in a partition sees the drop of the top's grid down to the
+partition's pins plus the drop of the partition's own grid. We give 2.0% to the
+partition and 1.0% to the top. The partition takes the larger share, because
+its current passes down through Metal5 and Metal1 to the cells, while the top's
+share covers only the thick TopMetal2 and TopMetal1 between the chip's grid and
+the partitions' pins. Power and IR drop have not been analysed yet. The workload run will give the activity for them.
+
+Floorplan
+---------
+
+The die is a strip of about 5:1. The four partitions sit in a row along the
+north edge, west to east, and the top's band runs along the south edge under
+them. Data flows north to south inside a partition. Its two dwell banks sit at
+the north corners with the sample pins between them, the two accumulator
+memories are stacked at the south-west with their pins facing a shared channel,
+and the accumulator and quarter-rate interface lie east of them beside the
+south pins. Derotator, product and correlator fill the middle, at least a halo
+away from the macros, because the macros block Metal1 to Metal4.
+
+The band holds the clock block at its centre and the two 256x64 memories flat
+against the south edge on either side of it. The hop and report ports lie on
+the south edge between the memories. A partition's south pins lie east of its
+accumulator stack and must stay clear of a top memory below them, so a top
+memory that lies under a partition lies under that partition's stack. The band
+is the only west-east route for the top, because partitions use Metal1 to
+Metal5 and the top's TopMetal1 runs north-south only.
+
+The outline, the partition size, the channels, the band height and the track
+budget at every cut of the band are derived in Floorplan.
+
+Sign-off
+--------
+
+Sign-off runs per level, for ``sfs_search`` and for ``firenzo_sfs``, each with
+its configuration in ``signoff/`` and the locked limits beside it.
+
+============== ============================================ ============================================
+item           sfs_search                                   firenzo_sfs
+============== ============================================ ============================================
+modes          func, shift                                  func, shift
+corners        slow_1p08V_125C, typ_1p20V_25C,              slow_1p08V_125C, typ_1p20V_25C,
+               fast_1p32V_m40C                              fast_1p32V_m40C
+routing        Metal1 to Metal5                             up to TopMetal1
+supply layer   TopMetal1                                    TopMetal2
+IR drop        2.0%                                         1.0%
+cell limit     34,000                                       26,000
+============== ============================================ ============================================
+
+Timing holds at the slow corner with OCV, and hold is also met at the fast
+corner. The limits also hold the clock periods and uncertainties, the top's
+port budgets and the 34,000-cycle search goal. Utilization, skew, insertion
+delay, crossing arrivals and flat timing across the hierarchy are measured by
+the project's own scripts, as are the scan shift simulation and the four-state
+reset simulation.
+
+Verification
+------------
+
+The self-checking top-level testbench runs as a set of named runs
+(``+test=NAME``). The table lists what each one covers. It records no results,
+which are kept with the runs.
+
+=============== =====================================================================================
+run             covers
+=============== =====================================================================================
+workload        all four carriers at the shortest dwell spacing, residual frequencies in every
+                hypothesis sector, one beam on consecutive dwells of one carrier and one beam shared
+                by two carriers at once, ``FIGURE search_cycles``, activity for power
+dwells          back-to-back dwells over a search, cancel, overrun, hop schedule empty and full,
+                windows released a quarter cycle apart from the partitions' reset release
+resets          each reset alone in mid-traffic, an access in the first cycle after each reset, both
+                at minimum length alone and together, asserted in each clk_fast cycle of a
+                clk_quarter period
+random_start    the resets at minimum length from a random start state, divider counter in each state
+reports         backpressure, full report memory (kind 3), one transfer per ``clk_quarter_out`` cycle
+ring            load and pass-on with a model of the next block, load during a search
+sffi            Hadamard row 16 and other rows, a noise-free SFFI, peaks at offsets 736, 737, 768 and
+                above 768
+=============== =====================================================================================
+
+Other checks are the elaboration failure on an odd ``TAPS``, the RTL assertions
+on revisit distance and offset parity, the lock, design and bench checks of
+sign-off with mutants in CI, the flow through global placement of
+``sfs_search`` in CI, ``signoff run --early`` per level, the floorplan check
+script and the equivalence of the placed netlist with the RTL.
+
+Clock trees, routing, GDS, full sign-off, flat timing across the hierarchy,
+the crossing arrival report, the scan shift simulation and the four-state reset
+simulation are not built yet.

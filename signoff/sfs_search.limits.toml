@@ -1,0 +1,35 @@
+# Search partition (four copies in firenzo_sfs), from the specification
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_fast"
+modes = ["func"]
+period_ns = 5.555
+uncertainty_ns = [0.05, 0.167]
+
+[[timing.clock]]
+name = "clk_half"
+modes = ["func"]
+period_ns = 11.11
+uncertainty_ns = [0.05, 0.334]
+
+[[timing.clock]]
+name = "clk_quarter"
+modes = ["func"]
+period_ns = 22.22
+uncertainty_ns = [0.05, 0.667]
+
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
