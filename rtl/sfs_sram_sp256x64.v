@@ -1,0 +1,38 @@
+// Beam-state and report memory, one port, output register on the memory clock
+module sfs_sram_sp256x64 (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [7:0]  addr,
+  input  wire [63:0] wdata,
+  output reg  [63:0] rdata
+);
+
+  wire [63:0] macro_dout;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The memory's clock-to-output is most of a half-rate period, so nothing sits ahead of this register
+  always @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+endmodule
