@@ -1,0 +1,135 @@
+# Firenzo-SFS build
+
+include tools/tools.mk
+
+BUILD        := build
+PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
+export PLATFORM_DIR
+
+-include flow/top/top.mk
+
+.PHONY: ci ci-bench platform search-synth search-floorplan search-scan search-pdn search-gplace search-place \
+        search-equivalence search-early check-floorplan check-floorplan-fault ci-flow search-clean FORCE
+
+# A step reruns only when the content of its inputs changes: its key file is rewritten only then,
+# so make sees a new date only then. The tool versions are part of every key.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$(1))); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Platform copy
+PLATFORM_STAMP := $(PLATFORM_DIR)/.copied
+
+platform: $(PLATFORM_STAMP)
+
+$(BUILD)/platform/copy.key: flow/common/platform.sh FORCE
+	$(call content_key,$^)
+
+$(PLATFORM_STAMP): $(BUILD)/platform/copy.key
+	flow/common/platform.sh $(PLATFORM_DIR)
+	touch $@
+
+# Search partition
+SEARCH         := $(BUILD)/sfs_search
+SEARCH_RTL     ?= rtl/sfs_pkg.sv $(filter-out rtl/sfs_pkg.sv,$(wildcard rtl/*.v))
+SEARCH_SDC     := constraints/sfs_search.sdc
+SEARCH_MACROS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SEARCH_FLOW    := flow/sfs_search
+SEARCH_COMMON  := $(SEARCH_FLOW)/config.tcl flow/common/load.tcl flow/common/save.tcl $(SEARCH_SDC) \
+                  $(PLATFORM_STAMP)
+
+search-synth: $(SEARCH)/synth.v
+search-floorplan: $(SEARCH)/1_floorplan.odb
+search-scan: $(SEARCH)/2_scan.odb
+search-pdn: $(SEARCH)/3_pdn.odb
+search-gplace: $(SEARCH)/4_gplace.odb
+search-place: $(SEARCH)/5_place.odb
+
+$(SEARCH)/synth.key: $(SEARCH_RTL) $(SEARCH_SDC) tools/synth.tcl tools/synchronizers.tcl $(PLATFORM_STAMP) FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/synth.v: $(SEARCH)/synth.key
+	$(call synthesize,sfs_search,$(SEARCH_RTL),$(SEARCH_SDC),$(SEARCH),$(SEARCH_MACROS))
+
+SEARCH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=$(SEARCH_SDC)
+
+$(SEARCH)/1_floorplan.key: $(SEARCH)/synth.v $(SEARCH_COMMON) $(SEARCH_FLOW)/floorplan.tcl flow/common/tracks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/1_floorplan.odb: $(SEARCH)/1_floorplan.key
+	$(SEARCH_ENV) NETLIST=$(SEARCH)/synth.v \
+	  $(call layout_stage,$(SEARCH_FLOW)/floorplan.tcl,$(SEARCH)/1_floorplan.log)
+
+$(SEARCH)/2_scan.key: $(SEARCH)/1_floorplan.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/scan_swap.tcl flow/common/scan.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/2_scan.odb: $(SEARCH)/2_scan.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/1_floorplan.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/scan_swap.tcl,$(SEARCH)/2_scan.log)
+
+$(SEARCH)/3_pdn.key: $(SEARCH)/2_scan.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/pdn.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/3_pdn.odb: $(SEARCH)/3_pdn.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/2_scan.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/pdn.tcl,$(SEARCH)/3_pdn.log)
+
+$(SEARCH)/4_gplace.key: $(SEARCH)/3_pdn.odb $(SEARCH)/synchronizers.txt $(SEARCH_COMMON) $(SEARCH_FLOW)/global_place.tcl \
+                        flow/common/scan.tcl flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/4_gplace.odb: $(SEARCH)/4_gplace.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/3_pdn.odb SYNCHRONIZERS=$(SEARCH)/synchronizers.txt \
+	  $(call layout_stage,$(SEARCH_FLOW)/global_place.tcl,$(SEARCH)/4_gplace.log)
+
+$(SEARCH)/5_place.key: $(SEARCH)/4_gplace.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/place.tcl flow/common/reports.tcl \
+                       flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/5_place.odb: $(SEARCH)/5_place.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/4_gplace.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/place.tcl,$(SEARCH)/5_place.log)
+
+$(SEARCH)/synchronizers.txt $(SEARCH)/stages: $(SEARCH)/synth.v
+$(SEARCH)/%.def $(SEARCH)/%.v $(SEARCH)/%.equivalence.v: $(SEARCH)/%.odb ;
+
+# Checks on the partition
+search-equivalence: $(SEARCH)/4_gplace.odb
+	$(call equivalence,sfs_search,$(SEARCH_RTL),$(SEARCH)/4_gplace.equivalence.v,$(SEARCH)/stages,$(SEARCH)/equivalence,$(SEARCH_MACROS))
+
+search-early: $(SEARCH)/5_place.odb
+	signoff run signoff/sfs_search.toml --early $(SEARCH)/5_place.def
+
+CHECK_FLOORPLAN = $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(SEARCH)/5_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SEARCH)/5_place.def CHECK_SETTINGS=$(SEARCH_FLOW)/config.tcl \
+	CHECK_SYNCHRONIZERS=$(SEARCH)/synchronizers.txt $(CHECK_FLOORPLAN) > $(SEARCH)/check_floorplan.log 2>&1 \
+	  || { cat $(SEARCH)/check_floorplan.log; exit 1; }
+	@grep "^floorplan" $(SEARCH)/check_floorplan.log
+
+# The check must fail on a layout with a dwell bank turned to face north
+check-floorplan-fault: $(SEARCH)/5_place.odb
+	sed -E '/RM_IHPSG13_1P_512x32_c2_bm_bist/ s/\) (N|FN) ;/) S ;/' $(SEARCH)/5_place.def > $(SEARCH)/fault_turned_bank.def
+	@if PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SEARCH)/fault_turned_bank.def CHECK_SETTINGS=$(SEARCH_FLOW)/config.tcl \
+	    CHECK_SYNCHRONIZERS=$(SEARCH)/synchronizers.txt $(CHECK_FLOORPLAN) > $(SEARCH)/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a layout with a turned dwell bank"; exit 1; \
+	fi
+	@grep -q "orientation" $(SEARCH)/check_floorplan_fault.log || { cat $(SEARCH)/check_floorplan_fault.log; exit 1; }
+	@echo "check_floorplan failed the turned dwell bank, as it must"
+
+ci-flow: search-place search-equivalence check-floorplan check-floorplan-fault search-early
+
+# Landing checks
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/sfs_search.toml --only lock,design,bench,mutants
+	signoff run signoff/firenzo_sfs.toml --only lock,design,bench,mutants
+
+search-clean:
+	rm -rf $(SEARCH)
+
+FORCE:

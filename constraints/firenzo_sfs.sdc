@@ -1,0 +1,157 @@
+# firenzo_sfs timing constraints for the flow and the modes func and shift
+
+# The flow leaves scan_en free and times it on clk_fast, so that shift paths get hold repair.
+# test_mode is static and low outside shift. Sign-off names the mode in SIGNOFF_MODE.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {flow func shift}} {
+  error "unknown mode $sdc_mode"
+}
+
+set fast_period    5.555
+set half_period    11.11
+set quarter_period 22.22
+set ring_period    40.0
+set scan_period    40.0
+
+# Clock gate outputs, by the trio member that each gate is
+proc gate_outputs {pattern} {
+  set pins {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    if {[string match $pattern [get_property $cell full_name]]} {
+      lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+  }
+  return $pins
+}
+set half_gates [gate_outputs *half*]
+set quarter_gates [gate_outputs *quarter*]
+set forwarded_source [gate_outputs {*gen_trio\[4\].u_quarter*}]
+
+if {$sdc_mode ne "shift"} {
+
+  # clk_fast and its gated copies
+  # The divided clocks are pulses of half a fast period whose rising edges are clk_fast edges.
+  create_clock -name clk_fast -period $fast_period [get_ports clk_fast]
+  create_generated_clock -name clk_half -source [get_ports clk_fast] -edges {1 2 5} $half_gates
+  create_generated_clock -name clk_quarter -source [get_ports clk_fast] -edges {1 2 9} $quarter_gates
+
+  # Forwarded quarter clock for the hop and report ports
+  create_generated_clock -name clk_quarter_out -source $forwarded_source -divide_by 1 \
+    [get_ports clk_quarter_out]
+
+  # Ring clock, asynchronous to the others
+  create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
+
+  set_clock_uncertainty -setup [expr {0.03 * $fast_period}] [get_clocks clk_fast]
+  set_clock_uncertainty -setup [expr {0.03 * $half_period}] [get_clocks clk_half]
+  set_clock_uncertainty -setup [expr {0.03 * $quarter_period}] [get_clocks {clk_quarter clk_quarter_out}]
+  set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks clk_ring]
+  set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_quarter clk_quarter_out clk_ring}]
+
+} else {
+
+  # Scan shift
+  # test_mode selects clk_scan at both scan muxes, and every gate passes it, so one clock shifts all.
+  create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
+  set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks clk_scan]
+  set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+}
+
+# Mode
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Drive and load
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports {hop_ready report_valid report_data[*] clk_quarter_out}]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+if {$sdc_mode ne "shift"} {
+
+  # Samples
+  # They go straight from the north edge into the partition below it.
+  set sample_ports [get_ports {sample*_valid sample*_i[*] sample*_q[*] sample*_dwell}]
+  set_input_delay {*}[at_mean_arrival clk_fast] -max 2.5 $sample_ports
+  set_input_delay {*}[at_mean_arrival clk_fast] -min 0.0 $sample_ports
+
+  # Hop schedule and reports
+  # They count from the forwarded clock at its own pin.
+  set quarter_inputs [get_ports {hop_valid hop_data[*] report_ready}]
+  set quarter_outputs [get_ports {hop_ready report_valid report_data[*]}]
+  set_input_delay  -clock clk_quarter_out -max 11.0 $quarter_inputs
+  set_input_delay  -clock clk_quarter_out -min 0.0  $quarter_inputs
+  set_output_delay -clock clk_quarter_out -max 11.0 $quarter_outputs
+  set_output_delay -clock clk_quarter_out -min 0.0  $quarter_outputs
+
+  # Configuration ring
+  set_input_delay  {*}[at_mean_arrival clk_ring] -max 16.0 [get_ports {ring_in_data ring_in_load}]
+  set_input_delay  {*}[at_mean_arrival clk_ring] -min 0.0  [get_ports {ring_in_data ring_in_load}]
+  set_output_delay {*}[at_mean_arrival clk_ring] -max 16.0 [get_ports {ring_out_data ring_out_load}]
+  set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0  [get_ports {ring_out_data ring_out_load}]
+
+  # Scan ports in the flow and in func
+  set_input_delay  {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports {scan_en scan_in[*]}]
+  set_input_delay  {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_en scan_in[*]}]
+  set_output_delay {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_out[*]}]
+
+  # Resets
+  # rst_n asserts asynchronously and is released through each domain's synchronizers, two stages at
+  # the top and three in the partitions. A bound of one fast period on its way to every synchronizer
+  # keeps the top's release ahead of every partition's.
+  set_input_delay {*}[at_mean_arrival clk_fast] 0.0 [get_ports rst_n]
+  set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
+  # ring_rst_n reaches the ring's own synchronizer and the clk_quarter copy of the settings. A bound of
+  # one fast period keeps both releases within the same clk_quarter cycle.
+  set_input_delay {*}[at_mean_arrival clk_ring] 0.0 [get_ports ring_rst_n]
+  set_max_delay $fast_period -ignore_clock_latency -from [get_ports ring_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n]
+
+  # Ring settings into clk_quarter
+  # The settings are held still while a synchronized load toggle moves them into clk_quarter, so
+  # they need only settle within one clk_quarter period less its uncertainty; hold has no meaning.
+  set_max_delay [expr {0.97 * $quarter_period}] -ignore_clock_latency \
+    -from [get_clocks clk_ring] -to [get_clocks clk_quarter]
+  set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_quarter]
+
+} else {
+
+  # Scan ports
+  set_input_delay  {*}[at_mean_arrival clk_scan] -max 10.0 [get_ports {scan_in[*]}]
+  set_input_delay  {*}[at_mean_arrival clk_scan] -min 0.0  [get_ports {scan_in[*]}]
+  set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0  [get_ports {scan_out[*]}]
+
+  # The other ports follow the chains while they shift. The tester holds the inputs and ignores the
+  # outputs, but they keep the scan ports' budget so that no port goes unchecked.
+  set shift_inputs [get_ports {sample* hop_valid hop_data[*] report_ready ring_in_data ring_in_load
+                               rst_n ring_rst_n}]
+  set shift_outputs [get_ports {hop_ready report_valid report_data[*] ring_out_data ring_out_load}]
+  set_input_delay  {*}[at_mean_arrival clk_scan] -max 10.0 $shift_inputs
+  set_input_delay  {*}[at_mean_arrival clk_scan] -min 0.0  $shift_inputs
+  set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 $shift_outputs
+  set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0  $shift_outputs
+
+}

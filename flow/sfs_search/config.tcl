@@ -1,0 +1,45 @@
+# sfs_search layout settings
+
+set design      sfs_search
+set dwell_bank  RM_IHPSG13_1P_512x32_c2_bm_bist
+set accumulator RM_IHPSG13_2P_512x32_c2_bm_bist
+set macros      [list $dwell_bank $accumulator]
+
+# Floorplan
+# The height follows the strip of four partitions. The width is sized from the synthesized cells so
+# that the expected final cells fill 52% of the core less the macros. Each flop grows by 14.5 um2 as a
+# scan flop (sdfrbpq_1 against dfrbpq_1), and the tree, repairs and hold buffers add about 15%.
+set die_height          840.0
+set core_margin_x       3.84
+set core_margin_y       3.78
+set target_util         0.52
+set scan_area_per_flop  14.5
+set layout_growth       0.15
+set width_step          9.6
+set macro_halo          20.0
+set accumulator_channel 60.0
+
+# Pins
+set north_pins {sample_valid sample_i[*] sample_q[*] sample_dwell}
+set clock_pins {clk_fast clk_half clk_quarter}
+set pin_layer_vertical {Metal2 Metal4}
+set pin_layer_horizontal Metal3
+
+# Routing
+# Metal1 stays inside the cells. Metal2 is the crowded layer at the memories' pins, so the global
+# router keeps more of it in reserve.
+set min_signal_layer Metal2
+set max_signal_layer Metal5
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Scan
+set scan_chains      4
+set scan_clock_order {clk_fast clk_half clk_quarter}
+set scan_band        40.0
+set lockup_latch     sg13g2_dllrq_1
+set tie_high         sg13g2_tiehi
+set scan_buffer      sg13g2_buf_2
+
+# Placement
+set place_density 0.60
+set setup_margin  0.0
