@@ -79,8 +79,7 @@ a bank is filling                            that dwell is cut short: ``dwell_ca
 none filling, one or both free               the new dwell takes a free bank (the one after the
                                              bank last taken, if both are free)
 none filling, none free                      overrun: the dwell is dropped, no dwell event,
-                                             ``status[1]`` pulses, and the top takes the
-                                             carrier's next hop entry for it
+                                             ``status[1]`` pulses
 ============================================ =====================================================
 
 A search starts when its bank is full, its window has been taken and the
@@ -174,9 +173,9 @@ Hop schedule
 ------------
 
 ``hop_data`` names the next beam of one carrier. Each carrier has a
-schedule of up to four entries, taken in order, one for each ``dwell_start``
-and one for each overrun of that carrier, so a dropped dwell does not shift
-the later dwells onto the wrong beams. ``hop_ready`` is high when the top is out of reset, the
+schedule of up to four entries, taken one for each ``dwell_start`` of that
+carrier in order. An overrun takes no entry, so the host must account for the
+dropped dwell in the schedule it sends next. ``hop_ready`` is high when the top is out of reset, the
 beam table has been cleared, and every carrier's schedule has room after any
 transfer in the current cycle. A dwell whose carrier's schedule is empty waits
 for its entry; its bank can still fill and wait, so a long wait leads to
@@ -200,9 +199,8 @@ Reports
 -------
 
 Each ended dwell gives one record, in the order in which the dwells end. A
-cancelled or overrun dwell ends when it has its hop entry, so its record can
-follow records of dwells that ended later if its carrier's schedule was
-empty.
+cancelled dwell ends when it has its hop entry, so its record can follow
+records of dwells that ended later if its carrier's schedule was empty.
 Records wait in a 256-entry report memory and leave through the report port.
 While ``report_ready`` is high, records leave at least one every four
 ``clk_quarter`` cycles.
@@ -216,7 +214,7 @@ kind [63:62]     name                 fields
                                       [31:16] best peak I, [15:0] frequency estimate after the
                                       update
 1                dwell cancelled      [61:60] carrier, [59:52] beam, others zero
-2                dwell overrun        [61:60] carrier, [59:52] beam, others zero
+2                dwell overrun        [61:60] carrier, others zero
 3                records dropped      [15:0] records dropped (saturating at 65,535), others zero
 ================ ==================== ===========================================================
 
@@ -280,9 +278,10 @@ reset.
    every schedule and the report memory are emptied, and ``hop_ready`` and
    ``report_valid`` fall at once. The divided clocks run on. After release
    the top clears the beam table (256 entries, under 12 us), with
-   ``hop_ready`` low, and then sends windows again. Markers are taken from the
-   first clk_fast cycle after the partition's clk_fast domain is released;
-   their windows wait for the clear. The ring is
+   ``hop_ready`` low, and then sends windows again. A partition stores samples
+   from at most 28 clk_fast cycles after ``rst_n`` rises, once its clk_fast
+   domain is released, and ignores a marker before then. Windows wait for
+   the clear. The ring is
    unaffected, and the settings are copied into clk_quarter again.
 
 ``ring_rst_n`` alone, in mid-traffic:
@@ -308,8 +307,8 @@ two updates of one beam                          applied in the order in which t
 report memory full                               the record is dropped and counted (kind 3)
 hop schedule empty at a dwell                    the window waits for the entry
 hop schedule full                                ``hop_ready`` low
-dwell overrun                                    the new dwell is dropped, ``status[1]``, it takes its hop
-                                                 entry, a kind 2 record
+dwell overrun                                    the new dwell is dropped, ``status[1]``, a kind 2 record,
+                                                 no hop entry taken
 marker while a bank fills                        the filling dwell is cancelled (kind 1 record)
 ring load during a search                        new chips from the next pass served after the load
 ================================================ ===========================================================
