@@ -6,10 +6,9 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
--include flow/top/top.mk
-
-.PHONY: ci ci-bench platform search-synth search-floorplan search-scan search-pdn search-gplace search-place \
-        search-equivalence search-early check-floorplan check-floorplan-fault ci-flow search-clean FORCE
+.PHONY: ci ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+        search-gplace search-place search-views search-equivalence search-early check-floorplan \
+        check-floorplan-fault search-clean FORCE
 
 # A step reruns only when the content of its inputs changes: its key file is rewritten only then,
 # so make sees a new date only then. The tool versions are part of every key.
@@ -92,6 +91,24 @@ $(SEARCH)/5_place.odb: $(SEARCH)/5_place.key
 	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/4_gplace.odb \
 	  $(call layout_stage,$(SEARCH_FLOW)/place.tcl,$(SEARCH)/5_place.log)
 
+# Abstract and timing views for the top, one corner a session
+SEARCH_VIEWS   := $(SEARCH)/views
+SEARCH_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+SEARCH_LIBS    := $(foreach corner,$(SEARCH_CORNERS),$(SEARCH_VIEWS)/sfs_search_$(corner).lib)
+
+search-views: $(SEARCH_LIBS) $(SEARCH_VIEWS)/sfs_search.lef
+
+$(SEARCH)/6_views.key: $(SEARCH)/5_place.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/views.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH_VIEWS)/sfs_search_%.lib: $(SEARCH)/6_views.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/5_place.odb VIEW_CORNER=$* VIEW_DIR=$(SEARCH_VIEWS) \
+	  $(call layout_stage,$(SEARCH_FLOW)/views.tcl,$(SEARCH)/6_views_$*.log)
+
+# The slow corner's session also writes the abstract
+$(SEARCH_VIEWS)/sfs_search.lef: $(SEARCH_VIEWS)/sfs_search_slow_1p08V_125C.lib ;
+
 $(SEARCH)/synchronizers.txt $(SEARCH)/stages: $(SEARCH)/synth.v
 $(SEARCH)/%.def $(SEARCH)/%.v $(SEARCH)/%.equivalence.v: $(SEARCH)/%.odb ;
 
@@ -100,9 +117,9 @@ search-equivalence: $(SEARCH)/4_gplace.odb
 	$(call equivalence,sfs_search,$(SEARCH_RTL),$(SEARCH)/4_gplace.equivalence.v,$(SEARCH)/stages,$(SEARCH)/equivalence,$(SEARCH_MACROS))
 
 search-early: $(SEARCH)/5_place.odb
-	signoff run signoff/sfs_search.toml --early $(SEARCH)/5_place.def
+	signoff run signoff/sfs_search.toml --early $(SEARCH)/5_place.def --out $(BUILD)/signoff/sfs_search.early
 
-CHECK_FLOORPLAN = $(OPENROAD_EXE) -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(SEARCH)/5_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SEARCH)/5_place.def CHECK_SETTINGS=$(SEARCH_FLOW)/config.tcl \
@@ -120,14 +137,54 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 	@grep -q "orientation" $(SEARCH)/check_floorplan_fault.log || { cat $(SEARCH)/check_floorplan_fault.log; exit 1; }
 	@echo "check_floorplan failed the turned dwell bank, as it must"
 
-ci-flow: search-place search-equivalence check-floorplan check-floorplan-fault search-early
+# Top level
+include flow/top/top.mk
+
+# Layout pictures for the documents
+KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# $(call layout_image,LEFS,DEF,PNG,WIDTH)
+define layout_image
+	@mkdir -p $(BUILD)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(1)" IMAGE_DEF=$(2) IMAGE_PNG=$(3) IMAGE_WIDTH=$(4) \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/layout_image.tcl > $(BUILD)/images/$(notdir $(3)).log 2>&1 \
+	  || { tail -20 $(BUILD)/images/$(notdir $(3)).log; exit 1; }
+endef
+
+images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png
+
+doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)
+
+doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(TOP_BUILD)/placed.def,$@,1600)
 
 # Landing checks
-ci: ci-bench ci-flow
+# Every part runs, so that one failure does not hide the others, and each part's time is printed.
+CI_PARTS := ci-flow ci-top ci-early ci-bench
 
-ci-bench:
-	signoff run signoff/sfs_search.toml --only lock,design,bench,mutants
-	signoff run signoff/firenzo_sfs.toml --only lock,design,bench,mutants
+ci:
+	@failed=""; \
+	for part in $(CI_PARTS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) -k --no-print-directory $$part; then result=passed; else result=FAILED; failed="$$failed $$part"; fi; \
+	  echo "ci: $$part $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+
+ci-flow: search-gplace search-equivalence search-place check-floorplan check-floorplan-fault
+
+ci-top: search-views top-place
+
+ci-early: search-early top-early
+
+ci-bench: search-bench top-bench
+
+search-bench:
+	signoff run signoff/sfs_search.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sfs_search.bench
+
+top-bench:
+	signoff run signoff/firenzo_sfs.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/firenzo_sfs.bench
 
 search-clean:
 	rm -rf $(SEARCH)

@@ -46,10 +46,11 @@ if {$sdc_mode ne "shift"} {
   # Ring clock, asynchronous to the others
   create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
-  set_clock_uncertainty -setup [expr {0.03 * $fast_period}] [get_clocks clk_fast]
-  set_clock_uncertainty -setup [expr {0.03 * $half_period}] [get_clocks clk_half]
-  set_clock_uncertainty -setup [expr {0.03 * $quarter_period}] [get_clocks {clk_quarter clk_quarter_out}]
-  set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks clk_ring]
+  # Setup uncertainty is 3% of each period, rounded up to the picosecond
+  set_clock_uncertainty -setup 0.167 [get_clocks clk_fast]
+  set_clock_uncertainty -setup 0.334 [get_clocks clk_half]
+  set_clock_uncertainty -setup 0.667 [get_clocks {clk_quarter clk_quarter_out}]
+  set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
   set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_quarter clk_quarter_out clk_ring}]
 
 } else {
@@ -57,19 +58,24 @@ if {$sdc_mode ne "shift"} {
   # Scan shift
   # test_mode selects clk_scan at both scan muxes, and every gate passes it, so one clock shifts all.
   create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
-  set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks clk_scan]
+  set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
   set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
 
 }
 
 # Mode
 if {$sdc_mode eq "func"} {
+  # test_mode is low for the whole functional run, so the muxes pass clk_fast and clk_ring
   set_case_analysis 0 [get_ports test_mode]
+  # scan_en is low for the whole functional run, so every flop loads its functional input
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$sdc_mode eq "flow"} {
+  # The flow times the functional clocks, and leaves scan_en free so that shift paths get repaired
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
+  # Shift mode holds test_mode high, which selects clk_scan at both muxes and holds the resets off
   set_case_analysis 1 [get_ports test_mode]
+  # Shift mode holds scan_en high, so every flop loads its scan input
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -111,10 +117,35 @@ if {$sdc_mode ne "shift"} {
   set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0  [get_ports {ring_out_data ring_out_load}]
 
   # Scan ports in the flow and in func
+  # The ring flops come last in the top's chain order and all fit into chain 19, so scan_out[19]
+  # leaves from a ring flop and is timed on clk_ring. Every other chain ends on a clk_quarter flop.
+  set fast_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[19]}]]
   set_input_delay  {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports {scan_en scan_in[*]}]
   set_input_delay  {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_en scan_in[*]}]
-  set_output_delay {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports {scan_out[*]}]
-  set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_out[*]}]
+  set_output_delay {*}[at_mean_arrival clk_fast] -max 1.0 $fast_scan_outputs
+  set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 $fast_scan_outputs
+  set_output_delay {*}[at_mean_arrival clk_ring] -max 1.0 [get_ports {scan_out[19]}]
+  set_output_delay {*}[at_mean_arrival clk_ring] -min 0.0 [get_ports {scan_out[19]}]
+
+  # clk_scan reaches only the two scan muxes, where test_mode selects the other input outside shift.
+  # It takes the scan ports' delays, which give it a reference and time nothing.
+  set_input_delay {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports clk_scan]
+  set_input_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports clk_scan]
+
+  if {$sdc_mode eq "flow"} {
+    # scan_en is timed on clk_fast in the flow and also reaches the ring flops, which clk_fast never
+    # clocks. It switches only in shift, where clk_scan clocks both ends, so these paths are timed
+    # in shift alone.
+    set_false_path -from [get_ports scan_en] -to [get_clocks clk_ring]
+  }
+
+  # The ring only sends to clk_quarter, so the one path from clk_quarter to clk_ring is the lockup
+  # latch ahead of chain 19's ring flops, which shifts only under clk_scan. The two clocks share no
+  # period, so the path is bounded to one clk_quarter period instead of a clocked requirement.
+  set_max_delay [expr {0.97 * $quarter_period}] -ignore_clock_latency \
+    -from [get_clocks clk_quarter] -to [get_clocks clk_ring]
+  # The lockup latch holds its bit for half a clk_quarter cycle, so the path has no hold requirement.
+  set_false_path -hold -from [get_clocks clk_quarter] -to [get_clocks clk_ring]
 
   # Resets
   # rst_n asserts asynchronously and is released through each domain's synchronizers, two stages at
@@ -148,7 +179,7 @@ if {$sdc_mode ne "shift"} {
   # outputs, but they keep the scan ports' budget so that no port goes unchecked.
   set shift_inputs [get_ports {sample* hop_valid hop_data[*] report_ready ring_in_data ring_in_load
                                rst_n ring_rst_n}]
-  set shift_outputs [get_ports {hop_ready report_valid report_data[*] ring_out_data ring_out_load}]
+  set shift_outputs [get_ports {hop_ready report_valid report_data[*] ring_out_data ring_out_load clk_quarter_out}]
   set_input_delay  {*}[at_mean_arrival clk_scan] -max 10.0 $shift_inputs
   set_input_delay  {*}[at_mean_arrival clk_scan] -min 0.0  $shift_inputs
   set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 $shift_outputs

@@ -36,9 +36,6 @@ foreach {launch capture setup} [list \
   set_clock_uncertainty -hold  [expr {0.05 + $stub_margin}]  -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# Clock ports are driven by the gate trio
-set_driving_cell -lib_cell sg13g2_slgcp_1 -pin GCLK [get_ports {clk_fast clk_half clk_quarter}]
-
 # Variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
@@ -46,8 +43,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Drive and load
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+# The partition's timing views are written without drivers, since the model would count a driver
+# into every arc and the top times its own cells at the pins. The views step sets partition_views.
+if {![info exists ::partition_views]} {
+  set_driving_cell -lib_cell sg13g2_slgcp_1 -pin GCLK [get_ports {clk_fast clk_half clk_quarter}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+}
 set_load 0.02 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -116,6 +116,7 @@ if {$top_signal_level > [[$tech findLayer Metal5] getRoutingLevel]} {
   fail "signal routing reaches $max_signal_layer, above Metal5"
 }
 set north_names {}
+set south_xs {}
 foreach bterm [$block getBTerms] {
   foreach pattern $north_pins {
     if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} { lappend north_names [$bterm getName] }
@@ -136,10 +137,24 @@ foreach bterm [$block getBTerms] {
         if {[$box yMax] != [$die yMax]} { fail "pin $name is not on the north edge" }
       } elseif {[$box yMin] != [$die yMin]} {
         fail "pin $name is not on the south edge"
+      } else {
+        lappend south_xs [$box xMin] [$box xMax]
       }
     }
   }
   if {$supply && ![llength [$bterm getBPins]]} { fail "supply port $name has no pin" }
+}
+
+# The south pins keep to their span at the east end, which the top's memory places rely on
+if {[llength $south_xs]} {
+  set span_end [expr {[$die xMax] - round(($core_margin_x + $south_east_margin) * $dbu)}]
+  set span_begin [expr {$span_end - round($south_span * $dbu)}]
+  set west [tcl::mathfunc::min {*}$south_xs]
+  set east [tcl::mathfunc::max {*}$south_xs]
+  if {$west < $span_begin - $dbu || $east > $span_end + $dbu} {
+    fail [format "south pins lie from x = %.1f to %.1f um, outside the span %.1f to %.1f um" \
+      [um $west] [um $east] [um $span_begin] [um $span_end]]
+  }
 }
 
 # Scan chains

@@ -59,7 +59,11 @@ proc scan_swap {enable_port} {
   return $swapped
 }
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
+# Clock port behind a clock pin, through buffers, inverters and clock gates. A level whose clocks
+# start inside it (the top's gate trio and ring mux) names those cells in scan_clock_sources, and
+# the tracing stops at the first one.
+set scan_clock_sources {}
+
 proc clock_root {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -70,6 +74,9 @@ proc clock_root {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
+    foreach pattern $::scan_clock_sources {
+      if {[string match $pattern [$inst getName]]} { return [$inst getName] }
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} { set input [$inst findITerm A] }
     if {$input eq "NULL"} { return "" }
@@ -113,9 +120,19 @@ proc location_order {insts band} {
   lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
 }
 
+# Clock of a scan flop, as the first pattern of the clock order that its clock root matches
+proc clock_domain {inst clock_order} {
+  set root [clock_root [$inst findITerm CLK]]
+  foreach pattern $clock_order {
+    if {[string match $pattern $root]} { return $pattern }
+  }
+  error "scan flop [$inst getName] is clocked from '$root', not one of $clock_order"
+}
+
 # Every scan flop goes into one of the chains. Each chain runs through the clocks in the given order,
-# has a lockup latch where it changes clock, and never ends inside a synchronizer.
-proc scan_stitch {chains clock_order in_pattern out_pattern synchronizers band lockup tie buffer} {
+# has a lockup latch where it changes clock, and never ends inside a synchronizer. Chain k uses the
+# ports numbered first_port + k.
+proc scan_stitch {chains clock_order in_pattern out_pattern synchronizers band lockup tie buffer {first_port 0}} {
   set block [ord::get_db_block]
   set scan_masters [lmap {plain twin} $::scan_twins { set twin }]
 
@@ -123,9 +140,7 @@ proc scan_stitch {chains clock_order in_pattern out_pattern synchronizers band l
   foreach clock $clock_order { dict set domains $clock {} }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
-    set root [clock_root [$inst findITerm CLK]]
-    if {![dict exists $domains $root]} { error "scan flop [$inst getName] is clocked from '$root', not one of $clock_order" }
-    dict lappend domains $root $inst
+    dict lappend domains [clock_domain $inst $clock_order] $inst
   }
 
   set ordered {}
@@ -152,11 +167,12 @@ proc scan_stitch {chains clock_order in_pattern out_pattern synchronizers band l
       set members [concat [lreplace $members [expr {$last - 1}] [expr {$last - 1}]] [list $keep]]
     }
 
-    set source [port_net $block [format $in_pattern $chain]]
+    set port [expr {$first_port + $chain}]
+    set source [port_net $block [format $in_pattern $port]]
     set source_clock ""
     set source_inst ""
     foreach inst $members {
-      set clock [clock_root [$inst findITerm CLK]]
+      set clock [clock_domain $inst $clock_order]
       if {$source_clock ne "" && $clock ne $source_clock} {
         set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
         set latch_out [new_net $block "scan_lockup_${chain}_${lockups}_q"]
@@ -179,7 +195,7 @@ proc scan_stitch {chains clock_order in_pattern out_pattern synchronizers band l
     }
 
     # The RTL ties the scan output low, so the tie goes and a buffer drives the port from the chain's end
-    set out_port [$block findBTerm [format $out_pattern $chain]]
+    set out_port [$block findBTerm [format $out_pattern $port]]
     set old_net [$out_port getNet]
     set out_net [new_net $block "scan_out_chain_$chain"]
     $out_port connect $out_net

@@ -20,7 +20,11 @@ set macro_halo          20.0
 set accumulator_channel 60.0
 
 # Pins
+# The south pins keep to a span at the east end. The top puts its memories under the partitions'
+# west parts, which needs a span of at most the partition width less 764 um.
 set north_pins {sample_valid sample_i[*] sample_q[*] sample_dwell}
+set south_span        600.0
+set south_east_margin 10.0
 set clock_pins {clk_fast clk_half clk_quarter}
 set pin_layer_vertical {Metal2 Metal4}
 set pin_layer_horizontal Metal3

@@ -88,12 +88,15 @@ foreach inst [concat $banks $accumulators] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Samples enter on the north edge between the banks, everything else on the south edge east of the
-# accumulators, with the three clocks side by side in the middle of that stretch.
+# Samples enter on the north edge between the banks, everything else on the south edge at the east
+# end, with the three clocks side by side in the middle of that span.
 set north_begin [expr {$core_left + $bank_width + $macro_halo}]
 set north_end   [expr {$east_bank_x - $macro_halo}]
-set south_begin [expr {$core_left + $accumulator_width + $macro_halo}]
-set south_end   [expr {$core_right - 10.0}]
+set south_end   [expr {$core_right - $south_east_margin}]
+set south_begin [snap [expr {$south_end - $south_span}] $site_width]
+if {$south_begin < $core_left + $accumulator_width + $macro_halo} {
+  error "the south pin span reaches the accumulator memories"
+}
 
 set north_ports {}
 foreach pattern $north_pins { lappend north_ports {*}[lmap port [get_ports $pattern] { get_name $port }] }

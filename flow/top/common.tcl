@@ -240,7 +240,11 @@ proc report_clock_slack {file} {
         if {$worst eq "" || $slack < $worst} { set worst $slack }
         if {$slack < 0} { set total [expr {$total + $slack}] }
       }
-      lappend row [expr {$worst eq "" ? "-" : [format %.3f $worst]}] [format %.3f $total]
+      if {$worst eq ""} {
+        lappend row - [format %.3f $total]
+      } else {
+        lappend row [format %.3f $worst] [format %.3f $total]
+      }
     }
     puts $out [format "%-18s %10s %10s %10s %10s" {*}$row]
   }

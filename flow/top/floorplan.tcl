@@ -8,6 +8,14 @@ read_verilog $::env(TOP_NETLIST)
 link_design firenzo_sfs
 
 # Outline
+set partition_lef [[ord::get_db] findMaster $partition_master]
+set lef_units [[ord::get_db_tech] getDbUnitsPerMicron]
+set partition_width [expr {[$partition_lef getWidth] / double($lef_units)}]
+set partition_height [expr {[$partition_lef getHeight] / double($lef_units)}]
+set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_width}]
+set die_width [snap [expr {$row_width + 2 * $side_margin}] 0.48 ceil]
+puts [format "Die: %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+
 set core_x1 [expr {$die_width - $core_margin_x}]
 set core_y1 [expr {$die_height - $core_margin_y}]
 initialize_floorplan -site CoreSite \
@@ -23,10 +31,6 @@ set partitions [instances_of $partition_master]
 if {[llength $partitions] != $partition_count} {
   error "expected $partition_count instances of $partition_master, found [llength $partitions]"
 }
-set partition_master_db [[lindex $partitions 0] getMaster]
-set partition_width [expr {[$partition_master_db getWidth] / double($dbu)}]
-set partition_height [expr {[$partition_master_db getHeight] / double($dbu)}]
-set row_width [expr {$partition_count * $partition_width + ($partition_count - 1) * $channel_width}]
 set partition_x0 [snap [expr {($die_width - $row_width) / 2}] 0.48]
 set partition_y [snap [expr {$die_height - $north_margin - $partition_height}] 0.42 floor]
 if {$partition_x0 < $core_margin_x} {
@@ -137,6 +141,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 
 # Clock gate trios beside each partition's clock pins, one more at the centre
 place_clock_structure $partitions $band_top $centre
+
+# Scan flops in place of plain flops, ahead of the power grid
+source flow/common/scan.tcl
+scan_swap scan_en
 
 write_db $::env(RESULTS)/floorplan.odb
 write_def $::env(RESULTS)/floorplan.def

@@ -1,8 +1,10 @@
 # Floorplan settings of firenzo_sfs (um)
 
 # Die and core
-set die_width 5600.0
+# The die width follows the partition row: four partitions, three channels and a side strip at
+# each end for the ring ports' wires.
 set die_height 1120.0
+set side_margin 20.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -19,19 +21,6 @@ set partition_mirrored {0 0 1 1}
 # Top memories
 set memory_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set memory_halo 10.0
-
-# Provisional partition abstract, from the planned outline
-set abstract_width 1360.0
-set abstract_height 840.0
-set abstract_pin_layer Metal4
-set abstract_pin_width 0.3
-set abstract_pin_depth 0.6
-set abstract_south_span {740.0 1340.0}
-set abstract_north_span {630.0 730.0}
-set abstract_supply_layer TopMetal1
-set abstract_supply_width 2.2
-set abstract_supply_pitch 75.6
-set abstract_supply_offset 13.6
 
 # Pins
 set pin_layer_vertical Metal4
@@ -56,7 +45,26 @@ set memory_m5_offset 8.0
 set budget_layers {Metal3 Metal5}
 set budget_through_share 0.5
 
+# Routing
+# The top's signals reach TopMetal1, which runs north-south only. The adjustments are the
+# partition's, and TopMetal1 keeps room for the supply straps.
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
 # Placement
 set place_density 0.60
+set setup_margin 0.0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
                     sg13g2_fill_* sg13g2_decap_*}
+
+# Scan
+# The top's flops form chains 16 to 19. Their clocks start at the centre trio and the ring mux.
+set scan_chains 4
+set scan_first_port 16
+set ring_clock_source *u_ring_mux*
+set scan_clock_order [list *gen_trio*4*u_fast* *gen_trio*4*u_half* *gen_trio*4*u_quarter* $ring_clock_source]
+set scan_band 20.0
+set lockup_latch sg13g2_dllrq_1
+set tie_high sg13g2_tiehi
+set scan_buffer sg13g2_buf_2

@@ -1,0 +1,27 @@
+# sfs_search abstract and timing view of one corner
+
+source flow/sfs_search/config.tcl
+set platform $::env(PLATFORM_DIR)
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# One corner a session: with several loaded, every view takes the slow corner's clock-to-output.
+# The memories have no view at -40 C, so their -55 C view stands in at the fast corner.
+set memory_corner [string map {m40C m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+foreach macro $macros {
+  read_liberty $platform/lib/${macro}_$memory_corner.lib
+}
+read_db $::env(INPUT_DB)
+
+set partition_views 1
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+file mkdir $view_dir
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+
+if {[string match slow* $corner]} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}

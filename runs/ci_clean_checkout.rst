@@ -1,0 +1,34 @@
+ci-clean-checkout
+=================
+
+``make ci`` was run in a fresh clone of 726fa25 with the flow changes of this
+round laid over it and no build folder, with four threads a tool run. Every
+part runs even when an earlier one fails, and ``make ci`` prints each part's
+time and fails at the end if any part failed.
+
+============= ============================================================= ========= ========
+part          what it runs                                                  result    time (s)
+============= ============================================================= ========= ========
+ci-flow       platform copy, partition synthesis, floorplan, scan swap,     passed    28
+              grid, global placement with its guards, equivalence of that
+              netlist, repair and detailed placement, floorplan check and
+              its fault test
+ci-top        partition views (three corners), top synthesis, floorplan,    passed    33
+              grid and placement
+ci-early      ``signoff run --early`` on both placed DEFs                   failed    1
+ci-bench      ``signoff run --only lock,design,bench,mutants`` on both      failed    0
+              levels
+============= ============================================================= ========= ========
+
+The last two parts fail because ``signoff/sfs_search.toml`` and
+``signoff/firenzo_sfs.toml`` do not exist yet, and signoff stops with an
+error that make passes on::
+
+    make[1]: *** [Makefile:120: search-early] Error 2
+    ci: ci-early FAILED in 1 s
+
+With configurations written for the trial the early runs took 11 s on the
+partition and 34 s on the top, both PARTIAL. The bench and mutant runs have not
+been timed, since neither level has its configuration. The flow parts take
+about one minute together, so the 20 minute aim leaves the bench and mutants
+about 18 minutes.

@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the
+setup uncertainty of each clock, estimated from placement. The commit is the
+one the run started from, and "+ tree" means that the run also had
+uncommitted changes to the flow. Neither level has a clock tree or detailed
+routing yet, so hold is given only as read and DRC was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - search-east-pins
+     - 726fa25 + tree
+     - placement
+     - fast +1.073, half +1.669, quarter +1.784
+     - 0
+     - -0.489 (half)
+     - 4 edges, none real
+     - not run
+     - 348,000
+   * - top-partition-views-1
+     - 726fa25 + tree
+     - placement
+     - fast -1.072, ring -4.335
+     - -2,226
+     - -0.546 (half)
+     - not run
+     - not run
+     - 607,938
+   * - top-partition-views-2
+     - 726fa25 + tree
+     - placement
+     - ring -0.216
+     - -0.216
+     - -0.475 (half)
+     - not run
+     - not run
+     - not kept
+   * - top-partition-views-3
+     - 726fa25 + tree
+     - placement
+     - fast +0.609, half +1.078, quarter +0.940, ring +13.64
+     - 0
+     - -0.617 (half)
+     - 875 edges, none real
+     - not run
+     - 600,657
+
+Area is the placed standard-cell area without the macros. Each run has a
+record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
+(the three top runs) and ``ci_clean_checkout.rst``.
