@@ -1,0 +1,86 @@
+include = "signoff/firenzo_sfs.limits.toml"
+design = "designs/firenzo_sfs.json"
+
+[files]
+synth = "build/firenzo_sfs/synth.v"
+def = "build/firenzo_sfs/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/firenzo_sfs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/firenzo_sfs.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+[[macro]]
+name = "sfs_search"
+lef = "build/sfs_search/views/sfs_search.lef"
+lib = { slow = "build/sfs_search/views/sfs_search_slow_1p08V_125C.lib", typical = "build/sfs_search/views/sfs_search_typ_1p20V_25C.lib", fast = "build/sfs_search/views/sfs_search_fast_1p32V_m40C.lib" }
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "scan"
+reason = "scan chains stitched in layout"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_scan"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "clk_quarter_out"
+modes = ["func"]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "hop_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "report_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_quarter_out"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,65 @@
+include = "signoff/sfs_search.limits.toml"
+design = "designs/sfs_search.json"
+
+[files]
+synth = "build/sfs_search/synth.v"
+def = "build/sfs_search/5_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sfs_search_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sfs_search_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# The top's memory, met only in the bench around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "scan"
+reason = "scan chains stitched in layout"
+
+[[timing.port]]
+name = "sample_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_slgcp_1"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
