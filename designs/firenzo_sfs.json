@@ -79,7 +79,9 @@
    "+test=overlap",
    "+test=reports",
    "+test=reset_fast",
-   "+test=reset_ring"
+   "+test=reset_ring",
+   "+test=sffi",
+   "+test=ring"
   ]
  },
  "spec": "doc/interface.rst",

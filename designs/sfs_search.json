@@ -73,7 +73,9 @@
    "+test=overlap",
    "+test=reports",
    "+test=reset_fast",
-   "+test=reset_ring"
+   "+test=reset_ring",
+   "+test=sffi",
+   "+test=ring"
   ],
   "instance": "dut.u_search0"
  },

@@ -72,6 +72,7 @@ class RingOperation:
     settings: int = 0
     chained: bool = False
     length: int = 2
+    following: object = None
 
 
 @dataclass
@@ -122,8 +123,9 @@ class Case:
         data = (self.rng.choice([-1, 1], model.SAMPLES) + 1j * self.rng.choice([-1, 1], model.SAMPLES)) / np.sqrt(2)
         if offset is not None:
             chips = self.chip_sequence(chip_seed)
-            data[offset:offset + model.CHIPS] = 1 - 2 * chips
-            room = min(model.SFFI_SYMBOLS, model.SAMPLES - offset - model.CHIPS)
+            # Past offset 768 the start of superframe wraps round the end of the bank, as the replay sees it
+            data[(offset + np.arange(model.CHIPS)) % model.SAMPLES] = 1 - 2 * chips
+            room = max(0, min(model.SFFI_SYMBOLS, model.SAMPLES - offset - model.CHIPS))
             signs = [1 - 2 * (bin(row & n).count("1") & 1) for n in range(room)]
             data[offset + model.CHIPS:offset + model.CHIPS + room] = signs
         if phase is None:
@@ -169,17 +171,20 @@ class Case:
         self.intents.append((marker.ident, fields))
 
     def check_intents(self):
-        positions = {"hypothesis": (51, 49), "offset": (48, 39), "sffi": (38, 38), "locked": (32, 32), "kind": (63, 62)}
+        positions = {"hypothesis": (51, 49), "offset": (48, 39), "sffi": (38, 38), "row": (37, 33), "locked": (32, 32),
+                     "kind": (63, 62)}
         for ident, fields in self.intents:
             found = [e for e in self.expected if e[1] == ident]
             if not found:
                 raise ValueError(f"{self.name}: dwell {ident} has no record")
             carrier, dwell, flags, mask, value = found[0]
             for name, wanted in fields.items():
-                high, low = positions[name]
+                excluded = name.startswith("not_")
+                high, low = positions[name.removeprefix("not_")]
                 width = (1 << (high - low + 1)) - 1
-                if (mask >> low) & width != width or (value >> low) & width != wanted:
-                    raise ValueError(f"{self.name}: dwell {ident} {name} is {(value >> low) & width}, meant {wanted}")
+                if (mask >> low) & width != width or ((value >> low) & width == wanted) != (not excluded):
+                    meant = f"not {wanted}" if excluded else wanted
+                    raise ValueError(f"{self.name}: dwell {ident} {name} is {(value >> low) & width}, meant {meant}")
 
     def hop(self, time, carrier, beam, junk=None):
         if junk is None:
@@ -193,8 +198,8 @@ class Case:
     def stray(self, carrier, time, count):
         self.strays.append((time, carrier, count))
 
-    def ring_load(self, time, settings, chained=False):
-        self.ring.append(RingOperation("load", time, settings, chained))
+    def ring_load(self, time, settings, chained=False, following=None):
+        self.ring.append(RingOperation("load", time, settings, chained, following=following))
 
     def ring_reset(self, time, length=2, chained=False):
         self.ring.append(RingOperation("reset", time, chained=chained, length=length))
@@ -292,8 +297,10 @@ class Case:
             rows.append((time, 0, time, OP_READY, level | int(capacity) << 2 | int(drain) << 3))
         for operation in self.ring:
             if operation.kind == "load":
+                following = operation.following
                 rows.append((operation.time, 0, operation.time, OP_RING_LOAD,
-                             operation.settings | int(operation.chained) << 8))
+                             operation.settings | int(operation.chained) << 8
+                             | int(following is not None) << 9 | (following or 0) << 16))
             elif not any(r.both and r.time == operation.time for r in self.resets):
                 rows.append((operation.time, 0, operation.time, OP_RING_RESET,
                              operation.length | int(operation.chained) << 8))
@@ -648,7 +655,73 @@ def reset_ring(taps):
     return case
 
 
-SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring]
+def sffi(taps):
+    """SFFI rows sent clean, and peaks at the last offsets of the replay and of the peak search."""
+    case = Case("sffi", taps, 17)
+    begin(case)
+    case.set_ready(0, 1)
+
+    # Rows at the window centre, two of them with a little noise, then the offset limits
+    plans = [(300, 16, 0.0), (120, 0, 0.0), (480, 1, 1.0), (650, 31, 1.0),
+             (736, 9, 0.0), (737, 31, 0.0), (768, 16, 0.0), (800, 16, 0.0)]
+    for index, (offset, row, noise_level) in enumerate(plans):
+        carrier = index % 4
+        time = START + (index // 4) * SPACING + carrier * 1000
+        block = case.add_block(offset, 0, row=row, noise=noise_level)
+        marker = case.dwell(carrier, time, block, 0x30 + index)
+        if offset <= model.SFFI_LAST_OFFSET:
+            case.intend(marker, offset=offset, sffi=1, row=row)
+        elif offset <= model.PEAK_LAST_OFFSET:
+            case.intend(marker, offset=offset, sffi=0, row=0)
+        else:
+            case.intend(marker, not_offset=offset)
+    return case
+
+
+def ring(taps):
+    """Loads that carry the next block's settings through Firenzo, one of them during searches."""
+    case = Case("ring", taps, 18)
+    case.set_ready(0, 1)
+    first = case.add_settings(1, lock_threshold=30000, window_step=2000, miss_limit=3, loop_shift=3)
+    first_next = case.add_settings(5, lock_threshold=-1234, window_step=0xABC, miss_limit=9, loop_shift=6)
+    second = case.add_settings(3, lock_threshold=2000, window_step=3500, miss_limit=1, loop_shift=1)
+    second_next = case.add_settings(6, lock_threshold=0x5A5A, window_step=0x3C3, miss_limit=12, loop_shift=10)
+
+    # First pair: no peak reaches the threshold, and the step puts the carrier on hypothesis 6
+    case.ring_load(40, first, following=first_next)
+    time = 6000
+    for carrier in range(4):
+        frequency = sector_frequency(case, 6, step=2000)
+        marker = case.dwell(carrier, time + carrier * 1000, signal(case, frequency, chip_seed=1), 0x40 + carrier)
+        case.intend(marker, hypothesis=6, locked=0)
+
+    # Second pair: hits lock, the loop shift halves the second correction, one miss ends lock
+    time = 44000
+    case.ring_load(time, second, following=second_next)
+    time += 6000
+    frequency = sector_frequency(case, 1, step=3500)
+    case.intend(case.dwell(0, time, signal(case, frequency, chip_seed=3), 0x50), hypothesis=1, locked=1)
+    case.intend(case.dwell(1, time + 1000, signal(case, frequency, chip_seed=3), 0x51), hypothesis=1, locked=1)
+    case.intend(case.dwell(2, time + 2000, signal(case, sector_frequency(case, 7, step=3500), chip_seed=3), 0x52),
+                hypothesis=7, locked=1)
+    case.intend(case.dwell(3, time + 3000, noise(case), 0x53), locked=0)
+    time += SPACING
+    case.intend(case.dwell(0, time, signal(case, frequency + 100, chip_seed=3), 0x50), hypothesis=4, locked=1)
+    case.intend(case.dwell(1, time + 1000, noise(case), 0x51), locked=0)
+
+    # A load in the middle of two searches, then a dwell under the first pair again
+    time += SPACING
+    for carrier in (2, 3):
+        case.dwell(carrier, time + carrier * 1000, signal(case, sector_frequency(case, 2, step=3500), chip_seed=3),
+                   0x60 + carrier)
+    case.ring_load(time + 18000, first, following=second_next)
+    time += SPACING + 5000
+    marker = case.dwell(0, time, signal(case, sector_frequency(case, 6, step=2000), chip_seed=1), 0x70)
+    case.intend(marker, hypothesis=6, locked=0)
+    return case
+
+
+SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring, sffi, ring]
 
 
 def build(arguments):

@@ -195,7 +195,7 @@ class System:
             if operation.kind == "reset":
                 previous_end = start + (operation.length + 2) * RING_EDGE
             else:
-                previous_end = start + RING_SHIFT + RING_EDGE
+                previous_end = start + self.shift_length(operation) + RING_EDGE
             timed.append((operation, start))
         resets = [start for operation, start in timed if operation.kind == "reset"]
         changes = [(0, model.Settings())]
@@ -203,13 +203,18 @@ class System:
             if operation.kind == "reset":
                 changes.append((int(start) + self.draw("settings"), model.Settings()))
                 continue
-            load_edge = start + RING_SHIFT
+            load_edge = start + self.shift_length(operation)
             effective = int(load_edge) + self.draw("settings")
             # A reset during the shift or the transfer into clk_quarter leaves zero settings
             if any(start <= reset <= effective for reset in resets):
                 continue
             changes.append((effective, self.case.settings[operation.settings]))
         self.settings = sorted(changes, key=lambda change: change[0])
+
+    @staticmethod
+    def shift_length(operation):
+        # A load for the next block as well shifts its 292 bits through Firenzo first
+        return RING_SHIFT * (1 if operation.following is None else 2)
 
     def settings_at(self, time):
         current = self.settings[0][1]

@@ -505,6 +505,10 @@ module firenzo_sfs_tb;
       fail($sformatf("%0d more records counted as dropped than were expected", drop_budget - remaining));
     if (capacity_armed)
       fail("the report memory never dropped a record");
+    if (next_pending > 0)
+      fail($sformatf("%0d loads never reached the next block", next_pending));
+    if (next_loads > 0)
+      $display("next block loaded and checked %0d times", next_loads);
     if (search_figure > 0)
       $display("FIGURE search_cycles %0d", search_figure);
     if (dwell_figure > 0)
@@ -727,7 +731,41 @@ module firenzo_sfs_tb;
   int ring_state;
   int ring_bit;
   int ring_settings;
+  int ring_following;
+  int ring_length;
   int ring_count;
+
+  // Next block of the ring, a plain segment with its own output registers
+  logic [291:0] next_segment;
+  logic [291:0] next_settings;
+  logic [291:0] next_expected [MAX_RING_OPS];
+  logic next_out_data;
+  logic next_out_load;
+  logic next_captured;
+  int next_pending;
+  int next_loads;
+
+  initial begin
+    next_pending = 0;
+    next_loads = 0;
+  end
+
+  always @(posedge clk_ring or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      next_segment <= '0;
+      next_settings <= '0;
+      next_out_data <= 1'b0;
+      next_out_load <= 1'b0;
+      next_captured <= 1'b0;
+    end else begin
+      next_segment <= {ring_out_data, next_segment[291:1]};
+      next_out_data <= next_segment[0];
+      next_out_load <= ring_out_load;
+      next_captured <= next_out_load;
+      if (next_out_load)
+        next_settings <= next_segment;
+    end
+  end
 
   localparam int RING_IDLE = 0;
   localparam int RING_LOAD = 1;
@@ -745,6 +783,8 @@ module firenzo_sfs_tb;
     ring_state = RING_RESET;
     ring_bit = 0;
     ring_settings = 0;
+    ring_following = -1;
+    ring_length = 292;
     ring_count = 2;
   end
 
@@ -775,6 +815,13 @@ module firenzo_sfs_tb;
       ring_segment = {ring_in_data, ring_segment[291:1]};
     end
     ring_low_seen = 1'b0;
+    if (next_captured && next_pending > 0) begin
+      if (next_settings !== next_expected[next_loads % MAX_RING_OPS])
+        fail($sformatf("next block's settings %073h, expected %073h", next_settings,
+                       next_expected[next_loads % MAX_RING_OPS]));
+      next_pending--;
+      next_loads++;
+    end
     if (ring_out_data !== ring_model_data || ring_out_load !== ring_model_load)
       fail($sformatf("ring output %b%b, expected %b%b", ring_out_data, ring_out_load, ring_model_data,
                      ring_model_load));
@@ -802,6 +849,12 @@ module firenzo_sfs_tb;
               ring_state = RING_LOAD;
               ring_bit = 0;
               ring_settings = argument & 8'hFF;
+              ring_following = argument[9] ? (argument >> 16) & 8'hFF : -1;
+              ring_length = argument[9] ? 2 * 292 : 292;
+              if (argument[9]) begin
+                next_expected[(next_loads + next_pending) % MAX_RING_OPS] = settings[ring_following];
+                next_pending++;
+              end
               again = 1'b1;
             end else begin
               ring_state = RING_RESET;
@@ -812,12 +865,16 @@ module firenzo_sfs_tb;
           end
         end
         RING_LOAD: begin
-          if (ring_bit == 292) begin
+          if (ring_bit == ring_length) begin
             ring_state = RING_IDLE;
             again = 1'b1;
           end else begin
-            ring_in_data = settings[ring_settings][ring_bit];
-            ring_in_load = ring_bit == 291;
+            // The next block's bits go first, so that they have passed through Firenzo at the load
+            if (ring_bit < ring_length - 292)
+              ring_in_data = settings[ring_following][ring_bit];
+            else
+              ring_in_data = settings[ring_settings][ring_bit - (ring_length - 292)];
+            ring_in_load = ring_bit == ring_length - 1;
             ring_bit++;
           end
         end
