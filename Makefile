@@ -7,8 +7,8 @@ PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
 .PHONY: ci ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
-        search-gplace search-place search-views search-equivalence search-early check-floorplan \
-        check-floorplan-fault search-clean FORCE
+        search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
+        search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
 # A step reruns only when the content of its inputs changes: its key file is rewritten only then,
 # so make sees a new date only then. The tool versions are part of every key.
@@ -91,7 +91,61 @@ $(SEARCH)/5_place.odb: $(SEARCH)/5_place.key
 	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/4_gplace.odb \
 	  $(call layout_stage,$(SEARCH_FLOW)/place.tcl,$(SEARCH)/5_place.log)
 
-# Abstract and timing views for the top, one corner a session
+$(SEARCH)/6_cts.key: $(SEARCH)/5_place.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/cts.tcl flow/common/clocks.tcl \
+                     flow/common/reports.tcl flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/6_cts.odb: $(SEARCH)/6_cts.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/5_place.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/cts.tcl,$(SEARCH)/6_cts.log)
+
+$(SEARCH)/7_groute.key: $(SEARCH)/6_cts.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/global_route.tcl flow/common/clocks.tcl \
+                        flow/common/reports.tcl flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/7_groute.odb: $(SEARCH)/7_groute.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/6_cts.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/global_route.tcl,$(SEARCH)/7_groute.log)
+
+$(SEARCH)/8_route.key: $(SEARCH)/7_groute.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/route.tcl flow/common/reports.tcl \
+                       flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/8_route.odb: $(SEARCH)/8_route.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/7_groute.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/route.tcl,$(SEARCH)/8_route.log)
+
+$(SEARCH)/final.key: $(SEARCH)/8_route.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/final.tcl flow/common/clocks.tcl \
+                     flow/common/reports.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/final.odb: $(SEARCH)/final.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/8_route.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/final.tcl,$(SEARCH)/9_final.log)
+
+# GDS: the routed DEF with the kit's cell and memory layouts
+SEARCH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SEARCH_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+$(SEARCH)/gds.key: $(SEARCH)/final.odb flow/common/merge_gds.py $(PLATFORM_STAMP) FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/final.gds: $(SEARCH)/gds.key
+	klayout -zz -r flow/common/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(SEARCH_LEFS)" -rd layouts="$(SEARCH_LAYOUTS)" -rd input=$(SEARCH)/final.def -rd top=sfs_search \
+	  -rd out=$@.tmp > $(SEARCH)/gds.log 2>&1 || { cat $(SEARCH)/gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@cat $(SEARCH)/gds.log
+
+search-cts: $(SEARCH)/6_cts.odb
+search-groute: $(SEARCH)/7_groute.odb
+search-route: $(SEARCH)/8_route.odb
+search-gds: $(SEARCH)/final.gds
+search-final: $(SEARCH)/final.odb $(SEARCH)/final.gds $(SEARCH)/synth.v
+
+# Abstract and timing views for the top, one corner a session.
+# Once the partition has been routed in this build tree, the views follow the routed database.
 SEARCH_VIEWS   := $(SEARCH)/views
 SEARCH_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -99,12 +153,14 @@ SEARCH_LIBS    := $(foreach corner,$(SEARCH_CORNERS),$(SEARCH_VIEWS)/sfs_search_
 
 search-views: $(SEARCH_LIBS) $(SEARCH_VIEWS)/sfs_search.lef
 
-$(SEARCH)/6_views.key: $(SEARCH)/5_place.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/views.tcl FORCE
+SEARCH_VIEW_DB := $(if $(wildcard $(SEARCH)/final.odb),$(SEARCH)/final.odb,$(SEARCH)/5_place.odb)
+
+$(SEARCH)/views.key: $(SEARCH_VIEW_DB) $(SEARCH_COMMON) $(SEARCH_FLOW)/views.tcl flow/common/clocks.tcl FORCE
 	$(call content_key,$^)
 
-$(SEARCH_VIEWS)/sfs_search_%.lib: $(SEARCH)/6_views.key
-	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/5_place.odb VIEW_CORNER=$* VIEW_DIR=$(SEARCH_VIEWS) \
-	  $(call layout_stage,$(SEARCH_FLOW)/views.tcl,$(SEARCH)/6_views_$*.log)
+$(SEARCH_VIEWS)/sfs_search_%.lib: $(SEARCH)/views.key
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH_VIEW_DB) VIEW_CORNER=$* VIEW_DIR=$(SEARCH_VIEWS) \
+	  $(call layout_stage,$(SEARCH_FLOW)/views.tcl,$(SEARCH)/views_$*.log)
 
 # The slow corner's session also writes the abstract
 $(SEARCH_VIEWS)/sfs_search.lef: $(SEARCH_VIEWS)/sfs_search_slow_1p08V_125C.lib ;

@@ -64,12 +64,22 @@ set_input_delay {*}[at_mean_arrival clk_fast] -min 0.0 $sample_ports
 # Quarter-rate interface
 # Registered at both ends. The top keeps 15 ns of the period for its register and the repeated wire
 # across the band, so the partition has 22.22 - 0.667 - 15 = 6.55 ns from its register to the pin.
-set quarter_inputs [get_ports {window_valid window_bank window_freq[*] window_step[*] window_beam[*] ref_chips[*]}]
+set quarter_inputs [get_ports {window_valid window_bank window_freq[*] window_step[*] ref_chips[*]}]
 set quarter_outputs [get_ports {dwell_start dwell_cancel dwell_bank window_ready ref_pass[*] peak_* sffi_* status[*]}]
 set_input_delay  {*}[at_mean_arrival clk_quarter] -max 15.0 $quarter_inputs
 set_input_delay  {*}[at_mean_arrival clk_quarter] -min 0.0  $quarter_inputs
+
+# The outputs must also hold in shift mode, which times them against the mean arrival of every
+# register on clk_scan with 0.1 ns more hold uncertainty. That mean lies up to 0.1 ns after the
+# clk_quarter registers at the fast corner, so the outputs hold 0.2 ns past this level's mean.
+set output_hold 0.2
 set_output_delay {*}[at_mean_arrival clk_quarter] -max 15.0 $quarter_outputs
-set_output_delay {*}[at_mean_arrival clk_quarter] -min 0.0  $quarter_outputs
+set_output_delay {*}[at_mean_arrival clk_quarter] -min [expr {-$output_hold}] $quarter_outputs
+
+# The search does not read the beam number, so window_beam has no register to take a mean arrival
+# from. With a reference pin the timer would count each of these ports as an unconstrained endpoint.
+set_input_delay -clock clk_quarter -max 15.0 [get_ports {window_beam[*]}]
+set_input_delay -clock clk_quarter -min 0.0  [get_ports {window_beam[*]}]
 
 # Test ports
 # In the flow test_mode and scan_en stay free and are timed on clk_fast, so that shift paths get hold
@@ -78,7 +88,7 @@ set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}[at_mean_arrival clk_fast] -max 1.0 $test_inputs
 set_input_delay  {*}[at_mean_arrival clk_fast] -min 0.0 $test_inputs
 set_output_delay {*}[at_mean_arrival clk_fast] -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_fast] -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_fast] -min [expr {-$output_hold}] [get_ports {scan_out[*]}]
 
 # Reset
 # The delay of 0 only anchors rst_n to a clock, since the bound below takes the place of its

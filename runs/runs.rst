@@ -1,12 +1,14 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) with ideal clocks, scan flops, clock gates, 5% OCV and the
-setup uncertainty of each clock, estimated from placement. The commit is the
-one the run started from, and "+ tree" means that the run also had
-uncommitted changes to the flow. Neither level has a clock tree or detailed
-routing yet, so hold is given only as read and DRC was not run.
+Each row is one run that decided something. Setup is at the slow corner
+(1.08 V, 125 C) with scan flops, clock gates, 5% OCV and the setup
+uncertainty of each clock. The commit is the one the run started from, and
+"+ tree" means that the run also had uncommitted changes to the flow. Placed
+runs have ideal clocks and estimated wires, and their hold is given only as
+read. Routed runs have propagated clocks and extracted wires, their hold is at
+the fast corner (1.32 V, -40 C), and DRC is the router's own checker. The top
+has no clock tree or detailed routing yet.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +58,26 @@ routing yet, so hold is given only as read and DRC was not run.
      - 875 edges, none real
      - not run
      - 600,657
+   * - search-route-1
+     - 38142f4 + tree
+     - routed
+     - fast +0.913, half +1.544, quarter +1.376
+     - 0
+     - +0.119 (quarter)
+     - 0
+     - 0
+     - 361,790
+   * - search-route-2
+     - 38142f4 + tree
+     - routed, GDS
+     - fast +0.963, half +1.659, quarter +1.779
+     - 0
+     - +0.111 (quarter)
+     - 0
+     - 0
+     - 362,570
 
-Area is the placed standard-cell area without the macros. Each run has a
+Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
-(the three top runs) and ``ci_clean_checkout.rst``.
+(the three top runs), ``ci_clean_checkout.rst`` and ``search_route.rst`` (the
+two routed runs).

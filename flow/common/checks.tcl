@@ -59,3 +59,11 @@ proc require_grid {} {
     check_power_grid -net $net
   }
 }
+
+# Markers in a report of the router's checker
+proc router_violations {file} {
+  set handle [open $file]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}

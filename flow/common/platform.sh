@@ -16,7 +16,7 @@ cp "$orfs/gds/sg13g2_stdcell.gds" "$dest.tmp/gds/"
 for corner in $corners; do
   cp "$orfs/lib/sg13g2_stdcell_$corner.lib" "$dest.tmp/lib/"
 done
-cp "$orfs/setRC.tcl" "$orfs/rcx_patterns.rules" "$orfs/sg13g2.lyt" "$orfs/sg13g2.lyp" "$dest.tmp/"
+cp "$orfs/setRC.tcl" "$orfs/rcx_patterns.rules" "$orfs/sg13g2.lyt" "$orfs/sg13g2.lyp" "$orfs/sg13g2.map" "$dest.tmp/"
 
 # Memory views keep the kit's names, so their fast view stays the one at -55 C
 for macro in $macros; do

@@ -1,9 +1,10 @@
 # Stage reports: slack by clock, hold, area and cell counts
 
-proc clock_slack {clock delay} {
+proc clock_slack {clock delay {corner ""}} {
   set worst ""
   set total 0.0
-  foreach path [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+  set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  foreach path [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack {*}$scene] {
     set slack [$path slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
     if {$slack < 0} { set total [expr {$total + $slack}] }
@@ -25,6 +26,17 @@ proc report_stage {name} {
     lassign [clock_slack $clock_name max] setup_wns setup_tns
     lassign [clock_slack $clock_name min] hold_wns hold_tns
     puts $out [format "%-14s %9s %11s %9s %11s" $clock_name $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+  # After the tree each corner is shown alone, since setup binds at the slow one and hold at the fast one
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+      foreach clock [get_clocks *] {
+        set clock_name [get_name $clock]
+        lassign [clock_slack $clock_name max $corner] setup_wns setup_tns
+        lassign [clock_slack $clock_name min $corner] hold_wns hold_tns
+        puts $out [format "%-14s %9s %11s %9s %11s  %s" $clock_name $setup_wns $setup_tns $hold_wns $hold_tns $corner]
+      }
+    }
   }
   foreach group {asynchronous} {
     lassign [clock_slack $group max] setup_wns setup_tns

@@ -47,3 +47,25 @@ set scan_buffer      sg13g2_buf_2
 # Placement
 set place_density 0.60
 set setup_margin  0.0
+
+# Clock trees
+# IHP's fanout limit of 8 holds on clock nets too, so no leaf cluster may be larger. The skew bound
+# keeps room within the 0.5 ns allowed between clk_fast and a divided clock at crossing registers.
+set tree_clocks       {clk_fast clk_half clk_quarter}
+set tree_cluster_size 8
+set tree_max_skew     0.25
+set tree_max_slew     0.25
+set tree_buffer       sg13g2_buf_8
+
+# Timing repair
+# The memories' input hold needs this margin over the estimate to survive extraction
+set hold_margin 0.1
+
+# Routing repair and fill
+set antenna_diode  sg13g2_antennanp
+set antenna_margin 30
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Reports
+set corner_names    {slow fast}
+set crossing_clocks {clk_fast clk_half clk_half clk_fast clk_fast clk_quarter clk_quarter clk_fast}

@@ -10,6 +10,12 @@ source flow/common/checks.tcl
 estimate_parasitics -placement
 report_stage 5_place_start
 
+# Port buffers
+# Every port that switches gets a buffer of its own, which the later repairs keep, so that no port
+# meets logic or a register pin directly.
+set_opt_config -keep_port_buffers 1
+buffer_ports
+
 # Repair
 # Only setup is repaired here. Hold needs the clock tree, and the memories' large hold times would
 # otherwise draw delay cells that the tree makes useless.

@@ -1,0 +1,44 @@
+# sfs_search fill and detailed routing
+
+source flow/sfs_search/config.tcl
+set clock_tree_built 1
+source flow/common/load.tcl
+source flow/common/save.tcl
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+
+# Fill
+# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Routes
+set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
+detailed_route {*}$route_args
+
+# Hold after extraction
+# Scan inputs into crossing registers lose most of their hold margin between the global and the
+# extracted routes. The routed repair pads them again, refills the rows and routes what it changed.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin $hold_margin -route_args $route_args
+
+# Checks
+detailed_route -check_only -output_drc $::env(BUILD_DIR)/8_route.drc.rpt
+set drc_count [router_violations $::env(BUILD_DIR)/8_route.drc.rpt]
+set antenna_count [check_antennas -report_file $::env(BUILD_DIR)/8_route.antenna.rpt]
+set wiring_faults [check_wiring]
+puts "route: $drc_count router violations, $antenna_count antenna nets, $wiring_faults wiring faults"
+if {$drc_count || $antenna_count || $wiring_faults} {
+  error "8_route: the routed design is not clean"
+}
+
+# Guards
+# The check of the constraints needs parasitics of some kind, and extraction would drop the router's
+# patches, so it reads the global routes
+estimate_parasitics -global_routing
+require_constrained 8_route
+require_supplies
+require_grid
+
+save_stage 8_route
