@@ -40,8 +40,8 @@ plan and were fixed in the plan before any design work.
      - ``dwell_start`` with ``dwell_bank``, windows held until taken with one
        window register per bank, peaks and SFFI tagged with the bank, and a
        search waits for its bank's window.
-     - dwells run (back-to-back dwells over a search, windows released a quarter
-       cycle apart from the partitions' reset release)
+     - overlap run (back-to-back dwells over a search), reset_fast run (windows
+       after the two levels' reset releases)
    * - A3
      - A beam's state is read before its last update is written. One beam on
        consecutive dwells at the shortest spacing has its window for dwell k+1
@@ -147,7 +147,7 @@ Interface and Search arithmetic.
      - The read waits only behind an earlier dwell of the same carrier on that
        beam. Otherwise the last written state is read, and each dwell's result is
        applied as a correction to the state current at its own update.
-     - workload run (one beam shared by two carriers at once)
+     - shared run (beams shared between carriers, reads behind a pending update)
    * - B3
      - For a peak above offset 736 the SFFI symbols run past the end of the bank
        and the circular replay takes them from the start of the dwell. Above 768
@@ -164,7 +164,7 @@ Interface and Search arithmetic.
      - ``dwell_cancel`` with the bank releases the hold, leaves the state
        unchanged and gives a kind 1 record. Every ``dwell_start`` ends in an
        update or a cancel.
-     - dwells run (a dwell cut short)
+     - overlap and shared runs (a dwell cut short, its beam read again)
    * - B5
      - Resetting the divider's enable counter with ``rst_n`` disturbs
        ``clk_quarter_out`` and the memory clocks, with a runt pulse at assertion
@@ -172,7 +172,9 @@ Interface and Search arithmetic.
      - medium
      - The counter has no reset and runs freely, all four states are legal, and
        simulations start from each state.
-     - random_start run, resets run, four-state reset simulation (not built yet)
+     - reset_fast run (rst_n at each phase of clk_quarter with the divided clocks
+       running on), gate-level runs from random start states in sign-off (not run
+       yet), four-state reset simulation (not built yet)
    * - B6
      - Each block of the ring registered the load once but passed its last
        segment bit on directly. The next block then took its settings one shift
@@ -209,7 +211,7 @@ Cases found while writing the plan
        entry as a cancel does and carries that beam in its kind 2 record
        (Interface, Hop schedule). Until then the processor must reset the block
        after a kind 2 record (Integration notes).
-     - dwells run (dwell overrun), which checks the behaviour as specified today
+     - overlap run (dwell overrun), which checks the behaviour as specified today
    * - C2
      - A cancel before the hop entry breaks the record order. Carrier 0's dwell A
        is cancelled before its entry arrives, carrier 1's dwell B then ends with
@@ -217,9 +219,9 @@ Cases found while writing the plan
        carries the beam, so it can only be written after B's, although Interface
        (Reports) orders records by the end of their dwells.
      - low
-     - Not adopted yet. We propose that a cancelled dwell counts as ended when
-       it takes its entry (Interface, Reports).
-     - dwells run (a dwell cut short before its entry)
+     - A cancelled dwell counts as ended when it takes its entry, so its record
+       follows the records written meanwhile (Interface, Reports).
+     - shared run (a hold behind a cancel), overlap run
    * - C3
      - The partition's domains leave reset out of order. With one synchronizer per
        domain, the clk_fast domain is released after three fast edges and the
@@ -231,8 +233,8 @@ Cases found while writing the plan
      - The synchronizers of a level are chained from clk_quarter to clk_half to
        clk_fast, so the domain that takes the samples leaves reset last (Design
        plan, Resets).
-     - resets run (an access in the first cycle after each reset), random_start
-       run, four-state reset simulation (not built yet)
+     - reset_fast run (a marker in the first cycle in which the partition must
+       store samples), four-state reset simulation (not built yet)
    * - C4
      - Two ring loads close together can tear the settings copy. With
        ``ring_in_load`` high on two consecutive ``clk_ring`` edges, the settings
@@ -241,9 +243,10 @@ Cases found while writing the plan
        cycles (88.9 ns) after it. The copy can then mix bits of both loads.
        Interface gives no spacing between loads.
      - low
-     - Loads are kept at least four ``clk_ring`` cycles apart by the processor
-       (Integration notes). Proposed for Interface (Configuration ring) as well.
-     - ring run (loads a full group apart), no run places loads closer
+     - Loads must be at least four ``clk_ring`` cycles apart (Interface,
+       Configuration ring).
+     - reset_ring run (loads during searches and during the transfer), no run
+       places loads closer
    * - C5
      - The first dwell after ``rst_n`` can exceed the search-cycle limit without a
        slower search. A marker in the first cycle after release fills its bank in
@@ -274,10 +277,11 @@ Cases found while writing the plan
      - ``TAPS`` = 52 needs five passes, which ``ref_pass[1:0]`` cannot name, and
        the package accepts any even value from 32.
      - low
-     - None needed at 64. Every value below 64 also misses the 34,000-cycle target
-       (Design plan, Search time), so only even values from 64 to 96 are useful.
-       Proposed that the package rejects values below 64 as it rejects odd ones.
-     - elaboration check, which today rejects odd values only
+     - Every value below 64 also misses the 34,000-cycle target (Design plan,
+       Search time), so elaboration now rejects values below 64 as it rejects odd
+       ones.
+     - elaboration check (an undefined module named after the rule, seen to stop
+       the simulator and synthesis at 63, 30 and 98)
    * - C9
      - One ``hop_ready`` serves four carriers. If carrier 0 takes no dwells for a
        while and the processor sends it four entries, ``hop_ready`` stays low for
@@ -287,7 +291,7 @@ Cases found while writing the plan
      - None in the design, since a shared ready is specified in Interface (Hop
        schedule). The processor sends a carrier no more entries than it has
        dwells due (Integration notes).
-     - dwells run (hop schedule full)
+     - overlap run (hop schedule full)
    * - C10
      - The clk_fast to clk_quarter crossing has less time than clk_fast to
        clk_half. A path from the packer's registers to the partition's dwell event

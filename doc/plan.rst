@@ -384,6 +384,19 @@ cells, ``TAPS`` moves up to an even value from 86 to 96. If it comes in above,
 ``TAPS`` stays at 64 and the planned size is corrected in the documents.
 Nothing is padded.
 
+The first synthesis of the whole partition (flat, slow corner, commit 726fa25)
+gave 16,466 cells at ``TAPS`` = 64 and 19,387 cells at 86, the smallest
+three-pass value, so ``TAPS`` stays at 64: it lies 534 cells below the
+planned 17,000, and 86 would lie 2,387 above it. After scan insertion and
+placement the partition holds 18,906 instances, buffers and ties included.
+
+========== ========= ============ ========================
+``TAPS``   cells     registers    distance from 17,000
+========== ========= ============ ========================
+64         16,466    3,085        -534
+86         19,387    3,665        +2,387
+========== ========= ============ ========================
+
 Shortest dwell spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -519,6 +532,15 @@ IR drop        2.0%                                         1.0%
 cell limit     34,000                                       26,000
 ============== ============================================ ============================================
 
+The cell limits are the sign-off settings' planned sizes, and synthesis may
+reach 1.5 times them. The requirements estimate 17,000 cells per partition and
+13,000 for the top's own logic. The partition meets its estimate (Search time),
+but the top's first synthesis gave 26,509 cells with 5,704 registers, about
+twice the estimate, so its planned size is corrected here to 26,500. The
+registers are mostly the four streaming Hadamard transforms' delay lines
+(about 1,950 flops), the ring's segment and settings (584) and the per-carrier
+dwell bookkeeping, all of which the function needs.
+
 Timing holds at the slow corner with OCV, and hold is also met at the fast
 corner. The limits also hold the clock periods and uncertainties, the top's
 port budgets and the 34,000-cycle search goal. Utilization, skew, insertion
@@ -537,19 +559,32 @@ which are kept with the runs.
 run             covers
 =============== =====================================================================================
 workload        all four carriers at the shortest dwell spacing, residual frequencies in every
-                hypothesis sector, one beam on consecutive dwells of one carrier and one beam shared
-                by two carriers at once, ``FIGURE search_cycles``, activity for power
-dwells          back-to-back dwells over a search, cancel, overrun, hop schedule empty and full,
-                windows released a quarter cycle apart from the partitions' reset release
-resets          each reset alone in mid-traffic, an access in the first cycle after each reset, both
-                at minimum length alone and together, asserted in each clk_fast cycle of a
-                clk_quarter period
-random_start    the resets at minimum length from a random start state, divider counter in each state
+                hypothesis sector, lock and misses, every beam address bit, ``FIGURE search_cycles``,
+                activity for power
+shared          beams shared between carriers at once, reads held behind a pending update of the same
+                carrier, a hold released by a cancel
+overlap         back-to-back dwells over a search, dwells cut short, overrun, hop schedule empty and
+                full, late and stray samples
 reports         backpressure, full report memory (kind 3), one transfer per ``clk_quarter_out`` cycle
-ring            load and pass-on with a model of the next block, load during a search
-sffi            Hadamard row 16 and other rows, a noise-free SFFI, peaks at offsets 736, 737, 768 and
-                above 768
+reset_fast      ``rst_n`` alone in mid-traffic at each phase of clk_quarter, at the minimum length and
+                longer, a marker in the first cycle in which samples must be stored, entries offered
+                during the reset, a ring load inside a long reset
+reset_ring      ``ring_rst_n`` alone in mid-traffic, loads during searches and during the transfer into
+                clk_quarter, both resets together
+sffi            Hadamard rows 16, 0, 1 and 31 noise-free, peaks at offsets 736, 737, 768 and 800
+ring            one load of Firenzo and a model of the next block with two independent pairs of
+                settings, a load during two searches
 =============== =====================================================================================
+
+The bench cannot see the eighth peak at the top's ports, so it counts the
+search figure from the 1,024th sample to the dwell's record on
+``report_valid``, and only on dwells without an SFFI replay. The figure is
+therefore an upper bound that includes the single SFFI transfer, the loop
+update and the report path (about 240 cycles). The partition's own bench
+counts to the eighth peak at 33,331 cycles.
+
+Random start states are left to sign-off's gate-level runs, which start every
+run from three random states and from all ones.
 
 Other checks are the elaboration failure on an odd ``TAPS``, the RTL assertions
 on revisit distance and offset parity, the lock, design and bench checks of
@@ -557,6 +592,7 @@ sign-off with mutants in CI, the flow through global placement of
 ``sfs_search`` in CI, ``signoff run --early`` per level, the floorplan check
 script and the equivalence of the placed netlist with the RTL.
 
-Clock trees, routing, GDS, full sign-off, flat timing across the hierarchy,
-the crossing arrival report, the scan shift simulation and the four-state reset
+The partition has clock trees, routing and a GDS. The top's clock tree,
+routing and GDS, flat timing across the hierarchy, the crossing arrival report
+as a script of its own, the scan shift simulation and the four-state reset
 simulation are not built yet.

@@ -3,7 +3,8 @@ design = "designs/sfs_search.json"
 
 [files]
 synth = "build/sfs_search/synth.v"
-def = "build/sfs_search/5_place.def"
+def = "build/sfs_search/final.def"
+gds = "build/sfs_search/final.gds"
 
 [[mode]]
 name = "func"
