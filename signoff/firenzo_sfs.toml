@@ -1,6 +1,9 @@
 include = "signoff/firenzo_sfs.limits.toml"
 design = "designs/firenzo_sfs.json"
 
+# clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
+related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
+
 [files]
 synth = "build/firenzo_sfs/synth.v"
 def = "build/firenzo_sfs/placed.def"
@@ -27,7 +30,7 @@ lib = { slow = "build/sfs_search/views/sfs_search_slow_1p08V_125C.lib", typical 
 [[inserted]]
 ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 hold = { scan_en = 0, test_mode = 0 }
-stage = "scan"
+stage = "layout"
 reason = "scan chains stitched in layout"
 
 [[timing.port]]
@@ -84,3 +87,14 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the reset synchronizers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"

@@ -1,6 +1,9 @@
 include = "signoff/sfs_search.limits.toml"
 design = "designs/sfs_search.json"
 
+# clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
+related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
+
 [files]
 synth = "build/sfs_search/synth.v"
 def = "build/sfs_search/final.def"
@@ -26,7 +29,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[inserted]]
 ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 hold = { scan_en = 0, test_mode = 0 }
-stage = "scan"
+stage = "layout"
 reason = "scan chains stitched in layout"
 
 [[timing.port]]
@@ -64,3 +67,18 @@ output_ns = [0.0, 15.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the reset synchronizers"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["window_beam"]
+reason = "the beam number travels with the window for the top's bookkeeping and is not used by the search"

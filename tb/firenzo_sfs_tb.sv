@@ -397,7 +397,11 @@ module firenzo_sfs_tb;
     for (int index = 0; index < MAX_DWELLS; index++)
       fill_end[index] = 0;
 
-    // Both resets from time zero, at their minimum lengths
+    // Both resets from time zero, at their minimum lengths. They fall 1 ps in, so
+    // that an asynchronous clear sees an edge whatever value they start from.
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1ps;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     test_mode = 1'b0;
