@@ -57,9 +57,11 @@ corner. Each model is written in a session of its own with only that corner's
 libraries loaded, because with several corners loaded every view takes the
 slow clock-to-output. The models are written from the flow SDC with its
 drivers left out, since the model would otherwise count a driver into every
-arc. The partition has no clock tree yet, so its views carry ideal internal
-clocks and the full clock-pin load (5.9 pF on ``clk_fast``). Every top timing
-figure that rests on them is an estimate.
+arc. Once the partition is routed the views are written from the routed
+database, so they carry its built trees and extracted wires. Before that they
+come from the placed database, with ideal internal clocks and the full
+clock-pin load (5.9 pF on ``clk_fast``), and every top timing figure that rests
+on them is an estimate.
 
 Top level
 ---------

@@ -76,6 +76,15 @@ has no clock tree or detailed routing yet.
      - 0
      - 0
      - 362,570
+   * - search-signoff
+     - 72d04a2
+     - routed, GDS, whole sign-off
+     - +0.680 (sign-off, all clocks)
+     - 0
+     - +0.018 (shift, fast)
+     - 0
+     - 0
+     - 362,570
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
