@@ -207,10 +207,14 @@ define layout_image
 	  || { tail -20 $(BUILD)/images/$(notdir $(3)).log; exit 1; }
 endef
 
-images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png
+images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png
 
 doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)
+
+doc/images/sfs_search_routed.png: export IMAGE_NETS := 1
+doc/images/sfs_search_routed.png: $(SEARCH)/final.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/final.def,$@,700)
 
 doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(TOP_BUILD)/placed.def,$@,1600)

@@ -5,8 +5,9 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Cells and macros only, since wires and supply straps would hide the placement
+# Placed views show cells and macros only, since wires and supply straps would hide the placement
+set show_signals [expr {[info exists ::env(IMAGE_NETS)] ? "true" : "false"}]
 save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $show_signals] -display_option [list Nets/Clock $show_signals] \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(IMAGE_PNG)
