@@ -6,7 +6,7 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
-.PHONY: ci ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+.PHONY: ci ci-model ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
         search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
         search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
@@ -221,7 +221,7 @@ doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.
 
 # Landing checks
 # Every part runs, so that one failure does not hide the others, and each part's time is printed.
-CI_PARTS := ci-flow ci-top ci-early ci-bench
+CI_PARTS := ci-model ci-flow ci-top ci-early ci-bench
 
 ci:
 	@failed=""; \
@@ -232,6 +232,11 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
+# The model's own tests, and the committed cases against a fresh generation
+ci-model:
+	python3 model/test_sfs_model.py
+	python3 model/sfs_cases.py --check
+
 ci-flow: search-gplace search-equivalence search-place check-floorplan check-floorplan-fault
 
 ci-top: search-views top-place
@@ -241,10 +246,10 @@ ci-early: search-early top-early
 ci-bench: search-bench top-bench
 
 search-bench:
-	signoff run signoff/sfs_search.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/sfs_search.bench
+	signoff run signoff/sfs_search.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sfs_search.bench
 
 top-bench:
-	signoff run signoff/firenzo_sfs.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/firenzo_sfs.bench
+	signoff run signoff/firenzo_sfs.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/firenzo_sfs.bench
 
 search-clean:
 	rm -rf $(SEARCH)
