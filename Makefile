@@ -6,7 +6,7 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
-.PHONY: ci ci-model ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+.PHONY: ci ci-model reset-x ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
         search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
         search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
@@ -221,7 +221,7 @@ doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.
 
 # Landing checks
 # Every part runs, so that one failure does not hide the others, and each part's time is printed.
-CI_PARTS := ci-model ci-flow ci-top ci-early ci-bench
+CI_PARTS := ci-model reset-x ci-flow ci-top ci-early ci-bench
 
 ci:
 	@failed=""; \
@@ -231,6 +231,21 @@ ci:
 	  echo "ci: $$part $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+
+# Four-state reset check from each start of the divider, and once on a copy of the RTL whose hop
+# schedule counters lose their reset, which it must fail
+reset-x:
+	for seed in 1 2 3 4; do \
+	  tools/reset_x.sh $(BUILD)/reset_x/seed$$seed $$seed > $(BUILD)/reset_x/seed$$seed.log 2>&1 \
+	    || { tail -5 $(BUILD)/reset_x/seed$$seed.log; exit 1; }; \
+	  tail -1 $(BUILD)/reset_x/seed$$seed.log; \
+	done
+	rm -rf $(BUILD)/reset_x/fault_rtl && mkdir -p $(BUILD)/reset_x/fault_rtl && cp rtl/* $(BUILD)/reset_x/fault_rtl/
+	sed -i '/count\[c\] *<= 3.d0;/d' $(BUILD)/reset_x/fault_rtl/sfs_hop_sequencer.v
+	@if tools/reset_x.sh $(BUILD)/reset_x/fault 1 $(BUILD)/reset_x/fault_rtl > $(BUILD)/reset_x/fault.log 2>&1; then \
+	  echo "reset-x passed RTL with unreset schedule counters"; exit 1; fi
+	@grep -q "unknown control output" $(BUILD)/reset_x/fault.log || { tail -5 $(BUILD)/reset_x/fault.log; exit 1; }
+	@echo "reset-x failed the RTL with unreset schedule counters, as it must"
 
 # The model's own tests, and the committed cases against a fresh generation
 ci-model:
