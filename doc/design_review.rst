@@ -174,7 +174,7 @@ Interface and Search arithmetic.
        simulations start from each state.
      - reset_fast run (rst_n at each phase of clk_quarter with the divided clocks
        running on), gate-level runs from random start states in sign-off (not run
-       yet), four-state reset simulation (not built yet)
+       yet), four-state reset check (``make reset-x``)
    * - B6
      - Each block of the ring registered the load once but passed its last
        segment bit on directly. The next block then took its settings one shift
@@ -234,7 +234,7 @@ Cases found while writing the plan
        clk_fast, so the domain that takes the samples leaves reset last (Design
        plan, Resets).
      - reset_fast run (a marker in the first cycle in which the partition must
-       store samples), four-state reset simulation (not built yet)
+       store samples), four-state reset check (``make reset-x``)
    * - C4
      - Two ring loads close together can tear the settings copy. With
        ``ring_in_load`` high on two consecutive ``clk_ring`` edges, the settings

@@ -244,8 +244,9 @@ copy once both are released.
 
 The 2-bit divider counter has no reset. All four of its states are legal and
 the divided clocks keep their period through ``rst_n``. Because an unknown
-counter makes every divided clock unknown, the four-state reset simulation and
-the random-start bench run start from each of the four counter states.
+counter makes every divided clock unknown, the four-state reset check draws
+the counter in two states from four seeds, and sign-off's gate-level runs
+start it from random states.
 
 With ``test_mode`` high every synchronizer output is held inactive, so
 shifting through a synchronizer resets nothing. The reset crossings are
@@ -594,5 +595,11 @@ script and the equivalence of the placed netlist with the RTL.
 
 The partition has clock trees, routing and a GDS. The top's clock tree,
 routing and GDS, flat timing across the hierarchy, the crossing arrival report
-as a script of its own, the scan shift simulation and the four-state reset
-simulation are not built yet.
+as a script of its own and the scan shift simulation are not built yet.
+
+The four-state reset check (``make reset-x``, in CI) runs the RTL in four
+states from the minimum-length resets and fails if any control output of the
+top or of a partition is unknown in the 2,000 clk_fast cycles after release.
+Note that it cannot tell an unknown divider: a 0-to-X step of a gated clock
+counts as a rising edge in simulation, so registers still clock and the
+outputs settle. The divider is therefore drawn in two states.
