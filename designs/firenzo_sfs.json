@@ -81,7 +81,8 @@
    "+test=reset_fast",
    "+test=reset_ring",
    "+test=sffi",
-   "+test=ring"
+   "+test=ring",
+   "+test=directed"
   ]
  },
  "spec": "doc/interface.rst",

@@ -75,7 +75,8 @@
    "+test=reset_fast",
    "+test=reset_ring",
    "+test=sffi",
-   "+test=ring"
+   "+test=ring",
+   "+test=directed"
   ],
   "instance": "dut.u_search0"
  },

@@ -721,7 +721,91 @@ def ring(taps):
     return case
 
 
-SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring, sffi, ring]
+def peak_without_bit_10(sum_i):
+    """The peak search with bit 10 of the held peak lost where an odd offset is compared with it."""
+    held = -32768
+    offset = 0
+    for even in range(0, model.PEAK_LAST_OFFSET + 1, 2):
+        after_even = held
+        if sum_i[even] > held:
+            held, offset, after_even = int(sum_i[even]), even, int(sum_i[even])
+        odd = even + 1
+        compared = model.signed16((after_even & 0xFFFF) & ~0x400)
+        if odd <= model.PEAK_LAST_OFFSET and sum_i[odd] > compared:
+            held, offset = int(sum_i[odd]), odd
+    return offset
+
+
+def twin_block(case, first, second):
+    """Two starts of superframe, the later one at an odd offset and within 1,024 of the first in peak I."""
+    settings = case.settings[0]
+    for amplitude in range(60, 100, 3):
+        for scale in (0.985, 0.98, 0.975, 0.97):
+            phase = case.rng.uniform(0, 2 * np.pi)
+            block = case.add_block(first, 0, amplitude=amplitude, noise=0.5, phase=phase)
+            case.add_block(second, 0, amplitude=amplitude * scale, noise=0.5, phase=phase)
+            echo_i, echo_q = case.blocks.pop()
+            block_i, block_q = case.blocks[block]
+            index = np.arange(second, second + model.CHIPS)
+            block_i[index] = echo_i[index]
+            block_q[index] = echo_q[index]
+            result = case.search(block, 0, settings.window_step, settings.reference)
+            sums = [model.hypothesis_sums(block_i, block_q, (h - 4) * settings.window_step & 0xFFFF,
+                                          settings.reference, case.taps)[0] for h in range(model.HYPOTHESES)]
+            best = sums[result.best.hypothesis]
+            if (result.best.offset == first and best[second] < best[first] and
+                    peak_without_bit_10(best) != first):
+                return block
+            case.blocks.pop()
+    raise ValueError(f"{case.name}: no twin block found")
+
+
+def directed(taps):
+    """A twin peak, rst_n in mid-search, searches without SFFI in both banks, ring_rst_n alone."""
+    case = Case("directed", taps, 19)
+    main = begin(case)
+    case.set_ready(0, 1)
+
+    # The later, odd copy must lose to the first
+    first, second = 100, 401
+    marker = case.dwell(0, START, twin_block(case, first, second), 0x20)
+    case.intend(marker, offset=first)
+
+    # rst_n in the middle of passes 0 and 2, after an odd number of reference loads, then a search of
+    # every carrier that must start again from the first pass
+    base = START + SPACING
+    for round_index, (hypothesis, position) in enumerate(((1, 512), (2, 2560))):
+        frequency = [sector_frequency(case, s) for s in (2, 4, 6, 3)]
+        for carrier in range(4):
+            case.dwell(carrier, base + carrier * 16, signal(case, frequency[carrier]), 0x24 + carrier)
+        reset = base + 1150 + hypothesis * 4196 + position
+        case.fast_reset(reset, round_index)
+        for carrier in range(4):
+            case.dwell(carrier, reset + 3300 + carrier * 1000, signal(case, frequency[carrier]),
+                       0x28 + 4 * round_index + carrier, lead=0)
+        base = reset + 3300 + SPACING + 8000
+
+    # Searches without SFFI in either bank, each with the next dwell already waiting in the other
+    for pair in range(2):
+        for carrier in range(4):
+            frequency = sector_frequency(case, 4)
+            late = case.add_block(int(case.rng.integers(740, 766)), frequency, row=int(case.rng.integers(0, 32)))
+            case.intend(case.dwell(carrier, base + carrier * 1000, late, 0x40 + 4 * pair + carrier), sffi=0)
+            case.dwell(carrier, base + 5000 + carrier * 1000, signal(case, frequency, replay=pair == 1),
+                       0x48 + 4 * pair + carrier)
+        base += 2 * SPACING + 8000
+
+    # ring_rst_n alone clears the settings that the next searches use. The second load of the same
+    # settings leaves the publication toggle where the reset puts it, so only the publication that
+    # follows the reset can bring the cleared settings across.
+    case.ring_load(base - 3000, main)
+    case.ring_reset(base)
+    for carrier in range(4):
+        case.dwell(carrier, base + 3000 + carrier * 1000, signal(case, sector_frequency(case, 4)), 0x34 + carrier)
+    return case
+
+
+SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring, sffi, ring, directed]
 
 
 def build(arguments):
