@@ -7,8 +7,7 @@ uncertainty of each clock. The commit is the one the run started from, and
 "+ tree" means that the run also had uncommitted changes to the flow. Placed
 runs have ideal clocks and estimated wires, and their hold is given only as
 read. Routed runs have propagated clocks and extracted wires, their hold is at
-the fast corner (1.32 V, -40 C), and DRC is the router's own checker. The top
-has no clock tree or detailed routing yet.
+the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +84,27 @@ has no clock tree or detailed routing yet.
      - 0
      - 0
      - 362,570
+   * - top-route-1
+     - 72d04a2 + tree
+     - clock trees
+     - fast +0.299, half +1.423, quarter +1.320
+     - 0
+     - -0.688 (quarter)
+     - not run
+     - not run
+     - 612,854
+   * - top-route-2
+     - 72d04a2 + tree
+     - routed, GDS
+     - fast +0.400, half +0.707, quarter +0.738, ring +11.68
+     - 0
+     - +0.101 (half)
+     - 1,290 edges, none real
+     - 0
+     - 611,848
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
-(the three top runs), ``ci_clean_checkout.rst`` and ``search_route.rst`` (the
-two routed runs).
+(the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
+two routed runs of the partition) and ``top_route.rst`` (the top from placement
+to GDS).

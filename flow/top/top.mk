@@ -21,7 +21,8 @@ TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETL
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
           MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef
 
-.PHONY: top-synth top-floorplan top-grid top-place top-budget top-early top-clean
+.PHONY: top-synth top-floorplan top-grid top-place top-budget top-early top-cts top-groute top-route top-gds \
+        top-final top-clean
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -73,6 +74,63 @@ $(TOP_REPORTS)/track_budget.rst: $(TOP_BUILD)/budget.key
 
 top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/firenzo_sfs.toml --early $(TOP_BUILD)/placed.def --out $(BUILD)/signoff/firenzo_sfs.early
+
+# Stages after placement, at the slow and the fast corner
+TOP_FAST_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(PLATFORM_DIR)/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(SEARCH_VIEWS)/sfs_search_fast_1p32V_m40C.lib
+TOP_LATE       := $(TOP_COMMON) $(TOP_SDC) $(TOP_DIR)/load.tcl $(SEARCH_VIEWS)/sfs_search_fast_1p32V_m40C.lib \
+                  flow/common/reports.tcl flow/common/clocks.tcl
+TOP_LATE_ENV    = $(TOP_ENV) TOP_FAST_LIBS="$(TOP_FAST_LIBS)" BUILD_DIR=$(TOP_REPORTS)
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-groute: $(TOP_BUILD)/groute.odb
+top-route: $(TOP_BUILD)/route.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-final: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/cts.key: $(TOP_BUILD)/placed.odb $(TOP_LATE) $(TOP_DIR)/cts.tcl FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/placed.odb \
+	  $(call layout_stage,$(TOP_DIR)/cts.tcl,$(TOP_BUILD)/cts.log)
+
+$(TOP_BUILD)/groute.key: $(TOP_BUILD)/cts.odb $(TOP_LATE) $(TOP_DIR)/global_route.tcl FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/cts.odb \
+	  $(call layout_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/groute.log)
+
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb $(TOP_LATE) $(TOP_DIR)/route.tcl flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/groute.odb \
+	  $(call layout_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/route.log)
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/route.odb \
+	  $(call layout_stage,$(TOP_DIR)/final.tcl,$(TOP_BUILD)/final.log)
+
+# GDS: the routed DEF with the kit's cells and memories and the routed partition
+TOP_LEFS       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                  $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF)
+TOP_LAYOUTS    := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(TOP_MEMORY).gds \
+                  $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds) $(SEARCH)/final.gds
+
+$(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.odb $(SEARCH)/final.gds flow/common/merge_gds.py $(PLATFORM_STAMP) FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
+	klayout -zz -r flow/common/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd input=$(TOP_BUILD)/final.def -rd top=firenzo_sfs \
+	  -rd out=$@.tmp > $(TOP_BUILD)/gds.log 2>&1 || { cat $(TOP_BUILD)/gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	@cat $(TOP_BUILD)/gds.log
 
 top-clean:
 	rm -rf $(TOP_BUILD)
