@@ -6,7 +6,7 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
-.PHONY: ci ci-model reset-x ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+.PHONY: ci ci-model reset-x scan-shift ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
         search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
         search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
@@ -246,6 +246,18 @@ reset-x:
 	  echo "reset-x passed RTL with unreset schedule counters"; exit 1; fi
 	@grep -q "unknown control output" $(BUILD)/reset_x/fault.log || { tail -5 $(BUILD)/reset_x/fault.log; exit 1; }
 	@echo "reset-x failed the RTL with unreset schedule counters, as it must"
+
+# Scan shift through the four chains of the routed partition, and once through a netlist whose chain 0
+# skips a flop, which it must fail
+scan-shift: $(SEARCH)/final.odb
+	tools/scan_shift.sh $(BUILD)/scan_shift/final $(SEARCH)/final.v $(SEARCH)/4_gplace.log > $(BUILD)/scan_shift/final.log 2>&1 \
+	  || { tail -8 $(BUILD)/scan_shift/final.log; exit 1; }
+	@grep "^chain\|^scan_shift" $(BUILD)/scan_shift/final.log
+	sed 's/chain 0 has \([0-9]*\) flops/chain 0 has 1\1 flops/' $(SEARCH)/4_gplace.log > $(BUILD)/scan_shift/fault_lengths.log
+	@if tools/scan_shift.sh $(BUILD)/scan_shift/fault $(SEARCH)/final.v $(BUILD)/scan_shift/fault_lengths.log \
+	    > $(BUILD)/scan_shift/fault.log 2>&1; then echo "scan-shift passed a wrong chain length"; exit 1; fi
+	@grep -q "bits wrong" $(BUILD)/scan_shift/fault.log || { tail -5 $(BUILD)/scan_shift/fault.log; exit 1; }
+	@echo "scan-shift failed a wrong chain length, as it must"
 
 # The model's own tests, and the committed cases against a fresh generation
 ci-model:
