@@ -6,7 +6,8 @@ related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
 
 [files]
 synth = "build/firenzo_sfs/synth.v"
-def = "build/firenzo_sfs/placed.def"
+def = "build/firenzo_sfs/final.def"
+gds = "build/firenzo_sfs/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,6 +26,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "sfs_search"
 lef = "build/sfs_search/views/sfs_search.lef"
+gds = "build/sfs_search/final.gds"
 lib = { slow = "build/sfs_search/views/sfs_search_slow_1p08V_125C.lib", typical = "build/sfs_search/views/sfs_search_typ_1p20V_25C.lib", fast = "build/sfs_search/views/sfs_search_fast_1p32V_m40C.lib" }
 
 [[inserted]]
