@@ -90,8 +90,9 @@ plan and were fixed in the plan before any design work.
      - medium
      - Scan mux on clk_ring, synchronizer outputs held inactive under
        ``test_mode``, reset crossings declared for the functional mode only.
-     - scan shift simulation through every chain, ring and synchronizers included
-       (not built yet)
+     - scan shift check (``make scan-shift``) through the partition's four
+       chains, synchronizers included; the top's chains with the ring are not
+       shifted yet
    * - A8
      - Too few west-east tracks beside the top memories. In a 200 um band beside
        a 119 um memory about 540 nets cross the busiest cut against 668 gross
@@ -101,7 +102,7 @@ plan and were fixed in the plan before any design work.
        the band height and memory places follow, partition south pins clear of
        the memories.
      - floorplan check script (pin sides, keep-outs), top global route without
-       overflow (not run yet)
+       real overflow (run top-route)
    * - A9
      - Memory hold and crossing margins were understated. Data-in hold is 1.03 ns
        (two-port 512x32) and 1.05 ns (256x64) at the slow corner, not 0.85 ns,
@@ -111,8 +112,8 @@ plan and were fixed in the plan before any design work.
      - Hold per pin from the Liberty views, memory clocks early within the domain
        skew, budgets with the capturing clock's uncertainty and the non-common
        OCV (Design plan, Memory timing and Crossing budgets).
-     - sign-off hold at the slow and fast corners on every memory pin and
-       crossing path (not run yet)
+     - sign-off hold at every corner on the partition's memory pins and crossing
+       paths (run search-signoff); the top's sign-off is run top-signoff
 
 Second review of the plan
 -------------------------
@@ -264,7 +265,7 @@ Cases found while writing the plan
      - low
      - ``VDDARRAY!`` joins VDD in the power grid (Design plan, Memories).
      - unconnected-supply check of the CI flow for ``sfs_search``, sign-off LVS at
-       both levels (not run yet)
+       both levels (partition clean in run search-signoff)
    * - C7
      - The kit's memory views have no fast view at -40 C, only 1.32 V and -55 C,
        while the fast corner is 1.32 V and -40 C.
@@ -272,7 +273,7 @@ Cases found while writing the plan
      - None possible in the kit. The fast corner reads the -55 C memory views, and
        the memory figures at the fast corner come from them (Design plan, Memory
        timing).
-     - sign-off hold at the fast corner (not run yet)
+     - sign-off hold at the fast corner (partition in run search-signoff)
    * - C8
      - ``TAPS`` = 52 needs five passes, which ``ref_pass[1:0]`` cannot name, and
        the package accepts any even value from 32.
@@ -299,8 +300,8 @@ Cases found while writing the plan
        clk_quarter's uncertainty is twice clk_half's.
      - low
      - Budgets for every pair of clocks (Design plan, Crossing budgets).
-     - sign-off setup at the slow corner (not run yet), CI flow through global
-       placement of ``sfs_search``
+     - sign-off setup at the slow corner (partition in run search-signoff), CI
+       flow through global placement of ``sfs_search``
    * - C11
      - The architecture plan's search-time table used F = 100 for every
        ``TAPS``, but a stream has ``P·1024 + TAPS`` elements, so F grows with

@@ -10,9 +10,14 @@ plan.
 Hand-off views
 --------------
 
-make is to build every view from a clean checkout into ``build/``, which is
-not committed. The hand-off target is not built yet, so none of these views
-exists yet, and their paths will be given here once it does.
+make builds every view from a clean checkout into ``build/``, which is not
+committed. There is no single hand-off target yet. Today ``make search-final``
+and ``make top-final`` write each level's routed netlist (``final.v``) and GDS
+(``final.gds``) into ``build/sfs_search`` and ``build/firenzo_sfs``, and
+``make search-views`` writes the partition's LEF and its three Liberty views
+into ``build/sfs_search/views``. The constraints are committed in
+``constraints/``. The top's LEF and Liberty, SPEF files of either level and
+the crossing arrival report are not written yet.
 
 ============================= ===================================================
 view                          content
@@ -103,8 +108,10 @@ Scan
 In shift mode ``test_mode`` is high, ``scan_en`` is high and ``clk_scan``
 clocks every flop at up to 25 MHz. There are 20 chains.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` belong to partition c, and
-``scan_in[19:16]`` and ``scan_out[19:16]`` to the top. Chain lengths are not
-known until synthesis and scan insertion, which are not built yet.
+``scan_in[19:16]`` and ``scan_out[19:16]`` to the top. Each partition's four
+chains hold 772, 772, 772 and 769 flops with two lockup latches (run
+search-route-2), and the top's four chains are stitched after its global
+placement.
 
 Power
 -----

@@ -595,7 +595,9 @@ script and the equivalence of the placed netlist with the RTL.
 
 The partition has clock trees, routing and a GDS. The top's clock tree,
 routing and GDS, flat timing across the hierarchy, the crossing arrival report
-as a script of its own and the scan shift simulation are not built yet.
+as a script of its own and a scan shift through the top's chains are not
+built yet. The scan shift check (``make scan-shift``) shifts the routed
+partition's four chains.
 
 The four-state reset check (``make reset-x``, in CI) runs the RTL in four
 states from the minimum-length resets and fails if any control output of the
