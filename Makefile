@@ -235,6 +235,7 @@ ci:
 # Four-state reset check from each start of the divider, and once on a copy of the RTL whose hop
 # schedule counters lose their reset, which it must fail
 reset-x:
+	@mkdir -p $(BUILD)/reset_x
 	for seed in 1 2 3 4; do \
 	  tools/reset_x.sh $(BUILD)/reset_x/seed$$seed $$seed > $(BUILD)/reset_x/seed$$seed.log 2>&1 \
 	    || { tail -5 $(BUILD)/reset_x/seed$$seed.log; exit 1; }; \
@@ -250,6 +251,7 @@ reset-x:
 # Scan shift through the four chains of the routed partition, and once through a netlist whose chain 0
 # skips a flop, which it must fail
 scan-shift: $(SEARCH)/final.odb
+	@mkdir -p $(BUILD)/scan_shift
 	tools/scan_shift.sh $(BUILD)/scan_shift/final $(SEARCH)/final.v $(SEARCH)/4_gplace.log > $(BUILD)/scan_shift/final.log 2>&1 \
 	  || { tail -8 $(BUILD)/scan_shift/final.log; exit 1; }
 	@grep "^chain\|^scan_shift" $(BUILD)/scan_shift/final.log
