@@ -100,3 +100,8 @@ reason = "rst_n is asynchronous and reaches only the reset synchronizers"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["hop_data[8]", "hop_data[9]", "hop_data[10]", "hop_data[11]", "hop_data[12]", "hop_data[13]"]
+reason = "bits 13 to 8 of a hop schedule entry are specified as zero and ignored"

@@ -67,6 +67,9 @@ foreach net [$block getNets] {
   if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
 }
 set leaf_net [lindex $best 1]
+
+# The gate's output keeps a name of its own, or the netlist would join it to the port again
+$root rename clk_quarter_out_root
 set forward [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_quarter_out_forward]
 set forward_net [odb::dbNet_create $block clk_quarter_out_port]
 $forward_net setSigType CLOCK
