@@ -107,3 +107,14 @@ partition's own. The stricter antenna deck has not been run. Fast-corner hold
 is read with both corners loaded in one session, which the partition's notes
 say can differ from a single-corner reading. The forwarded clock leaves
 0.18 ns after the registers' mean because of its own buffer.
+
+Forwarded clock net
+-------------------
+
+The first whole sign-off run on the routed top stopped in the structure
+check with a combinational loop through ``clk_quarter_out_forward`` and two
+drivers on ``clk_quarter_out``. The tree step had moved the port onto the
+forward buffer's net, but the gate's output net still carried the port's
+name, so the written netlist joined the two again. The gate's output net is
+now renamed ``clk_quarter_out_root`` before the port moves. The rerun from the
+tree stage gave the same timing (clk_fast setup +0.400 ns, hold +0.114 ns).
