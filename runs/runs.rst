@@ -102,6 +102,15 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - 1,290 edges, none real
      - 0
      - 611,848
+   * - top-signoff
+     - 5132c4f
+     - routed, GDS, whole sign-off
+     - met at slow (func)
+     - 0
+     - -0.930 (shift, slow)
+     - 0
+     - not read
+     - 611,848
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
