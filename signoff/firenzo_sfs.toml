@@ -91,10 +91,35 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_search*"]
+modes = ["func"]
+reason = "each partition takes rst_n into reset synchronizers of its own, three stages a domain, whose structure the partition's own run checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and reaches only the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.chain"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.publish_toggle"]
+reason = "the ring's load toggle, taken into clk_quarter by two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_settings"]
+to = ["u_ring.settings"]
+reason = "ring settings held between loads, copied into clk_quarter when the synchronized toggle changes"
 
 [[allow]]
 what = "latch"
