@@ -248,18 +248,62 @@ reset-x:
 	@grep -q "unknown control output" $(BUILD)/reset_x/fault.log || { tail -5 $(BUILD)/reset_x/fault.log; exit 1; }
 	@echo "reset-x failed the RTL with unreset schedule counters, as it must"
 
-# Scan shift through the four chains of the routed partition, and once through a netlist whose chain 0
-# skips a flop, which it must fail
-scan-shift: $(SEARCH)/final.odb
-	@mkdir -p $(BUILD)/scan_shift
-	tools/scan_shift.sh $(BUILD)/scan_shift/final $(SEARCH)/final.v $(SEARCH)/4_gplace.log > $(BUILD)/scan_shift/final.log 2>&1 \
-	  || { tail -8 $(BUILD)/scan_shift/final.log; exit 1; }
-	@grep "^chain\|^scan_shift" $(BUILD)/scan_shift/final.log
-	sed 's/chain 0 has \([0-9]*\) flops/chain 0 has 1\1 flops/' $(SEARCH)/4_gplace.log > $(BUILD)/scan_shift/fault_lengths.log
-	@if tools/scan_shift.sh $(BUILD)/scan_shift/fault $(SEARCH)/final.v $(BUILD)/scan_shift/fault_lengths.log \
-	    > $(BUILD)/scan_shift/fault.log 2>&1; then echo "scan-shift passed a wrong chain length"; exit 1; fi
-	@grep -q "bits wrong" $(BUILD)/scan_shift/fault.log || { tail -5 $(BUILD)/scan_shift/fault.log; exit 1; }
+# Scan shift through the routed partition's four chains, then through all twenty chains of the routed
+# top with its partitions. Each part must also fail on a broken input: the partition on a wrong chain
+# length, the top on a netlist copy with three scan faults.
+.PHONY: scan-shift-partition scan-shift-top
+
+SHIFT         := $(BUILD)/scan_shift
+SHIFT_BENCH   := tests/scan_shift/scan_shift_checker.sv
+SHIFT_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SHIFT_MODELS  := $(SHIFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(foreach macro,$(SEARCH_MACROS) $(TOP_MEMORY),$(SHIFT_KIT)/sg13g2_sram/verilog/$(macro).v)
+SHIFT_FANOUT  := $(shell awk '/^set_max_fanout/ {print $$2}' $(TOP_SDC))
+SHIFT_NETLIST := python3 tests/scan_shift/scan_netlist.py --models $(SHIFT_MODELS) \
+                 --synchronizers $(TOP_BUILD)/synchronizers.txt --fanout-limit $(SHIFT_FANOUT)
+shift_top      = tools/scan_shift.sh $(1) top_scan_shift_tb $(SHIFT_BENCH) tests/scan_shift/top_scan_shift_tb.sv
+
+scan-shift: scan-shift-partition scan-shift-top
+
+scan-shift-partition: $(SEARCH)/final.odb
+	@mkdir -p $(SHIFT)
+	tools/scan_shift.sh $(SHIFT)/final scan_shift_tb $(SHIFT_BENCH) tests/scan_shift/scan_shift_tb.sv $(SEARCH)/final.v \
+	  $$(tests/scan_shift/chain_lengths.sh $(SEARCH)/4_gplace.log) > $(SHIFT)/final.log 2>&1 \
+	  || { grep "^chain\|scan_shift" $(SHIFT)/final.log; tail -3 $(SHIFT)/final.log; exit 1; }
+	@grep "^chain\|^scan_shift" $(SHIFT)/final.log
+	sed 's/chain 0 has \([0-9]*\) flops/chain 0 has 1\1 flops/' $(SEARCH)/4_gplace.log > $(SHIFT)/fault_lengths.log
+	@if tools/scan_shift.sh $(SHIFT)/fault scan_shift_tb $(SHIFT_BENCH) tests/scan_shift/scan_shift_tb.sv $(SEARCH)/final.v \
+	    $$(tests/scan_shift/chain_lengths.sh $(SHIFT)/fault_lengths.log) > $(SHIFT)/fault.log 2>&1; then \
+	  echo "scan-shift passed a wrong chain length"; exit 1; fi
+	@grep -q "^chain 0: .*FAIL" $(SHIFT)/fault.log || { tail -5 $(SHIFT)/fault.log; exit 1; }
 	@echo "scan-shift failed a wrong chain length, as it must"
+
+# The top's netlist and placement log are copied first, because the top may be rebuilt during the run
+scan-shift-top: $(SEARCH)/final.odb $(TOP_BUILD)/final.odb
+	@mkdir -p $(SHIFT)
+	cp -p $(TOP_BUILD)/final.v $(SHIFT)/top_final.v
+	cp -p $(TOP_BUILD)/place.log $(SHIFT)/top_place.log
+	@echo "scan-shift: top netlist of $$(date -r $(SHIFT)/top_final.v '+%F %T')"
+	tests/scan_shift/chain_lengths.sh $(SEARCH)/4_gplace.log $(SHIFT)/top_place.log > $(SHIFT)/top_lengths
+	@start=$$(date +%s); \
+	$(call shift_top,$(SHIFT)/top) $(SHIFT)/top_final.v $(SEARCH)/final.v $$(cat $(SHIFT)/top_lengths) > $(SHIFT)/top.log 2>&1 \
+	  || { grep "^chain\|scan_shift" $(SHIFT)/top.log; tail -3 $(SHIFT)/top.log; exit 1; }; \
+	grep "^chain\|^scan_shift" $(SHIFT)/top.log; \
+	echo "scan-shift: top shift in $$(( $$(date +%s) - start )) s"
+	$(SHIFT_NETLIST) --netlist $(SHIFT)/top_final.v --netlist $(SEARCH)/final.v --lengths "$$(cat $(SHIFT)/top_lengths)" \
+	  --report $(SHIFT)/scan_en_tree.rpt > $(SHIFT)/top_netlist.log 2>&1 || { cat $(SHIFT)/top_netlist.log; exit 1; }
+	@cat $(SHIFT)/top_netlist.log
+	python3 tests/scan_shift/fault_netlist.py --netlist $(SHIFT)/top_final.v --netlist $(SEARCH)/final.v \
+	  --models $(SHIFT_MODELS) --synchronizers $(TOP_BUILD)/synchronizers.txt --output $(SHIFT)/fault_top.v
+	@if $(call shift_top,$(SHIFT)/top_fault) $(SHIFT)/fault_top.v $(SEARCH)/final.v $$(cat $(SHIFT)/top_lengths) \
+	    > $(SHIFT)/top_fault.log 2>&1; then echo "scan-shift passed a top whose chain 17 skips a flop"; exit 1; fi
+	@grep -q "^chain 17: .*FAIL" $(SHIFT)/top_fault.log || { tail -5 $(SHIFT)/top_fault.log; exit 1; }
+	@if $(SHIFT_NETLIST) --netlist $(SHIFT)/fault_top.v --netlist $(SEARCH)/final.v --lengths "$$(cat $(SHIFT)/top_lengths)" \
+	    --report $(SHIFT)/fault_scan_en_tree.rpt > $(SHIFT)/top_fault_netlist.log 2>&1; then \
+	  echo "the scan netlist check passed a top with three scan faults"; exit 1; fi
+	@for message in "chain 17: .* flops in the netlist" "chain 18: ends on .*first stage" "net scan_en .*over the limit"; do \
+	  grep -q "$$message" $(SHIFT)/top_fault_netlist.log || { cat $(SHIFT)/top_fault_netlist.log; exit 1; }; done
+	@echo "scan-shift failed the top with a skipped flop, a chain ending on a synchronizer and no scan_en tree, as it must"
 
 # The model's own tests, and the committed cases against a fresh generation
 ci-model:

@@ -4,14 +4,8 @@
 module scan_shift_tb;
 
   logic       clk = 1'b0;
-  logic [3:0] scan_in = '0;
+  logic [3:0] scan_in;
   wire  [3:0] scan_out;
-  int         length [4];
-  int         cycle = 0;
-  int         checked [4];
-  int         errors = 0;
-  logic       sent [4][0:4095];
-  logic [15:0] lfsr [4];
 
   always #20.0 clk = ~clk;
 
@@ -53,46 +47,10 @@ module scan_shift_tb;
     .status       ()
   );
 
-  initial begin
-    int total;
-    for (int chain = 0; chain < 4; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]))
-        $fatal(1, "scan_shift: no +length%0d", chain);
-      lfsr[chain] = 16'hACE1 + 16'(chain * 977);
-      checked[chain] = 0;
-    end
-    total = 0;
-    for (int chain = 0; chain < 4; chain++)
-      if (length[chain] + 600 > total)
-        total = length[chain] + 600;
-
-    // Pseudo-random bits in, each compared with what left the chain's end one length later
-    repeat (total) begin
-      @(negedge clk);
-      for (int chain = 0; chain < 4; chain++) begin
-        if (cycle >= length[chain]) begin
-          if (scan_out[chain] !== sent[chain][cycle - length[chain]]) begin
-            errors++;
-            if (errors < 8)
-              $display("chain %0d cycle %0d: out %b, sent %b", chain, cycle, scan_out[chain],
-                       sent[chain][cycle - length[chain]]);
-          end
-          checked[chain]++;
-        end
-        lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
-        scan_in[chain] = lfsr[chain][0];
-        sent[chain][cycle] = lfsr[chain][0];
-      end
-      cycle++;
-    end
-
-    for (int chain = 0; chain < 4; chain++)
-      $display("chain %0d: %0d flops, %0d bits compared", chain, length[chain], checked[chain]);
-    if (errors == 0)
-      $display("scan_shift: every chain passes its bits through unchanged");
-    else
-      $error("scan_shift: %0d bits wrong", errors);
-    $finish;
-  end
+  scan_shift_checker #(.CHAINS(4)) u_checker (
+    .clk      (clk),
+    .scan_in  (scan_in),
+    .scan_out (scan_out)
+  );
 
 endmodule
