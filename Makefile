@@ -36,7 +36,7 @@ SEARCH_RTL     ?= rtl/sfs_pkg.sv $(filter-out rtl/sfs_pkg.sv,$(wildcard rtl/*.v)
 SEARCH_SDC     := constraints/sfs_search.sdc
 SEARCH_MACROS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SEARCH_FLOW    := flow/sfs_search
-SEARCH_COMMON  := $(SEARCH_FLOW)/config.tcl flow/common/load.tcl flow/common/save.tcl $(SEARCH_SDC) \
+SEARCH_COMMON  := $(SEARCH_FLOW)/config.tcl flow/common/load.tcl flow/common/save.tcl $(SEARCH_SDC) tools/layout_hooks.tcl \
                   $(PLATFORM_STAMP)
 
 search-synth: $(SEARCH)/synth.v
@@ -195,6 +195,7 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 
 # Top level
 include flow/top/top.mk
+include flow/handoff.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -207,7 +208,8 @@ define layout_image
 	  || { tail -20 $(BUILD)/images/$(notdir $(3)).log; exit 1; }
 endef
 
-images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png
+images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png \
+        doc/images/firenzo_sfs_routed.png
 
 doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)
@@ -218,6 +220,10 @@ doc/images/sfs_search_routed.png: $(SEARCH)/final.odb scripts/layout_image.tcl
 
 doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(TOP_BUILD)/placed.def,$@,1600)
+
+doc/images/firenzo_sfs_routed.png: export IMAGE_NETS := 1
+doc/images/firenzo_sfs_routed.png: $(TOP_BUILD)/final.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(TOP_BUILD)/final.def,$@,1600)
 
 # Landing checks
 # Every part runs, so that one failure does not hide the others, and each part's time is printed.
@@ -328,3 +334,5 @@ search-clean:
 	rm -rf $(SEARCH)
 
 FORCE:
+
+include scripts/checks.mk

@@ -77,6 +77,9 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Shift mode holds scan_en high, so every flop loads its scan input
   set_case_analysis 1 [get_ports scan_en]
+  # The tester holds both resets released while the chains shift. test_mode holds the synchronized
+  # resets off, but the synchronizers' own flops still take rst_n and ring_rst_n directly.
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 }
 
 # Variation
@@ -86,7 +89,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Drive and load
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The top's timing views are written without drivers, since the model would count a driver into
+# every arc. The views step sets timing_views.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports {hop_ready report_valid report_data[*] clk_quarter_out}]
 set_max_fanout 8 [current_design]

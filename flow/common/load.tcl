@@ -1,6 +1,7 @@
 # Libraries, design and constraints for one stage
 
 set platform $::env(PLATFORM_DIR)
+source tools/layout_hooks.tcl
 
 # The memories have no view at -40 C, so their -55 C view stands in at the fast corner
 define_corners slow fast

@@ -10,8 +10,7 @@ source flow/common/checks.tcl
 estimate_parasitics -placement
 
 # Trees
-clock_tree_synthesis -sink_clustering_size $tree_cluster_size -max_skew $tree_max_skew \
-  -max_sink_slew $tree_max_slew
+build_clock_trees $tree_cluster_size $tree_max_skew $tree_max_slew
 foreach clock $tree_clocks {
   buffer_bare_clock $clock $tree_buffer
 }

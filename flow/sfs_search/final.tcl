@@ -10,8 +10,7 @@ source flow/common/clocks.tcl
 # Sign-off reads these; extraction would drop the router's patches, so they are written first
 save_stage final
 
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage 9_final
 report_clock_trees 9_final $corner_names $tree_clocks $crossing_clocks
 report_clock_skew -digits 3 > $::env(BUILD_DIR)/9_final.skew.rpt

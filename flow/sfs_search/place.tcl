@@ -13,7 +13,7 @@ report_stage 5_place_start
 # Port buffers
 # Every port that switches gets a buffer of its own, which the later repairs keep, so that no port
 # meets logic or a register pin directly.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports
 
 # Repair

@@ -20,14 +20,12 @@ detailed_route {*}$route_args
 # Hold after extraction
 # Scan inputs into crossing registers lose most of their hold margin between the global and the
 # extracted routes. The routed repair pads them again, refills the rows and routes what it changed.
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -route_args $route_args
+repair_routed_hold $::env(PLATFORM_DIR)/rcx_patterns.rules $hold_margin $route_args
 
 # Checks
-detailed_route -check_only -output_drc $::env(BUILD_DIR)/8_route.drc.rpt
+set wiring_faults [check_routed $::env(BUILD_DIR)/8_route.drc.rpt]
 set drc_count [router_violations $::env(BUILD_DIR)/8_route.drc.rpt]
 set antenna_count [check_antennas -report_file $::env(BUILD_DIR)/8_route.antenna.rpt]
-set wiring_faults [check_wiring]
 puts "route: $drc_count router violations, $antenna_count antenna nets, $wiring_faults wiring faults"
 if {$drc_count || $antenna_count || $wiring_faults} {
   error "8_route: the routed design is not clean"

@@ -2,6 +2,7 @@
 
 source flow/sfs_search/config.tcl
 source flow/common/clocks.tcl
+source tools/layout_hooks.tcl
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
@@ -23,8 +24,7 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 if {$routed} {
   set_propagated_clock [all_clocks]
-  set_extraction_rules_file $platform/rcx_patterns.rules
-  extract_parasitics -for_timing
+  extract_routed $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

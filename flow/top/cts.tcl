@@ -36,8 +36,7 @@ puts "tree nets: $tree_nets"
 set tree_cluster_size 8
 set tree_max_skew     0.3
 set tree_max_slew     0.3
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $tree_cluster_size \
-  -max_skew $tree_max_skew -max_sink_slew $tree_max_slew -no_gate_clones
+build_clock_trees $tree_cluster_size $tree_max_skew $tree_max_slew nets $tree_nets no_gate_clones 1
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

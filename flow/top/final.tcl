@@ -8,8 +8,7 @@ source flow/common/clocks.tcl
 # Sign-off reads these; extraction would drop the router's patches, so they are written first
 save_top_stage final
 
-set_extraction_rules_file [platform_file rcx_patterns.rules]
-extract_parasitics -for_timing
+extract_routed [platform_file rcx_patterns.rules]
 set corner_names {slow fast}
 set tree_clocks {clk_fast clk_half clk_quarter clk_ring}
 set crossing_clocks {clk_fast clk_half clk_half clk_fast clk_fast clk_quarter clk_quarter clk_fast}

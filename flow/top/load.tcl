@@ -2,6 +2,7 @@
 
 source $::env(TOP_SETTINGS)
 source [file join [file dirname [info script]] common.tcl]
+source tools/layout_hooks.tcl
 
 # The memories have no view at -40 C, so their -55 C view stands in at the fast corner
 define_corners slow fast
@@ -14,6 +15,7 @@ foreach lib $::env(TOP_FAST_LIBS) {
 
 read_db $::env(INPUT_DB)
 read_sdc $::env(TOP_SDC)
+set_max_transition $flow_max_slew [current_design]
 source [platform_file setRC.tcl]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer

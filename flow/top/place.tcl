@@ -3,10 +3,12 @@
 source $::env(TOP_SETTINGS)
 source [file join [file dirname [info script]] common.tcl]
 source flow/common/scan.tcl
+source tools/layout_hooks.tcl
 
 read_design_views
 read_db $::env(RESULTS)/grid.odb
 read_sdc $::env(TOP_SDC)
+set_max_transition $flow_max_slew [current_design]
 source [platform_file setRC.tcl]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
@@ -33,6 +35,11 @@ if {![string match $ring_clock_source [clock_root [$last_flop findITerm CLK]]]} 
 
 global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
+
+# Port buffers
+# Every port that switches gets a buffer of its own, which the later repairs keep.
+keep_port_buffers
+buffer_ports
 
 # Repair and legal places
 # Only setup is repaired. Hold waits for the clock tree, like the memories' hold pins.

@@ -18,14 +18,12 @@ detailed_route {*}$route_args
 
 # Hold after extraction
 set hold_margin 0.1
-set_extraction_rules_file [platform_file rcx_patterns.rules]
-repair_routed_timing -hold_margin $hold_margin -route_args $route_args
+repair_routed_hold [platform_file rcx_patterns.rules] $hold_margin $route_args
 
 # Checks
-detailed_route -check_only -output_drc $::env(BUILD_DIR)/route.drc.rpt
+set wiring_faults [check_routed $::env(BUILD_DIR)/route.drc.rpt]
 set drc_count [router_violations $::env(BUILD_DIR)/route.drc.rpt]
 set antenna_count [check_antennas -report_file $::env(BUILD_DIR)/route.antenna.rpt]
-set wiring_faults [check_wiring]
 puts "route: $drc_count router violations, $antenna_count antenna nets, $wiring_faults wiring faults"
 if {$drc_count || $antenna_count || $wiring_faults} {
   error "route: the routed design is not clean"

@@ -55,6 +55,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+# Repair keeps every net's slew under 0.6 ns, well inside the kit's limits. The flow reads nominal
+# wire capacitance while sign-off's slow corner adds 12%, which a slow net of the 2.8 mm enable
+# wires to the gate trios turns into 0.36 ns of lost setup.
+set flow_max_slew 0.6
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
                     sg13g2_fill_* sg13g2_decap_*}
 

@@ -15,13 +15,13 @@ PARTITION_LIBS := $(SEARCH_VIEWS)/sfs_search_slow_1p08V_125C.lib
 
 TOP_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(PLATFORM_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(PARTITION_LIBS)
-TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl $(PARTITION_LEF) $(PARTITION_LIBS) $(PLATFORM_STAMP)
+TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl tools/layout_hooks.tcl $(PARTITION_LEF) $(PARTITION_LIBS) $(PLATFORM_STAMP)
 
 TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_LIBS="$(TOP_LIBS)" \
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
           MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef
 
-.PHONY: top-synth top-floorplan top-grid top-place top-budget top-early top-cts top-groute top-route top-gds \
+.PHONY: top-synth top-floorplan top-grid top-place top-budget top-early top-cts top-shift top-groute top-route top-gds \
         top-final top-clean
 
 top-synth: $(TOP_NETLIST)
@@ -83,6 +83,7 @@ TOP_LATE       := $(TOP_COMMON) $(TOP_SDC) $(TOP_DIR)/load.tcl $(SEARCH_VIEWS)/s
 TOP_LATE_ENV    = $(TOP_ENV) TOP_FAST_LIBS="$(TOP_FAST_LIBS)" BUILD_DIR=$(TOP_REPORTS)
 
 top-cts: $(TOP_BUILD)/cts.odb
+top-shift: $(TOP_BUILD)/shift.odb
 top-groute: $(TOP_BUILD)/groute.odb
 top-route: $(TOP_BUILD)/route.odb
 top-gds: $(TOP_BUILD)/final.gds
@@ -95,11 +96,19 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.key
 	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/placed.odb \
 	  $(call layout_stage,$(TOP_DIR)/cts.tcl,$(TOP_BUILD)/cts.log)
 
-$(TOP_BUILD)/groute.key: $(TOP_BUILD)/cts.odb $(TOP_LATE) $(TOP_DIR)/global_route.tcl FORCE
+# Shift-mode balance of the ring's clock and hold repair in shift, with the constraints of that mode
+$(TOP_BUILD)/shift.key: $(TOP_BUILD)/cts.odb $(TOP_LATE) $(TOP_DIR)/shift_balance.tcl flow/common/scan.tcl FORCE
+	$(call content_key,$^)
+
+$(TOP_BUILD)/shift.odb: $(TOP_BUILD)/shift.key
+	$(TOP_LATE_ENV) SIGNOFF_MODE=shift INPUT_DB=$(TOP_BUILD)/cts.odb \
+	  $(call layout_stage,$(TOP_DIR)/shift_balance.tcl,$(TOP_BUILD)/shift.log)
+
+$(TOP_BUILD)/groute.key: $(TOP_BUILD)/shift.odb $(TOP_LATE) $(TOP_DIR)/global_route.tcl FORCE
 	$(call content_key,$^)
 
 $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
-	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/cts.odb \
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/shift.odb \
 	  $(call layout_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/groute.log)
 
 $(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb $(TOP_LATE) $(TOP_DIR)/route.tcl flow/common/checks.tcl FORCE
