@@ -112,9 +112,19 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - not read
      - 611,848
 
+   * - top-shift
+     - b96a20a
+     - routed, GDS, timing sign-off
+     - +0.332 (sign-off, all clocks)
+     - 0
+     - +0.038 (shift, fast)
+     - 1,962 edges, none real
+     - 0
+     - 644,087
+
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
 two routed runs of the partition), ``search_signoff.rst`` (its two whole
-sign-off runs), ``top_route.rst`` (the top from placement to GDS) and
-``top_signoff.rst`` (the top's first whole sign-off run).
+sign-off runs), ``top_route.rst`` (the top from placement to GDS) ``top_signoff.rst`` (the top's first whole sign-off run) and ``top_shift.rst``
+(the shift-mode and port fixes).
