@@ -126,5 +126,6 @@ Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
 two routed runs of the partition), ``search_signoff.rst`` (its two whole
-sign-off runs), ``top_route.rst`` (the top from placement to GDS) ``top_signoff.rst`` (the top's first whole sign-off run) and ``top_shift.rst``
+sign-off runs), ``top_route.rst`` (the top from placement to GDS),
+``top_signoff.rst`` (the top's first whole sign-off run) and ``top_shift.rst``
 (the shift-mode and port fixes).
