@@ -593,11 +593,21 @@ sign-off with mutants in CI, the flow through global placement of
 ``sfs_search`` in CI, ``signoff run --early`` per level, the floorplan check
 script and the equivalence of the placed netlist with the RTL.
 
-The partition has clock trees, routing and a GDS. The top's clock tree,
-routing and GDS, flat timing across the hierarchy, the crossing arrival report
-as a script of its own and a scan shift through the top's chains are not
-built yet. The scan shift check (``make scan-shift``) shifts the routed
-partition's four chains.
+The scan shift check (``make scan-shift``) runs the routed netlists in the
+simulator in shift mode, with ``test_mode`` and ``scan_en`` high, both resets
+inactive and clk_scan as the only clock. It first shifts the partition's four
+chains and then all twenty chains of the top with its four routed partitions.
+A pseudo-random stream goes into every chain, and the length of each chain is
+measured at its output and compared with the length that the stitching step
+logged (772, 772, 772 and 769 in each partition, 1,426 in each of the top's
+four). Chains 0 to 15 are the partitions' chains in instance order and chains
+16 to 19 are the top's own. A netlist check traces every chain from
+``scan_out`` back to ``scan_in``. It fails a chain that ends on a
+synchronizer's first stage, and a ``scan_en`` tree that misses a flop or has a
+net over the fanout limit of 8. The check was seen to fail on a wrong chain
+length for the partition and on a copy of the top with a skipped flop, a chain
+ending on a synchronizer and ``scan_en`` taken straight from the port. The
+simulation has no cell delays, so shift-mode hold is left to timing analysis.
 
 The four-state reset check (``make reset-x``, in CI) runs the RTL in four
 states from the minimum-length resets and fails if any control output of the
