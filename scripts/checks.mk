@@ -1,0 +1,124 @@
+# Own checks of the routed design: SPEF of each level, flat timing, clock trees and utilization,
+# included by the Makefile after the top's stages
+
+CHECKS        := $(BUILD)/checks
+CHECK_FAULTS  := $(CHECKS)/fault
+SEARCH_SPEF   := $(SEARCH)/spef/sfs_search.spef
+TOP_SPEF      := $(TOP_BUILD)/spef/firenzo_sfs.spef
+CHECK_CORNERS := slow fast
+CHECK_MODES   := func shift
+CHECK_RUNS    := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
+CHECK_REPORTS := $(foreach run,$(CHECK_RUNS),$(CHECKS)/flat_timing_$(run).rpt $(CHECKS)/clock_checks_$(run).rpt) \
+                 $(CHECKS)/utilization.rpt
+
+.PHONY: spef checks checks-fault signoff
+
+# Parasitics
+# The kit's extraction rules hold one corner, so one SPEF a level serves the slow and the fast
+# corner. The routed databases are read as they stand and never rebuilt from here, so each SPEF
+# is keyed on its database's content rather than made to depend on the database's own rule.
+define spef_rules
+$(1)/spef/$(2).key: FORCE
+	$$(call content_key,$(1)/final.odb scripts/write_spef.tcl $(PLATFORM_DIR)/rcx_patterns.rules)
+
+$(1)/spef/$(2).spef: $(1)/spef/$(2).key
+	PLATFORM_DIR=$(PLATFORM_DIR) SPEF_DB=$(1)/final.odb SPEF_OUT=$$@ \
+	  $$(call layout_stage,scripts/write_spef.tcl,$(1)/spef/write_spef.log)
+endef
+$(eval $(call spef_rules,$(SEARCH),sfs_search))
+$(eval $(call spef_rules,$(TOP_BUILD),firenzo_sfs))
+
+spef: $(SEARCH_SPEF) $(TOP_SPEF)
+
+# Flat design: the top's netlist and SPEF, and the partition's for each of the four instances
+PARTITION_SPEFS = $(foreach index,0 1 2 3,u_search$(index) $(SEARCH_SPEF))
+FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECKS) CHECK_SDC=$(TOP_SDC) \
+           CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v CHECK_TOP_SPEF=$(TOP_SPEF) \
+           CHECK_PARTITION_NETLIST=$(SEARCH)/final.v CHECK_PARTITION_SPEFS="$(PARTITION_SPEFS)"
+run_mode   = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+
+# Each report is removed first, so that a session that stops early leaves no verdict of an older run
+$(CHECKS)/flat_timing_%.rpt: $(SEARCH_SPEF) $(TOP_SPEF) FORCE
+	@mkdir -p $(CHECKS) && rm -f $@
+	$(FLAT_ENV) CHECK_MODE=$(call run_mode,$*) CHECK_CORNER=$(call run_corner,$*) \
+	  $(call layout_stage,scripts/flat_timing.tcl,$(CHECKS)/flat_timing_$*.log)
+	@tail -1 $@
+
+$(CHECKS)/clock_checks_%.rpt: $(SEARCH_SPEF) $(TOP_SPEF) FORCE
+	@mkdir -p $(CHECKS) && rm -f $@
+	$(FLAT_ENV) CHECK_MODE=$(call run_mode,$*) CHECK_CORNER=$(call run_corner,$*) \
+	  $(call layout_stage,scripts/clock_checks.tcl,$(CHECKS)/clock_checks_$*.log)
+	@tail -1 $@
+
+UTILIZATION_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECKS) CHECK_MACROS="$(SEARCH_MACROS)"
+
+$(CHECKS)/utilization.rpt: FORCE
+	@mkdir -p $(CHECKS) && rm -f $@
+	$(UTILIZATION_ENV) CHECK_DEF=$(SEARCH)/final.def \
+	  $(call layout_stage,scripts/utilization.tcl,$(CHECKS)/utilization.log)
+	@tail -1 $@
+
+# Two sessions at a time, each on NUM_CORES threads. Every check runs, and each verdict is listed.
+checks:
+	@status=0; $(MAKE) --no-print-directory -j2 -k $(CHECK_REPORTS) || status=1; \
+	echo "checks:"; \
+	for report in $(CHECK_REPORTS); do \
+	  if [ -s $$report ]; then tail -1 $$report; else echo "$$report: not written"; fi; \
+	done; \
+	exit $$status
+
+# Bad inputs, on which each check must fail
+# The SPEF of u_search2 gets 100000 times the resistance on its clk_fast pin net, which delays and
+# slows the whole clk_fast tree of that partition. The partition's DEF loses its rows above
+# 700 um, which shrinks the core. A missing SPEF must stop a session.
+FAULT_SPEF = $(CHECK_FAULTS)/sfs_search_slow_clock.spef
+FAULT_ENV  = $(FLAT_ENV) CHECK_DIR=$(CHECK_FAULTS) CHECK_MODE=func CHECK_CORNER=slow \
+             CHECK_PARTITION_SPEFS="u_search0 $(SEARCH_SPEF) u_search1 $(SEARCH_SPEF) u_search2 $(FAULT_SPEF) u_search3 $(SEARCH_SPEF)"
+CHECK_RUN  = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit
+
+checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
+	@rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
+	awk -v net=clk_fast -v scale=100000 ' \
+	  $$1 ~ /^\*[0-9]+$$/ && $$2 == net && id == "" { id = $$1 } \
+	  $$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \
+	  /^\*(CONN|CAP|END)/ { resistors = 0 } \
+	  resistors && NF == 4 { $$4 = $$4 * scale; scaled++ } \
+	  /^\*RES/ { resistors = inside } \
+	  { print } \
+	  END { if (!scaled) { print "no resistor of " net " found" > "/dev/stderr"; exit 1 } }' \
+	  $(SEARCH_SPEF) > $(FAULT_SPEF)
+	@if $(FAULT_ENV) $(CHECK_RUN) scripts/flat_timing.tcl > $(CHECK_FAULTS)/flat_timing.log 2>&1; then \
+	  echo "flat_timing passed a partition with a slow clock pin net"; exit 1; fi
+	@grep -q "^flat_timing func slow: .*: FAIL (.*WNS" $(CHECK_FAULTS)/flat_timing.log \
+	  || { tail -20 $(CHECK_FAULTS)/flat_timing.log; exit 1; }
+	@tail -1 $(CHECK_FAULTS)/flat_timing.log
+	@if $(FAULT_ENV) $(CHECK_RUN) scripts/clock_checks.tcl > $(CHECK_FAULTS)/clock_checks.log 2>&1; then \
+	  echo "clock_checks passed a partition with a slow clock pin net"; exit 1; fi
+	@verdict=$$(grep "^clock_checks func slow: .*: FAIL" $(CHECK_FAULTS)/clock_checks.log); \
+	for failure in "insertion clk_fast" "skew clk_fast" "crossing u_search2 clk_fast" "slew u_search2/"; do \
+	  case "$$verdict" in *"$$failure"*) ;; *) tail -20 $(CHECK_FAULTS)/clock_checks.log; \
+	    echo "clock_checks did not fail on $$failure"; exit 1;; esac; \
+	done; echo "$$verdict" | cut -c1-240
+	@if $(FAULT_ENV) CHECK_TOP_SPEF=$(CHECK_FAULTS)/absent.spef $(CHECK_RUN) scripts/flat_timing.tcl \
+	    > $(CHECK_FAULTS)/missing_input.log 2>&1; then echo "flat_timing passed without the top's SPEF"; exit 1; fi
+	@grep -q "missing input: $(CHECK_FAULTS)/absent.spef" $(CHECK_FAULTS)/missing_input.log \
+	  || { tail -20 $(CHECK_FAULTS)/missing_input.log; exit 1; }
+	@echo "flat_timing stopped on the missing top SPEF"
+	awk '$$1 == "ROW" && $$5 > 700000 { dropped++; next } { print } END { if (!dropped) exit 1 }' \
+	  $(SEARCH)/final.def > $(CHECK_FAULTS)/sfs_search_shrunk_core.def
+	@if $(UTILIZATION_ENV) CHECK_DIR=$(CHECK_FAULTS) CHECK_DEF=$(CHECK_FAULTS)/sfs_search_shrunk_core.def \
+	    $(CHECK_RUN) scripts/utilization.tcl > $(CHECK_FAULTS)/utilization.log 2>&1; then \
+	  echo "utilization passed a partition with a shrunk core"; exit 1; fi
+	@grep -q "^utilization sfs_search: .*: FAIL" $(CHECK_FAULTS)/utilization.log \
+	  || { tail -20 $(CHECK_FAULTS)/utilization.log; exit 1; }
+	@tail -1 $(CHECK_FAULTS)/utilization.log
+	@echo "checks-fault: every check failed its bad input, as it must"
+
+# Whole sign-off of both levels, then the own checks; every part runs and a failure of any fails
+signoff:
+	@status=0; \
+	signoff run signoff/sfs_search.toml --out $(BUILD)/signoff/sfs_search || status=1; \
+	signoff run signoff/firenzo_sfs.toml --out $(BUILD)/signoff/firenzo_sfs || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
