@@ -43,42 +43,25 @@
   "sync": false
  },
  "bench": {
-  "top": "firenzo_sfs_tb",
+  "top": "sfs_search_tb",
   "files": [
-   "rtl/sfs_pkg.sv",
-   "rtl/firenzo_sfs.v",
-   "rtl/sfs_clock_ctrl.v",
-   "rtl/sfs_clock_divider.v",
-   "rtl/sfs_clock_mux.v",
-   "rtl/sfs_fht.v",
-   "rtl/sfs_fht_stage.v",
-   "rtl/sfs_hop_sequencer.v",
-   "rtl/sfs_loop.v",
-   "rtl/sfs_loop_carrier.v",
-   "rtl/sfs_memory_port.v",
-   "rtl/sfs_reference.v",
-   "rtl/sfs_report.v",
-   "rtl/sfs_ring.v",
-   "rtl/sfs_sram_sp256x64.v",
-   "tb/firenzo_sfs_tb.sv"
+   "tb/sfs_search_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "tests/partition"
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload",
-   "+test=shared",
-   "+test=overlap",
-   "+test=reports",
-   "+test=reset_fast",
-   "+test=reset_ring",
+   "+test=searches",
+   "+test=late",
+   "+test=cancel",
+   "+test=reset",
+   "+test=no_sffi",
+   "+test=reference",
    "+test=sffi",
-   "+test=ring",
-   "+test=directed"
-  ],
-  "instance": "dut.u_search0"
+   "+test=spacing"
+  ]
  },
  "spec": "doc/interface.rst",
  "model": "model/sfs_model.py",
