@@ -22,10 +22,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The top's memory, met only in the bench around the partition
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 [[inserted]]
 ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 hold = { scan_en = 0, test_mode = 0 }
