@@ -44,7 +44,8 @@ runs every check, two sessions at a time, and lists the verdicts. It takes
 about a minute. ``make checks-fault`` feeds each check a bad input and passes
 only when every check fails as it must (see Bad inputs). ``make signoff`` runs
 the whole sign-off of the partition, then of the top, then ``make checks``.
-It takes about an hour.
+It takes about an hour. A sign-off that fails stops it there, and an OPEN
+verdict lets it go on.
 
 The timing checks run once for each mode (func and shift) and corner (slow and
 fast), each in a session of its own with one corner's libraries loaded. With
