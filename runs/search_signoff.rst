@@ -90,3 +90,33 @@ mutants caught, all and control           73.3%, 80.0%
 Not judged here: flat timing with the top, the top's clock tree and the
 crossing arrival report across the four partitions. The hold slack in shift
 mode (18 ps on sample inputs into the packer at the fast corner) is thin.
+
+Third run: signed off
+---------------------
+
+The partition's bench now drives ``sfs_search`` at its own ports
+(``tb/sfs_search_tb.sv``, eight runs generated from the model by
+``tests/partition/generate.py``), so the bank choices, the busy flag and the
+window handshake are checked where the top cannot see them. A whole run with
+``--record`` at commit 473d0a1, on the same routed layout, ends::
+
+    PASS  mutants      2 of 2 items passed, 307 s
+    PASS  drc          3 of 3 items passed, 693 s
+    SIGNOFF PASS sfs_search: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+========================================= ================== ==================
+figure                                    second run         third run
+========================================= ================== ==================
+search figure (bench)                     33,569 (top bench) 33,333 (own bench)
+line and branch coverage                  99.8%, 99.0%       99.8%, 99.8%
+mutants caught, all and control           73.3%, 80.0%       90.0%, 85.0%
+power on the bench's activity             55.7 mW            59.7 mW
+setup and hold slack                      +0.680, +0.018 ns  +0.680, +0.018 ns
+========================================= ================== ==================
+
+The power figure moved because the activity now comes from the partition's own
+searches run, which keeps both banks busier. The three survivors are an idle
+bank read whose data no output takes, the older-first bank choice, which legal
+stimulus never tests because the older dwell is always ready a cycle earlier,
+and the bank of the first dwell after a reset, which the interface
+specification leaves open.
