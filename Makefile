@@ -195,7 +195,6 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 
 # Top level
 include flow/top/top.mk
-include flow/handoff.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -336,3 +335,4 @@ search-clean:
 FORCE:
 
 include scripts/checks.mk
+include flow/handoff.mk

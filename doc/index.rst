@@ -12,4 +12,5 @@ IHP SG13G2 at 180 MHz, built as four search partitions and a top level.
    datapath
    floorplan
    integration
+   checks
    design_review

@@ -10,27 +10,30 @@ plan.
 Hand-off views
 --------------
 
-make builds every view from a clean checkout into ``build/``, which is not
-committed. There is no single hand-off target yet. Today ``make search-final``
-and ``make top-final`` write each level's routed netlist (``final.v``) and GDS
-(``final.gds``) into ``build/sfs_search`` and ``build/firenzo_sfs``, and
-``make search-views`` writes the partition's LEF and its three Liberty views
-into ``build/sfs_search/views``. The constraints are committed in
-``constraints/``. The top's LEF and Liberty, SPEF files of either level and
-the crossing arrival report are not written yet.
+``make handoff`` builds every view from a clean checkout and collects them in
+``build/handoff/``, with a list of checksums (``SHA256SUMS``). ``build/`` is
+not committed. Each level's Liberty is written one corner a session, from
+constraints without driving cells, so the fast view carries the fast
+corner's clock-to-output. The constraints of each mode are written as the
+timer holds them after the clock tree, with every port budget's reference pin
+resolved, so they need nothing outside the file. The committed sources of
+these constraints are in ``constraints/``.
 
-============================= ===================================================
-view                          content
-============================= ===================================================
-GDS                           layout of each level, memories merged
-LEF                           abstract of each level, pins and blockages
-Liberty                       timing model of each level at the sign-off corners
-netlist                       Verilog of each level after routing
-SPEF                          extracted parasitics of each level
-SDC                           constraints of each level, func and shift modes
-crossing arrival report       clk_fast against each divided clock at every
-                              crossing register, four partitions, both corners
-============================= ===================================================
+============================= =================================================== ======================================
+view                          content                                             file in ``build/handoff/``
+============================= =================================================== ======================================
+GDS                           layout of each level, memories merged               ``LEVEL/LEVEL.gds``
+LEF                           abstract of each level, pins and blockages          ``LEVEL/LEVEL.lef``
+Liberty                       timing model of each level at the three corners     ``LEVEL/LEVEL_CORNER.lib``
+netlist                       Verilog of each level after routing                 ``LEVEL/LEVEL.v``
+SPEF                          extracted parasitics of each level, one corner      ``LEVEL/LEVEL.spef``
+SDC                           constraints of each level, func and shift modes     ``LEVEL/LEVEL_MODE.sdc``
+crossing arrival report       clk_fast against each divided clock at every        ``crossings_slow.rpt``,
+                              crossing register, four partitions, both corners    ``crossings_fast.rpt``
+============================= =================================================== ======================================
+
+The kit's extraction rules hold one corner, so one SPEF a level serves every
+corner. The crossing arrival report is described in Design checks.
 
 Clocks
 ------

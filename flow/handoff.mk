@@ -36,7 +36,8 @@ $(HANDOFF)/firenzo_sfs/firenzo_sfs_%.sdc: $(TOP_BUILD)/final.odb $(TOP_SDC) $(TO
 	  $(call layout_stage,$(TOP_DIR)/mode_sdc.tcl,$(TOP_BUILD)/mode_sdc_$*.log)
 
 # Everything an integrator takes, with a list of checksums
-handoff: search-final search-views top-final top-views handoff-sdc
+handoff: search-final search-views top-final top-views handoff-sdc spef $(CHECKS)/clock_checks_func_slow.rpt \
+         $(CHECKS)/clock_checks_func_fast.rpt
 	@mkdir -p $(HANDOFF)/sfs_search $(HANDOFF)/firenzo_sfs
 	cp $(SEARCH)/final.gds $(HANDOFF)/sfs_search/sfs_search.gds
 	cp $(SEARCH)/final.v $(HANDOFF)/sfs_search/sfs_search.v
@@ -44,5 +45,8 @@ handoff: search-final search-views top-final top-views handoff-sdc
 	cp $(TOP_BUILD)/final.gds $(HANDOFF)/firenzo_sfs/firenzo_sfs.gds
 	cp $(TOP_BUILD)/final.v $(HANDOFF)/firenzo_sfs/firenzo_sfs.v
 	cp $(TOP_VIEWS)/firenzo_sfs.lef $(TOP_LIBS_ALL) $(HANDOFF)/firenzo_sfs/
-	cd $(HANDOFF) && find sfs_search firenzo_sfs -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cp $(SEARCH_SPEF) $(HANDOFF)/sfs_search/
+	cp $(TOP_SPEF) $(HANDOFF)/firenzo_sfs/
+	cp $(CHECKS)/crossings_slow.rpt $(CHECKS)/crossings_fast.rpt $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS

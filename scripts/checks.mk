@@ -115,10 +115,10 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@tail -1 $(CHECK_FAULTS)/utilization.log
 	@echo "checks-fault: every check failed its bad input, as it must"
 
-# Whole sign-off of both levels, then the own checks, in this order
+# Whole sign-off of both levels, then the own checks, in this order, on layouts built first
 # Each command stands on a line of its own. make runs a line that holds $(MAKE) even under -n,
 # so a sign-off run on that line would start on a dry run.
-signoff:
+signoff: search-final search-views top-final
 	signoff run signoff/sfs_search.toml --out $(BUILD)/signoff/sfs_search
 	signoff run signoff/firenzo_sfs.toml --out $(BUILD)/signoff/firenzo_sfs
 	$(MAKE) --no-print-directory checks
