@@ -6,7 +6,7 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
-.PHONY: ci ci-model reset-x scan-shift ci-bench ci-flow ci-top ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+.PHONY: ci ci-model reset-x scan-shift ci-bench ci-flow ci-top ci-layout ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
         search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
         search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
@@ -226,7 +226,7 @@ doc/images/firenzo_sfs_routed.png: $(TOP_BUILD)/final.odb scripts/layout_image.t
 
 # Landing checks
 # Every part runs, so that one failure does not hide the others, and each part's time is printed.
-CI_PARTS := ci-model reset-x ci-flow ci-top ci-early ci-bench
+CI_PARTS := ci-model reset-x ci-flow ci-top ci-layout ci-early ci-bench
 
 ci:
 	@failed=""; \
@@ -318,6 +318,9 @@ ci-model:
 ci-flow: search-gplace search-equivalence search-place check-floorplan check-floorplan-fault
 
 ci-top: search-views top-place
+
+# Both levels routed to GDS, the scan shift through every chain and the own checks with their bad inputs
+ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
