@@ -310,10 +310,11 @@ scan-shift-top: $(SEARCH)/final.odb $(TOP_BUILD)/final.odb
 	  grep -q "$$message" $(SHIFT)/top_fault_netlist.log || { cat $(SHIFT)/top_fault_netlist.log; exit 1; }; done
 	@echo "scan-shift failed the top with a skipped flop, a chain ending on a synchronizer and no scan_en tree, as it must"
 
-# The model's own tests, and the committed cases against a fresh generation
+# The model's own tests, and the committed cases of both benches against a fresh generation
 ci-model:
 	python3 model/test_sfs_model.py
 	python3 model/sfs_cases.py --check
+	python3 tests/partition/generate.py --check
 
 ci-flow: search-gplace search-equivalence search-place check-floorplan check-floorplan-fault
 

@@ -545,15 +545,17 @@ dwell bookkeeping, all of which the function needs.
 Timing holds at the slow corner with OCV, and hold is also met at the fast
 corner. The limits also hold the clock periods and uncertainties, the top's
 port budgets and the 34,000-cycle search goal. Utilization, skew, insertion
-delay, crossing arrivals and flat timing across the hierarchy are measured by
-the project's own scripts, as are the scan shift simulation and the four-state
-reset simulation.
+delay, crossing arrivals, clock slew and flat timing across the hierarchy are
+measured by the project's own scripts (Design checks), as are the scan shift
+simulation and the four-state reset simulation.
 
 Verification
 ------------
 
-The self-checking top-level testbench runs as a set of named runs
-(``+test=NAME``). The table lists what each one covers. It records no results,
+Each level has a self-checking testbench that sign-off runs. The partition's
+(``tb/sfs_search_tb.sv``) drives one ``sfs_search`` at its own ports, and its
+eight runs are described in ``tests/partition_bench.rst``. The top-level
+testbench runs as a set of named runs (``+test=NAME``). The table lists what each one covers. It records no results,
 which are kept with the runs.
 
 =============== =====================================================================================
