@@ -70,8 +70,8 @@ plan and were fixed in the plan before any design work.
      - ``clk_quarter_out`` leaves the south edge, taken from the quarter tree at
        the port registers' mean arrival.
      - reports run (one transfer per ``clk_quarter_out`` cycle), top constraints
-       with the forwarded clock, sign-off timing of the hop and report ports (not
-       run yet)
+       with the forwarded clock, sign-off timing of the hop and report ports
+       (top's whole sign-off run)
    * - A6
      - Part of the crossing skew fell outside both levels. With the three clocks
        in separate 2 mm chains to each partition and each partition signed off
@@ -82,7 +82,8 @@ plan and were fixed in the plan before any design work.
        top, inter-clock uncertainty in the partition constraints for the stubs,
        and flat timing of every crossing.
      - crossing arrival report at every crossing register, four partitions, both
-       corners (not built yet), flat timing across the hierarchy (not built yet)
+       corners, and flat timing across the hierarchy (``make checks``, Design
+       checks)
    * - A7
      - Shift mode left the ring flops on clk_ring and the reset synchronizers
        live. With only clk_scan pulsing the ring never shifts, and a 0 shifted
@@ -91,8 +92,8 @@ plan and were fixed in the plan before any design work.
      - Scan mux on clk_ring, synchronizer outputs held inactive under
        ``test_mode``, reset crossings declared for the functional mode only.
      - scan shift check (``make scan-shift``) through the partition's four
-       chains, synchronizers included; the top's chains with the ring are not
-       shifted yet
+       chains and all twenty of the top, the ring's and the synchronizers
+       included
    * - A8
      - Too few west-east tracks beside the top memories. In a 200 um band beside
        a 119 um memory about 540 nets cross the busiest cut against 668 gross
@@ -174,8 +175,8 @@ Interface and Search arithmetic.
      - The counter has no reset and runs freely, all four states are legal, and
        simulations start from each state.
      - reset_fast run (rst_n at each phase of clk_quarter with the divided clocks
-       running on), gate-level runs from random start states in sign-off (not run
-       yet), four-state reset check (``make reset-x``)
+       running on), gate-level runs from random start states in sign-off (gatesim,
+       both levels), four-state reset check (``make reset-x``)
    * - B6
      - Each block of the ring registered the load once but passed its last
        segment bit on directly. The next block then took its settings one shift
