@@ -144,8 +144,8 @@ search-route: $(SEARCH)/8_route.odb
 search-gds: $(SEARCH)/final.gds
 search-final: $(SEARCH)/final.odb $(SEARCH)/final.gds $(SEARCH)/synth.v
 
-# Abstract and timing views for the top, one corner a session.
-# Once the partition has been routed in this build tree, the views follow the routed database.
+# Abstract and timing views for the top, one corner a session, always from the routed partition.
+# Views of a placed partition have no clock tree, and a top balanced to them misses by nanoseconds.
 SEARCH_VIEWS   := $(SEARCH)/views
 SEARCH_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
@@ -153,7 +153,7 @@ SEARCH_LIBS    := $(foreach corner,$(SEARCH_CORNERS),$(SEARCH_VIEWS)/sfs_search_
 
 search-views: $(SEARCH_LIBS) $(SEARCH_VIEWS)/sfs_search.lef
 
-SEARCH_VIEW_DB := $(if $(wildcard $(SEARCH)/final.odb),$(SEARCH)/final.odb,$(SEARCH)/5_place.odb)
+SEARCH_VIEW_DB := $(SEARCH)/final.odb
 
 $(SEARCH)/views.key: $(SEARCH_VIEW_DB) $(SEARCH_COMMON) $(SEARCH_FLOW)/views.tcl flow/common/clocks.tcl FORCE
 	$(call content_key,$^)
