@@ -122,6 +122,25 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - 0
      - 644,087
 
+   * - search-signoff-3
+     - 473d0a1
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +0.680 (sign-off, all clocks)
+     - 0
+     - +0.018 (shift, fast)
+     - 0
+     - 0
+     - 362,570
+   * - top-signoff-2
+     - 9016ef8
+     - routed, GDS, whole sign-off, SIGNOFF OPEN (mutants)
+     - +0.332 (sign-off, all clocks)
+     - 0
+     - +0.038 (shift, fast)
+     - 1,962 edges, none real
+     - 0 (sign-off DRC)
+     - 644,087
+
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the

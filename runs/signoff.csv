@@ -1,4 +1,19 @@
 name,figure,value
+firenzo_sfs,bench_dwell_cycles,33709
+firenzo_sfs,bench_search_cycles,33569
+firenzo_sfs,cell_area_um2,644087
+firenzo_sfs,core_area_um2,1.47293e+06
+firenzo_sfs,die_area_um2,6.62323e+06
+firenzo_sfs,excepted_endpoints,612
+firenzo_sfs,exceptions,13
+firenzo_sfs,hold_slack_ns,0.038102
+firenzo_sfs,max_delays_ns,27.1084
+firenzo_sfs,period_ns,5.555
+firenzo_sfs,power_mw,254.254
+firenzo_sfs,setup_slack_ns,0.332113
+firenzo_sfs,synth_cells,26503
+firenzo_sfs,timed_endpoints,25494
+firenzo_sfs,wire_length_um,3.16386e+06
 sfs_search,bench_search_cycles,33333
 sfs_search,cell_area_um2,362570
 sfs_search,core_area_um2,1.18952e+06

@@ -67,3 +67,43 @@ work.
 Not read here: DRC on the merged GDS (still running when the session's figures
 were taken), the levels check, which needs the partition's run to say PASS
 (it says OPEN for the mutants), and the record of the top's figures.
+
+Second run
+----------
+
+After the shift-mode and port fixes (``top_shift.rst``) and the partition's
+own sign-off (SIGNOFF PASS, ``search_signoff.rst``), a whole run with
+``--record`` at commit 9016ef8 took 52 minutes, 51 of them in DRC, and ended::
+
+    PASS  slack        42 of 42 items passed, 93 s
+    PASS  crossings    7 of 7 items passed, 94 s
+    PASS  gatesim      18 of 18 items passed, 388 s
+    OPEN  mutants      1 of 2 items passed, 577 s
+    PASS  lvs          11 of 11 items passed, 599 s
+    PASS  drc          3 of 3 items passed, 3085 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF OPEN firenzo_sfs (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+========================================= ================== ==================
+figure                                    first run          second run
+========================================= ================== ==================
+setup slack, worst of modes and corners   met                +0.332 ns
+hold slack, worst of modes and corners    -0.930 ns          +0.038 ns
+crossings, port buffers                   fail, fail         pass, pass
+DRC (862 rules, partitions as boxes)      not finished       clean
+LVS                                       clean              clean
+static IR drop, VDD and VSS               pass               0.057%, 0.054%
+power on the workload                     not read           254.3 mW
+line and branch coverage                  not read           99.9%, 98.8%
+mutants caught, all and control           83.3%              83.3% (25 of 30)
+search figure (to the report record)      33,569             33,569
+========================================= ================== ==================
+
+The one open item is the mutant bar, listed in ``signoff/pending``. The five
+survivors are lost resets of ``u_correlator.fill``, ``u_ctl.symbol_seen`` and
+``u_ctl.load_seen``, whose registers are loaded again before their values are
+used, a hold of ``u_diff_product.previous_i`` in a stall that the replay never
+makes, and an idle dwell-bank memory enable. No run within the specification
+shows any of them. DRC took the partitions as black boxes, which their own run
+checked, and left density out at both levels.
