@@ -32,3 +32,31 @@ partition and 34 s on the top, both PARTIAL. The bench and mutant runs have not
 been timed, since neither level has its configuration. The flow parts take
 about one minute together, so the 20 minute aim leaves the bench and mutants
 about 18 minutes.
+
+Both levels to GDS in CI
+------------------------
+
+``.ci/run`` now takes both levels to GDS and runs the scan shift and the design
+checks on them. Its first clean-checkout run, with only ``PATH`` and an empty
+``HOME`` in the environment, stopped at the platform copy, since
+``FLOW_HOME`` was unset. ``.ci/run`` now sets ``PDK_ROOT`` and ``FLOW_HOME``
+where the machine does not.
+
+The second run failed the design checks (flat setup -2.822 ns) on a top whose
+flow read clk_fast at -23.8 ns. make had chosen the partition's views from
+its placed database, because the routed one did not exist when make started,
+so the top's tree was balanced to views without the partition's clock tree.
+The views now always come from the routed partition.
+
+The third run, at commit 99a8332, passed in 13 minutes 38 seconds::
+
+    ci: ci-model passed in 4 s
+    ci: reset-x passed in 0 s
+    ci: ci-flow passed in 20 s
+    ci: ci-top passed in 88 s
+    ci: ci-layout passed in 270 s
+    ci: ci-early passed in 64 s
+    ci: ci-bench passed in 372 s
+
+Its routed layouts gave the same flow reports and design-check figures as
+the build tree that the whole sign-off runs read.

@@ -144,7 +144,8 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
-two routed runs of the partition), ``search_signoff.rst`` (its two whole
+two routed runs of the partition), ``search_signoff.rst`` (its three whole
 sign-off runs), ``top_route.rst`` (the top from placement to GDS),
-``top_signoff.rst`` (the top's first whole sign-off run) and ``top_shift.rst``
-(the shift-mode and port fixes).
+``top_signoff.rst`` (the top's two whole sign-off runs), ``top_shift.rst``
+(the shift-mode and port fixes) and ``design_checks.rst`` (the design checks
+on the layouts of the last whole runs).
