@@ -274,8 +274,8 @@ released, so a marker can never reach a bank whose dwell events are still in
 reset.
 
 ``rst_n`` alone, in mid-traffic:
-   Every dwell in flight is lost without a record, both banks become free,
-   every schedule and the report memory are emptied, and ``hop_ready`` and
+   Every dwell in flight is lost without a record, both banks become free
+   (the first dwell after release takes bank 0), every schedule and the report memory are emptied, and ``hop_ready`` and
    ``report_valid`` fall at once. The divided clocks run on. After release
    the top clears the beam table (256 entries, under 12 us), with
    ``hop_ready`` low, and then sends windows again. A partition stores samples

@@ -252,6 +252,7 @@ class System:
                 if not dwell.written:
                     dwell.lost = True
             partition.banks = [None, None]
+            partition.last_bank = 1
             partition.schedule.clear()
             partition.entry_wait = []
             partition.window_queue = []

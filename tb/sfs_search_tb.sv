@@ -873,6 +873,7 @@ module sfs_search_tb;
     if (free0 && free1) begin
       if (last_taken < 0) begin
         rule = AFTER_RESET;
+        bank = 0;
       end else begin
         rule = BOTH_FREE;
         bank = 1 - last_taken;
