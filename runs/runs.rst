@@ -141,10 +141,20 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - 0 (sign-off DRC)
      - 644,087
 
+   * - search-signoff-4
+     - 7b46c3d
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +0.680 (sign-off, all clocks)
+     - 0
+     - +0.018 (shift, fast)
+     - 0
+     - 0
+     - 362,570
+
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
-two routed runs of the partition), ``search_signoff.rst`` (its three whole
+two routed runs of the partition), ``search_signoff.rst`` (its four whole
 sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 ``top_signoff.rst`` (the top's two whole sign-off runs), ``top_shift.rst``
 (the shift-mode and port fixes) and ``design_checks.rst`` (the design checks

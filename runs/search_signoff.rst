@@ -120,3 +120,13 @@ bank read whose data no output takes, the older-first bank choice, which legal
 stimulus never tests because the older dwell is always ready a cycle earlier,
 and the bank of the first dwell after a reset, which the interface
 specification leaves open.
+
+Fourth run
+----------
+
+Interface now says that the first dwell after ``rst_n`` takes bank 0, which
+the RTL already did, and the partition bench checks it. A whole run with
+``--record`` at commit 7b46c3d ended SIGNOFF PASS with the same layout
+figures and 28 of 30 mutants caught (93.3%). The lost reset of
+``u_packer.last_bank`` is now caught. The two survivors are the idle bank read
+and the older-first bank choice described above.
