@@ -122,5 +122,16 @@ Power
 The block has one supply pair, VDD and VSS. The chip's TopMetal2 grid joins the
 top's grid, which in turn reaches the partitions' TopMetal1 supply pins. The 3%
 static drop per rail is shared as 1.0% in the top and 2.0% in each partition,
-so the chip grid must keep its own drop out of that budget. Power and IR drop
-have not been analysed yet.
+so the chip grid must keep its own drop out of that budget. Sign-off's static
+analysis reads 0.17% in the partition and 0.057% in the top, with ideal
+supplies at the supply pins. Power on the top's workload run is 254 mW at the
+typical corner, each partition counted at 59.7 mW.
+
+Fill
+----
+
+Neither level carries metal or active fill. Every layer from Activ to
+TopMetal2 lies under the kit's minimum density in the partition (Activ 33.9%
+against 35%, Metal5 12.7% against 35%), so fill must be added before tape-out,
+either in the blocks or at chip level with the blocks' outlines open to it.
+Timing was signed off without fill capacitance.

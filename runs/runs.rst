@@ -157,5 +157,6 @@ record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 two routed runs of the partition), ``search_signoff.rst`` (its four whole
 sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 ``top_signoff.rst`` (the top's two whole sign-off runs), ``top_shift.rst``
-(the shift-mode and port fixes) and ``design_checks.rst`` (the design checks
+(the shift-mode and port fixes), ``density_antenna.rst`` (the kit's density and
+strict antenna decks) and ``design_checks.rst`` (the design checks
 on the layouts of the last whole runs).
