@@ -91,3 +91,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_search_cycles"
 max = 34000
+
+# outline: four partitions at 52% utilization, channels of 40 um at most (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 6470000

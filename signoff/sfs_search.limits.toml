@@ -33,3 +33,8 @@ name = "clk_scan"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at 52% utilization of the core less the memories (RTL freeze)
+[[goal]]
+figure = "die_area_um2"
+max = 1180000
