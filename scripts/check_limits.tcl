@@ -10,4 +10,9 @@ set skew_limit      0.6
 set crossing_limit 0.5
 
 # Standard cells over the partition's core less its memories (%)
-set utilization_limit 52.0
+# Below the window the outline is larger than the cells need.
+set utilization_limit     52.0
+set utilization_min_limit 51.5
+
+# Channels between neighbouring partitions at the top (um)
+set channel_limit 40.0

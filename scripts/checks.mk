@@ -71,7 +71,8 @@ checks:
 # Bad inputs, on which each check must fail
 # The SPEF of u_search2 gets 100000 times the resistance on its clk_fast pin net, which delays and
 # slows the whole clk_fast tree of that partition. The partition's DEF loses its rows above
-# 700 um, which shrinks the core. A missing SPEF must stop a session.
+# 700 um, which shrinks the core, and in a second copy gets each row again 840 um higher, which
+# doubles it. A missing SPEF must stop a session.
 FAULT_SPEF = $(CHECK_FAULTS)/sfs_search_slow_clock.spef
 FAULT_ENV  = $(FLAT_ENV) CHECK_DIR=$(CHECK_FAULTS) CHECK_MODE=func CHECK_CORNER=slow \
              CHECK_PARTITION_SPEFS="u_search0 $(SEARCH_SPEF) u_search1 $(SEARCH_SPEF) u_search2 $(FAULT_SPEF) u_search3 $(SEARCH_SPEF)"
@@ -113,6 +114,15 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@grep -q "^utilization sfs_search: .*: FAIL" $(CHECK_FAULTS)/utilization.log \
 	  || { tail -20 $(CHECK_FAULTS)/utilization.log; exit 1; }
 	@tail -1 $(CHECK_FAULTS)/utilization.log
+	awk '$$1 == "ROW" { line = $$0; $$2 = $$2 "_copy"; $$5 = $$5 + 840000; copy = copy $$0 "\n"; print line; next } \
+	  $$1 == "TRACKS" && copy != "" { printf "%s", copy; copy = "" } { print } END { if (copy != "") exit 1 }' \
+	  $(SEARCH)/final.def > $(CHECK_FAULTS)/sfs_search_grown_core.def
+	@if $(UTILIZATION_ENV) CHECK_DIR=$(CHECK_FAULTS)/grown CHECK_DEF=$(CHECK_FAULTS)/sfs_search_grown_core.def \
+	    $(CHECK_RUN) scripts/utilization.tcl > $(CHECK_FAULTS)/utilization_low.log 2>&1; then \
+	  echo "utilization passed a partition with a doubled core"; exit 1; fi
+	@grep -q "^utilization sfs_search: .*: FAIL" $(CHECK_FAULTS)/utilization_low.log \
+	  || { tail -20 $(CHECK_FAULTS)/utilization_low.log; exit 1; }
+	@tail -1 $(CHECK_FAULTS)/utilization_low.log
 	@echo "checks-fault: every check failed its bad input, as it must"
 
 # Whole sign-off of both levels, then the own checks, in this order, on layouts built first

@@ -56,9 +56,9 @@ foreach kind {memory cell fill} {
   }
 }
 puts $out [format "%-24s %8s %12.0f" "core less memories" - $free_area]
-set verdict [expr {$utilization > $utilization_limit ? "FAIL" : "PASS"}]
-set line [format "utilization [$block getName]: %.1f%% of the core less the memories, limit %.1f%%: %s" \
-  $utilization $utilization_limit $verdict]
+set verdict [expr {$utilization > $utilization_limit || $utilization < $utilization_min_limit ? "FAIL" : "PASS"}]
+set line [format "utilization [$block getName]: %.2f%% of the core less the memories, limits %.1f%% to %.1f%%: %s" \
+  $utilization $utilization_min_limit $utilization_limit $verdict]
 puts $out ""
 puts $out $line
 close $out

@@ -7,15 +7,19 @@ set macros      [list $dwell_bank $accumulator]
 
 # Floorplan
 # The height follows the strip of four partitions. The width is sized from the synthesized cells so
-# that the expected final cells fill 52% of the core less the macros. Each flop grows by 14.5 um2 as a
-# scan flop (sdfrbpq_1 against dfrbpq_1), and the tree, repairs and hold buffers add about 15%.
+# that the final cells fill 51.75% of the core less the macros, the middle of the 51.5% to 52% that
+# the routed partition must reach. Each flop grows by 14.5 um2 as a scan flop (sdfrbpq_1 against
+# dfrbpq_1). The tree, repairs, hold buffers, ties and diodes then add 10.0%, as measured on the
+# routed partition at 3a611cf (362,570 um2 of final cells from 284,883 um2 synthesized and 3,085
+# flops). The width steps by one site, since a coarser step moves the utilization by more than the
+# window allows.
 set die_height          840.0
 set core_margin_x       3.84
 set core_margin_y       3.78
-set target_util         0.52
+set target_util         0.5175
 set scan_area_per_flop  14.5
-set layout_growth       0.15
-set width_step          9.6
+set layout_growth       0.100
+set width_step          0.48
 set macro_halo          20.0
 set accumulator_channel 60.0
 

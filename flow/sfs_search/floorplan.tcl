@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
   }
 }
 set final_area [expr {($cell_area + $flops * $scan_area_per_flop) * (1.0 + $layout_growth)}]
-set core_height [expr {$die_height - 2 * $core_margin_y}]
+# The core holds whole rows only
+set core_height [expr {floor(($die_height - 2 * $core_margin_y) / 3.78) * 3.78}]
 set core_width [expr {($macro_area + $final_area / $target_util) / $core_height}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
