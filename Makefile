@@ -318,7 +318,7 @@ ci-model:
 
 ci-flow: search-gplace search-equivalence search-place check-floorplan check-floorplan-fault
 
-ci-top: search-views top-place
+ci-top: search-views top-place check-top-floorplan check-top-floorplan-fault
 
 # Both levels routed to GDS, the scan shift through every chain and the own checks with their bad inputs
 ci-layout: search-final top-final scan-shift checks checks-fault

@@ -11,7 +11,8 @@ set core_margin_y 3.78
 # Partition row
 set partition_master sfs_search
 set partition_count 4
-set channel_width 40.32
+# 83 Metal2 tracks, within the 40 um that the specification allows
+set channel_width 39.84
 set north_margin 20.0
 set partition_halo 4.8
 # u_search2 and u_search3 are mirrored, so that every partition's south pins

@@ -21,7 +21,7 @@ TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETL
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
           MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef
 
-.PHONY: top-synth top-floorplan top-grid top-place top-budget top-early top-cts top-shift top-groute top-route top-gds \
+.PHONY: top-synth top-floorplan top-grid top-place top-budget check-top-floorplan check-top-floorplan-fault top-early top-cts top-shift top-groute top-route top-gds \
         top-final top-clean
 
 top-synth: $(TOP_NETLIST)
@@ -71,6 +71,26 @@ $(TOP_BUILD)/budget.key: $(TOP_BUILD)/grid.odb $(TOP_COMMON) $(TOP_DIR)/budget.t
 
 $(TOP_REPORTS)/track_budget.rst: $(TOP_BUILD)/budget.key
 	$(TOP_ENV) $(call layout_stage,$(TOP_DIR)/budget.tcl,$(TOP_BUILD)/budget.log)
+
+# Floorplan targets, and a copy with u_search1 moved 1 um east, whose west channel is too wide
+TOP_CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_SETTINGS=$(TOP_SETTINGS) PARTITION_LEF=$(PARTITION_LEF) \
+                MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef
+CHECK_TOP_FLOORPLAN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/check_top_floorplan.tcl
+
+check-top-floorplan: $(TOP_BUILD)/floorplan.odb
+	$(TOP_CHECK_ENV) CHECK_DEF=$(TOP_BUILD)/floorplan.def $(CHECK_TOP_FLOORPLAN) > $(TOP_BUILD)/check_floorplan.log 2>&1 \
+	  || { cat $(TOP_BUILD)/check_floorplan.log; exit 1; }
+	@grep "^top floorplan" $(TOP_BUILD)/check_floorplan.log
+
+check-top-floorplan-fault: $(TOP_BUILD)/floorplan.odb
+	awk '$$2 == "u_search1" && $$3 == "sfs_search" { $$7 = $$7 + 1000; moved = 1 } { print } END { if (!moved) exit 1 }' \
+	  $(TOP_BUILD)/floorplan.def > $(TOP_BUILD)/fault_wide_channel.def
+	@if $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_BUILD)/fault_wide_channel.def $(CHECK_TOP_FLOORPLAN) \
+	    > $(TOP_BUILD)/check_floorplan_fault.log 2>&1; then \
+	  echo "check_top_floorplan passed a channel over the limit"; exit 1; fi
+	@grep -q "^FAIL: channel between u_search0 and u_search1 is 40.84 um" $(TOP_BUILD)/check_floorplan_fault.log \
+	  || { cat $(TOP_BUILD)/check_floorplan_fault.log; exit 1; }
+	@echo "check_top_floorplan failed the 40.84 um channel, as it must"
 
 top-early: $(TOP_BUILD)/placed.odb
 	signoff run signoff/firenzo_sfs.toml --early $(TOP_BUILD)/placed.def --out $(BUILD)/signoff/firenzo_sfs.early
