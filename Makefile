@@ -6,7 +6,7 @@ BUILD        := build
 PLATFORM_DIR := $(BUILD)/platform/ihp-sg13g2
 export PLATFORM_DIR
 
-.PHONY: ci ci-model reset-x scan-shift ci-bench ci-flow ci-top ci-layout ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
+.PHONY: ci ci-model reset-x scan-shift ci-bench bench-rules ci-flow ci-top ci-layout ci-early search-bench top-bench images platform search-synth search-floorplan search-scan search-pdn \
         search-gplace search-place search-cts search-groute search-route search-gds search-final search-views \
         search-equivalence search-early check-floorplan check-floorplan-fault search-clean FORCE
 
@@ -325,7 +325,19 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-ci-bench: search-bench top-bench
+ci-bench: search-bench top-bench bench-rules
+
+# Both benches with the memory selection rules and the segment sum entry bound inside the design, and
+# once on a copy of the RTL whose second dwell bank is selected in every idle cycle, which must fail
+bench-rules:
+	tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/sfs_search
+	tools/bench_rules.sh firenzo_sfs $(BUILD)/bench_rules/firenzo_sfs
+	rm -rf $(BUILD)/bench_rules/fault_rtl && mkdir -p $(BUILD)/bench_rules/fault_rtl && cp rtl/* $(BUILD)/bench_rules/fault_rtl/
+	sed -i 's/\.enable(writing || reading)/.enable((b == 1) || writing || reading)/' $(BUILD)/bench_rules/fault_rtl/sfs_dwell_buffer.v
+	@if tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/fault $(BUILD)/bench_rules/fault_rtl > $(BUILD)/bench_rules/fault.log 2>&1; then \
+	  echo "bench-rules passed a dwell bank selected while idle"; exit 1; fi
+	@grep -q "read of word .* outside a search or SFFI replay" $(BUILD)/bench_rules/fault.log || { tail -5 $(BUILD)/bench_rules/fault.log; exit 1; }
+	@echo "bench-rules failed a dwell bank selected while idle, as it must"
 
 search-bench:
 	signoff run signoff/sfs_search.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sfs_search.bench
