@@ -18,6 +18,8 @@ module sfs_search_tb;
   localparam int EVENT_CYCLES = 200;
   localparam int GUARD_CYCLES = 64;
   localparam int SEARCH_LIMIT = 34000;
+  localparam int PEAK_LATENCY = 24;
+  localparam int LAST_PASS_SAMPLES = 1023;
   localparam int WATCHDOG_CYCLES = 80000;
   localparam int RUN_CYCLES = 1000000;
 
@@ -240,6 +242,13 @@ module sfs_search_tb;
   // Counts that ops wait for
   int seen [8];
 
+  // Peak latency. ref_pass returns to 0 on the first clk_quarter edge after the correlator loads the
+  // last pass, which is 1 to 4 clk_fast cycles after that load, and the hypothesis's last sample follows
+  // the load by 1,023 cycles. So the bound below takes the load at its earliest.
+  int last_pass_edge [$];
+  int latency_checked;
+  int latency_worst;
+
   // Search in progress, from its first peak
   int  search_dwell;
   int  search_peaks;
@@ -375,6 +384,8 @@ module sfs_search_tb;
     search_peaks = 0;
     search_symbols = 0;
     search_figure = 0;
+    latency_checked = 0;
+    latency_worst = 0;
     searches_checked = 0;
     reference_now = 0;
     reset_waiting = 1'b0;
@@ -649,6 +660,8 @@ module sfs_search_tb;
     if (int'(pre_ref_pass) >= PASSES)
       fail($sformatf("ref_pass %0d, with %0d passes", pre_ref_pass, PASSES));
     if (int'(pre_ref_pass) != pass_seen) begin
+      if (pass_seen == PASSES - 1 && pre_ref_pass == 2'd0)
+        last_pass_edge.push_back(cycle - 4);
       if (pass_seen >= 0 && int'(pre_ref_pass) != (pass_seen + 1) % PASSES)
         fail($sformatf("ref_pass went from %0d to %0d", pass_seen, pre_ref_pass));
       if (pass_seen >= 0 && pass_held < 8)
@@ -665,6 +678,18 @@ module sfs_search_tb;
     logic [63:0] want;
     seen[PEAKS]++;
     seen_progress();
+    if (last_pass_edge.size() == 0) begin
+      fail("peak transfer before ref_pass showed the last pass of its hypothesis");
+    end else begin
+      int latency;
+      latency = cycle - (last_pass_edge.pop_front() - 4 + LAST_PASS_SAMPLES);
+      latency_checked++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency > PEAK_LATENCY)
+        fail($sformatf("peak registered up to %0d clk_fast cycles after the last sample of its hypothesis",
+                       latency));
+    end
     if (search_dwell < 0) begin
       // The oldest dwell that is full and windowed is searched first
       for (int dwell = dwell_count - 1; dwell >= 0; dwell--)
@@ -1055,6 +1080,7 @@ module sfs_search_tb;
     offered = -1;
     hold_left = 0;
     pass_seen = -1;
+    last_pass_edge.delete();
     stream_dwell = -1;
   endtask
 
@@ -1074,6 +1100,8 @@ module sfs_search_tb;
       fail($sformatf("run ended at op %0d of %0d", op_head, op_count));
     if (search_figure > 0)
       $display("FIGURE search_cycles %0d", search_figure);
+    $display("peak latency: %0d peaks, at most %0d clk_fast cycles after the last sample", latency_checked,
+             latency_worst);
     $display("run %s: %0d dwells, %0d searches checked, %0d peaks, %0d SFFI transfers, %0d cancels, %0d errors",
              test_name, dwell_count, searches_checked, seen[PEAKS], seen[SYMBOLS], seen[CANCELS], errors);
     $display("windows: %0d taken, %0d of them for a cancelled dwell, %0d withdrawn", windows_taken,
