@@ -35,13 +35,34 @@ set strip_centre [expr {($partition_top + $core_y1) / 2}]
 set pair_span [expr {$strap_tm2_pitch / 2 + $strap_tm2_width}]
 set tm2_offset [expr {fmod($strip_centre - $core_y0 - $pair_span / 2, $strap_tm2_pitch)}]
 
+# TopMetal1 pairs centred in the channels
+set boxes [lmap inst $partitions { inst_box $inst }]
+set core_x0 [um [$core xMin]]
+set period [expr {[lindex $boxes 1 0] - [lindex $boxes 0 0]}]
+set strap_tm1_pitch [expr {round($period / $strap_tm1_per_period * 200) / 200.0}]
+if {abs($strap_tm1_pitch * $strap_tm1_per_period - $period) > 1e-6} {
+  error "the partition row's period of $period um has no TopMetal1 pitch on the 5 nm grid"
+}
+set tm1_span [expr {2 * $strap_tm1_width + $strap_tm1_spacing}]
+set first_channel [expr {([lindex $boxes 0 2] + [lindex $boxes 1 0]) / 2}]
+set strap_tm1_offset [expr {fmod($first_channel - $tm1_span / 2 - $core_x0, $strap_tm1_pitch)}]
+for {set i 1} {$i < [llength $boxes]} {incr i} {
+  set centre [expr {([lindex $boxes [expr {$i - 1}] 2] + [lindex $boxes $i 0]) / 2}]
+  set from [expr {$core_x0 + $strap_tm1_offset + round(($centre - $tm1_span / 2 - $core_x0 - $strap_tm1_offset) / $strap_tm1_pitch) * $strap_tm1_pitch}]
+  if {abs($from + $tm1_span / 2 - $centre) > 0.01 || $from < [lindex $boxes [expr {$i - 1}] 2] + $partition_halo ||
+      $from + $tm1_span > [lindex $boxes $i 0] - $partition_halo} {
+    error [format "no TopMetal1 pair at the centre of channel %d (%.2f um)" $i $centre]
+  }
+}
+puts [format "TopMetal1 pairs every %.3f um from %.3f um" $strap_tm1_pitch $strap_tm1_offset]
+
 # Band: rails, Metal5 and TopMetal1 straps; TopMetal2 over the whole die
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_m5_width -pitch $strap_m5_pitch \
   -offset $m5_offset -spacing $m5_spacing -starts_with POWER -number_of_straps $m5_count
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
-  -offset $strap_tm1_offset
+  -spacing $strap_tm1_spacing -offset $strap_tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_tm2_width -pitch $strap_tm2_pitch \
   -offset $tm2_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

@@ -4,7 +4,7 @@
 # The die width follows the partition row: four partitions, three channels and a side strip at
 # each end for the ring ports' wires.
 set die_height 1120.0
-set side_margin 20.0
+set side_margin 19.0
 set core_margin_x 4.8
 set core_margin_y 3.78
 
@@ -32,9 +32,12 @@ set rail_width 0.44
 set strap_m5_width 1.2
 set strap_m5_pitch 52.92
 set strap_m5_offset 20.0
+# TopMetal1 pairs are the only supply path from the band up through the channels to the
+# TopMetal2 straps over the partitions. Their pitch divides the partition row's period, so that
+# every channel holds one pair at its centre.
 set strap_tm1_width 2.2
-set strap_tm1_pitch 75.6
-set strap_tm1_offset 13.6
+set strap_tm1_spacing 10.0
+set strap_tm1_per_period 24
 set strap_tm2_width 4.0
 set strap_tm2_pitch 50.4
 set strap_tm2_offset 10.0
