@@ -311,3 +311,48 @@ Cases found while writing the plan
      - low
      - Table recomputed with F = ``TAPS`` + 36 (Design plan, Search time).
      - workload run, which prints the figure at the chosen ``TAPS``
+
+Cases found in verification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - No sign-off run checked the peak latency. A copy of the RTL whose peak
+       toggle waits two more clk_quarter cycles registers its peaks 12.5
+       clk_half cycles after the last sample and passed every run of both
+       benches. Only the unit bench measured the latency.
+     - medium
+     - The partition bench bounds every peak's latency from ``ref_pass`` and
+       ``peak_valid`` (Design plan, Verification).
+     - every run of the partition bench (``spacing`` at the shortest dwell
+       spacing), in sign-off and on its netlists
+   * - V2
+     - No run checked that a segment sum enters the accumulator within one fast
+       period. Both ends lie inside the partition.
+     - low
+     - A rule bound to the accumulator checks every pair of sums, on the RTL.
+     - ``make bench-rules``, all runs of both benches (``workload`` at the top)
+   * - V3
+     - The plan never said when a memory is selected. A dwell bank selected in
+       every idle cycle (top mutant 14) reads for nothing through each search of
+       the other bank and passed every run.
+     - low
+     - Selection rules for all 18 memories (Design plan, Memory selection),
+       checked at the memories' pins.
+     - ``make bench-rules``, all runs of both benches (``workload`` at the top)
+   * - V4
+     - The specification did not say whether the replay can stall. A lost hold
+       of the differential product's previous sample (top mutant 10) shows only
+       on a stalled stream.
+     - low
+     - The replay cannot stall (Search arithmetic, Replay stream), so no legal
+       input shows the mutant, and it stays a survivor.
+     - the correlator's assertion of a stream without gaps, in every RTL run

@@ -492,6 +492,52 @@ its current passes down through Metal5 and Metal1 to the cells, while the top's
 share covers only the thick TopMetal2 and TopMetal1 between the chip's grid and
 the partitions' pins. Power and IR drop have not been analysed yet. The workload run will give the activity for them.
 
+Memory selection
+~~~~~~~~~~~~~~~~
+
+A memory draws its access power only in the clk_half cycles in which its
+enable (``A_MEN``, ``B_MEN``) is high, so every memory is selected only for an
+access that the search or the top needs. A selected single-port memory either
+writes (``A_WEN`` high) or reads (``A_REN`` high), never both. The table gives
+the rule for each memory as the RTL applies it. The counts are at ``TAPS`` = 64
+(P = 4 passes).
+
+=========================== ========================================================================
+memory                      selected (enable high) only
+=========================== ========================================================================
+dwell bank 0 and 1,         to write word k of the dwell that fills the bank, one word per two
+8 at the partitions         stored samples, words 0, 1, 2 ... in order (a dwell cut short starts
+                            again at word 0); or to read for the search of the bank, 8 runs of
+                            P·512 + TAPS/2 + 1 = 2,081 reads in consecutive cycles (words 511, then
+                            0 to 511 P times, then 0 to TAPS/2 - 1); or, after that search, to read
+                            the 32 SFFI samples, one read every second cycle. Never while the bank
+                            is written, never in the same cycle as the other bank's read.
+accumulator even and odd,   port B: to write the sums of each pair, 512 writes in consecutive
+8 at the partitions         cycles per pass and P passes per hypothesis, pass p from word
+                            (-p·TAPS/2) mod 512 upwards. Port A: to read the word that port B
+                            writes three cycles later in passes 1 to P - 1, and at no other time.
+                            Both memories are always selected together at the same words.
+beam state, at the top      at most once per clk_quarter cycle, at a clk_half edge that is also a
+                            clk_quarter edge. After every release of ``rst_n`` the first 256
+                            accesses write zero to entries 0 to 255 in consecutive clk_quarter
+                            cycles, and only then come window reads, update reads and writes.
+report records, at the top  at most once per clk_quarter cycle, at a clk_quarter edge. Records are
+                            written to entries 0, 1, 2 ... (mod 256) from each reset, and read in the
+                            same order, only once written, with at most 256 written and unread.
+=========================== ========================================================================
+
+None of the 18 memories is selected while ``rst_n`` is low. The rules are
+checked at each memory's pins in every clk_half cycle of every run of both
+testbenches by ``make bench-rules`` (part of ``ci-bench``). The check is bound
+to the memory models from a file beside the testbenches,
+``tb/memory_rules.sv``, because sign-off's bench check fails a testbench that
+reaches inside the design. The sign-off runs, and with them the mutants and
+the gate-level runs, therefore do not check these rules. The rules were seen
+to fail on copies of the RTL whose second dwell bank is selected in every idle
+cycle, whose accumulator reads in the last two cycles of the last pass, and
+whose top memory port runs a request on both clk_half edges of a clk_quarter
+cycle.
+
 Floorplan
 ---------
 
@@ -588,6 +634,40 @@ counts to the eighth peak at 33,331 cycles.
 
 Random start states are left to sign-off's gate-level runs, which start every
 run from three random states and from all ones.
+
+The two fixed latencies (Fixed latencies) are checked in every run. The
+partition's testbench bounds each peak's latency from its ports. ``ref_pass``
+returns to 0 on the first clk_quarter edge after the correlator loads the last
+pass of a hypothesis, one to four clk_fast cycles after that load, and the
+hypothesis's last sample follows the load by 1,023 cycles. Taking the load at
+its earliest, the run fails a peak registered more than 24 clk_fast cycles (12
+clk_half cycles) after the last sample. All runs show 17 cycles, and a copy of
+the RTL that delays the peak toggle by two clk_quarter cycles fails at 25. The
+check uses the ports only, so it also runs on the netlists. The entry of each
+pair of segment sums into the accumulator's input register within one clk_fast
+period can only be seen inside the partition, so it is checked by ``make
+bench-rules`` on the RTL alone. It was seen to fail on a copy of the correlator
+that launches each pair one cycle early.
+
+The replay cannot stall (Search arithmetic, Replay stream). Every mutant that
+only shows on a stalled stream, such as a lost hold of the differential
+product's previous sample, therefore changes no output in a legal run.
+
+Three kinds of mutant survive at the top and cannot be caught at the ports:
+
+* A register of a slower domain that copies a toggle from clk_fast and loses
+  its reset (``load_seen``, ``symbol_seen``). ``rst_n`` clears the toggle at
+  once, and the clk_fast domain stays in reset until after the clk_quarter
+  domain is released, at least three clk_quarter edges later. The register
+  without its reset copies the cleared toggle on the first of those edges, so
+  it leaves reset with its reset value whatever the reset's length or phase.
+* The correlator's fill count without its reset. The first valid product
+  after any reset is the first of a stream, which loads the count, and no
+  output depends on it before then.
+* A dwell bank selected in idle cycles. The extra reads reach only the bank's
+  output register, which no one reads while the other bank is replayed, so
+  they cost power and change no output. The memory rules above catch it, but
+  not in the sign-off runs.
 
 Other checks are the elaboration failure on an odd ``TAPS``, the RTL assertions
 on revisit distance and offset parity, the lock, design and bench checks of
