@@ -45,6 +45,12 @@ hypothesis the replay delivers a stream of ``P·1024 + T`` samples. Element
 ``z[m mod 1024]``, so the stream starts with sample 1023 and then runs
 circularly from sample 0. With ``T = 64`` a stream has 4,160 elements.
 
+The replay cannot stall. Once a search starts, its eight streams are read
+from the bank one word per clk_half cycle and leave the replay one element per
+clk_fast cycle, with no input or port that can hold them, and the next
+hypothesis's stream follows at once. Only ``rst_n`` ends a stream early. The
+correlator asserts that no element is missing inside a stream.
+
 Derotator
 ---------
 
