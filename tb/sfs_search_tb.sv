@@ -6,7 +6,7 @@ module sfs_search_tb;
   import sfs_pkg::*;
 
   localparam int MAX_OPS = 64;
-  localparam int MAX_BLOCKS = 32;
+  localparam int MAX_BLOCKS = 40;
   localparam int MAX_ENTRIES = 64;
   localparam int ENTRY_WORDS = 41;
   localparam int MAX_DWELLS = 64;

@@ -196,7 +196,8 @@ def cancel(table):
 
 
 def reset(table):
-    """rst_n in mid-search after an odd number of pass loads, in the SFFI replay, with a dwell waiting."""
+    """rst_n in mid-search after an odd number of pass loads, in the SFFI replay, with a dwell waiting,
+    and at each clk_quarter phase while a marker crosses into the slower domains."""
     run = Run("reset")
     first = table.signal(77, 2000, 3000)
     second = table.signal(512, -7000, -6000, row=31)
@@ -213,7 +214,18 @@ def reset(table):
     run.reset(200, 3, SYMBOLS, 16, 0)
     run.marker(third, delay=30, outcome=IGNORED)
     run.marker(third, RELEASES, 3, 300, bank=AFTER_RESET)
-    run.end(SEARCHES, 1)
+
+    # Minimum-length resets at the other two clk_quarter phases, each while a marker's dwell event and
+    # first word cross into the slower domains. The next marker keeps the 64-cycle spacing.
+    fourth = table.signal(600, 1000, 1500)
+    fifth = table.signal(90, -2500, -2000)
+    sixth = table.signal(700, 500, 500, row=16)
+    run.marker(fourth, SEARCHES, 1, 100)
+    run.reset(16, 0, SAMPLES, 2, 0)
+    run.marker(fifth, RELEASES, 4, 64, bank=AFTER_RESET)
+    run.reset(16, 2, SAMPLES, 3, 0)
+    run.marker(sixth, RELEASES, 5, 64, bank=AFTER_RESET)
+    run.end(SEARCHES, 2)
     return run
 
 
