@@ -69,10 +69,23 @@ set leaf_net [lindex $best 1]
 
 # The gate's output keeps a name of its own, or the netlist would join it to the port again
 $root rename clk_quarter_out_root
+
+# A buffer ahead of the port buffer holds the clock back by about 50 ps at the fast corner. In
+# shift, clk_quarter_out is data on clk_scan against the mean register arrival, which flat timing
+# takes over the partitions' registers too, and with the port buffer alone it missed hold there
+# by 18 ps. In func, hold repair on the hop and report outputs makes up for the later clock.
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_quarter_out_delay]
+set delay_net [odb::dbNet_create $block clk_quarter_out_delayed]
+$delay_net setSigType CLOCK
+[$delay findITerm A] connect $leaf_net
+[$delay findITerm X] connect $delay_net
+$delay setLocation [dbu $port_x] [dbu [expr {$port_y + 20.0}]]
+$delay setPlacementStatus PLACED
+
 set forward [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_quarter_out_forward]
 set forward_net [odb::dbNet_create $block clk_quarter_out_port]
 $forward_net setSigType CLOCK
-[$forward findITerm A] connect $leaf_net
+[$forward findITerm A] connect $delay_net
 [$forward findITerm X] connect $forward_net
 $port connect $forward_net
 $forward setLocation [dbu $port_x] [dbu [expr {$port_y + 10.0}]]

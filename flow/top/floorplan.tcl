@@ -97,7 +97,25 @@ foreach box $blockages {
 }
 
 # Rows: none under the macros and their halos, nor in the channels
+# cut_rows also takes the rows of the strip north of the partitions, where the sample ports'
+# buffers belong, so those rows are put back after it.
+set strip_y0 [dbu [expr {$partition_y + $partition_height + $partition_halo}]]
+set strip_rows {}
+foreach row [$block getRows] {
+  set rbox [$row getBBox]
+  if {[$rbox yMin] >= $strip_y0} {
+    lappend strip_rows [list [$row getName] [$row getSite] [$rbox xMin] [$rbox yMin] [$row getOrient] [$row getSiteCount]]
+  }
+}
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $strip_y0} { odb::dbRow_destroy $row }
+}
+foreach row $strip_rows {
+  lassign $row name site x y orient count
+  odb::dbRow_create $block ${name}_strip $site $x $y $orient HORIZONTAL $count [$site getWidth]
+}
+if {![llength $strip_rows]} { error "no rows fit north of the partitions" }
 remove_rows_in $blockages
 
 foreach inst $memories {
