@@ -57,9 +57,14 @@ source /opt/signoff/sdc.tcl
 # Samples
 # They come straight from the die's north edge, just north of the partition. The top's 2.5 ns gets 0.25 ns
 # for the edge wire and the top's port buffer, and 0.25 ns for the gap between the two levels' mean arrival.
+# The samples must also hold in shift mode, which times them against the mean arrival of every
+# register on clk_scan with 0.1 ns more hold uncertainty. Their registers sit late in the clk_fast
+# tree, and with a hold budget of 0 two of them missed by up to 3 ps at the fast corner, so the
+# samples may change 80 ps before this level's mean.
+set sample_hold 0.08
 set sample_ports [get_ports {sample_valid sample_i[*] sample_q[*] sample_dwell}]
 set_input_delay {*}[at_mean_arrival clk_fast] -max 3.0 $sample_ports
-set_input_delay {*}[at_mean_arrival clk_fast] -min 0.0 $sample_ports
+set_input_delay {*}[at_mean_arrival clk_fast] -min [expr {-$sample_hold}] $sample_ports
 
 # Quarter-rate interface
 # Registered at both ends. The top keeps 15 ns of the period for its register and the repeated wire

@@ -45,8 +45,9 @@ estimate_parasitics -placement
 
 # Forwarded clock
 # The tree builder leaves clk_quarter_out on the gate's output, about 1.5 ns ahead of the
-# registers. The port moves behind a buffer on the leaf net nearest to it with room for a load,
-# so that the clock leaves with the registers it times.
+# registers. The port moves behind the leaf net nearest to it, so that the clock leaves with the
+# registers it times. The tree builder fills most leaves to the fanout limit, so a full leaf gets
+# a sibling: a copy of its driver on the same parent net, which drives only the port's buffers.
 set port [$block findBTerm clk_quarter_out]
 set root [$port getNet]
 lassign [box_um [$port getBBox]] port_x port_y
@@ -55,31 +56,56 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net eq $root} continue
   set driver [driver_of $net]
   if {$driver eq "" || ![string match *clk_quarter_out* [$net getName]]} continue
-  set loads [expr {[llength [$net getITerms]] - 1}]
   set leaf 1
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
   }
-  if {!$leaf || $loads >= $tree_cluster_size} continue
+  if {!$leaf} continue
   lassign [inst_box $driver] x0 y0
   set distance [expr {abs($x0 - $port_x) + abs($y0 - $port_y)}]
   if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
 }
+if {$best eq ""} { error "no leaf net of the quarter tree found for clk_quarter_out" }
 set leaf_net [lindex $best 1]
+set leaf_driver [driver_of $leaf_net]
+if {[llength [$leaf_net getITerms]] - 1 >= $tree_cluster_size} {
+  set master [$leaf_driver getMaster]
+  set parent_net ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} { set parent_net [$iterm getNet]; set input_name [[$iterm getMTerm] getName] }
+    if {[$iterm isOutputSignal]} { set output_name [[$iterm getMTerm] getName] }
+  }
+  if {$parent_net eq "" || [llength [$parent_net getITerms]] - 1 >= $tree_cluster_size} {
+    error "no room for a sibling of [$leaf_driver getName] on its parent net"
+  }
+  set sibling [odb::dbInst_create $block $master clk_quarter_out_leaf]
+  set sibling_net [odb::dbNet_create $block clk_quarter_out_leaf]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm $input_name] connect $parent_net
+  [$sibling findITerm $output_name] connect $sibling_net
+  lassign [inst_box $leaf_driver] x0 y0
+  $sibling setLocation [dbu $x0] [dbu [expr {$y0 + 3.78}]]
+  $sibling setPlacementStatus PLACED
+  puts "forward: sibling of [$leaf_driver getName] on [$parent_net getName]"
+  set leaf_net $sibling_net
+  set leaf_driver $sibling
+}
+lassign [inst_box $leaf_driver] leaf_x leaf_y
 
 # The gate's output keeps a name of its own, or the netlist would join it to the port again
 $root rename clk_quarter_out_root
 
-# A buffer ahead of the port buffer holds the clock back by about 50 ps at the fast corner. In
-# shift, clk_quarter_out is data on clk_scan against the mean register arrival, which flat timing
-# takes over the partitions' registers too, and with the port buffer alone it missed hold there
-# by 18 ps. In func, hold repair on the hop and report outputs makes up for the later clock.
-set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_quarter_out_delay]
+# A delay cell ahead of the port buffer holds the clock back. In shift, clk_quarter_out is data on
+# clk_scan against the mean register arrival, which flat timing takes over the partitions'
+# registers too. With the port buffer alone it missed hold there by 18 ps at the fast corner, and
+# by 19 ps behind a lightly loaded sibling leaf with a buffer ahead of it. In func, hold repair on
+# the hop and report outputs makes up for the later clock.
+set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clk_quarter_out_delay]
 set delay_net [odb::dbNet_create $block clk_quarter_out_delayed]
 $delay_net setSigType CLOCK
 [$delay findITerm A] connect $leaf_net
 [$delay findITerm X] connect $delay_net
-$delay setLocation [dbu $port_x] [dbu [expr {$port_y + 20.0}]]
+$delay setLocation [dbu $leaf_x] [dbu [expr {$leaf_y - 3.78}]]
 $delay setPlacementStatus PLACED
 
 set forward [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clk_quarter_out_forward]
