@@ -128,7 +128,11 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 # Whole sign-off of both levels, then the own checks, in this order, on layouts built first
 # Each command stands on a line of its own. make runs a line that holds $(MAKE) even under -n,
 # so a sign-off run on that line would start on a dry run.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff: search-final search-views top-final
-	signoff run signoff/sfs_search.toml --out $(BUILD)/signoff/sfs_search
-	signoff run signoff/firenzo_sfs.toml --out $(BUILD)/signoff/firenzo_sfs
+	signoff run signoff/sfs_search.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sfs_search
+	signoff run signoff/firenzo_sfs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/firenzo_sfs
 	$(MAKE) --no-print-directory checks

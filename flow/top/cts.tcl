@@ -78,7 +78,7 @@ if {[llength [$leaf_net getITerms]] - 1 >= $tree_cluster_size} {
   if {$parent_net eq "" || [llength [$parent_net getITerms]] - 1 >= $tree_cluster_size} {
     error "no room for a sibling of [$leaf_driver getName] on its parent net"
   }
-  set sibling [odb::dbInst_create $block $master clk_quarter_out_leaf]
+  set sibling [odb::dbInst_create $block $master clk_quarter_out_sibling]
   set sibling_net [odb::dbNet_create $block clk_quarter_out_leaf]
   $sibling_net setSigType CLOCK
   [$sibling findITerm $input_name] connect $parent_net
