@@ -126,13 +126,21 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@echo "checks-fault: every check failed its bad input, as it must"
 
 # Whole sign-off of both levels, then the own checks, in this order, on layouts built first
-# Each command stands on a line of its own. make runs a line that holds $(MAKE) even under -n,
-# so a sign-off run on that line would start on a dry run.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# Every run goes ahead whatever the verdict before it, and the target fails if any did not pass.
+# Each command stands on a line of its own. make runs a line that holds $(MAKE) even under -n,
+# so a sign-off run on that line would start on a dry run.
+SIGNOFF_MISSED = $(BUILD)/signoff/not_passed
+
 signoff: search-final search-views top-final
-	signoff run signoff/sfs_search.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sfs_search
-	signoff run signoff/firenzo_sfs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/firenzo_sfs
-	$(MAKE) --no-print-directory checks
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_MISSED)
+	signoff run signoff/sfs_search.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sfs_search \
+	  || echo sfs_search >> $(SIGNOFF_MISSED)
+	signoff run signoff/firenzo_sfs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/firenzo_sfs \
+	  || echo firenzo_sfs >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_MISSED)
+	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: both levels SIGNOFF PASS and every check passed"

@@ -63,8 +63,10 @@ if {$scan_input eq ""} { error "clk_scan reaches no input of [$ring_mux getName]
 set scan_pin "[$ring_mux getName]/[[$scan_input getMTerm] getName]"
 
 # Balance
-# The ring flops aim 0.1 ns behind the mean capture flop, since a late launch only adds hold margin
-# and a shift period of 40 ns leaves setup no concern.
+# The ring flops aim 0.1 ns behind the mean capture flop at both corners, since a late launch only
+# adds hold margin and a shift period of 40 ns leaves setup no concern. Delay cells scale less
+# than the trunk from the slow to the fast corner, so a ring balanced at the slow corner alone
+# came out 32 ps early at the fast one and missed hold after routing.
 set lead 0.1
 foreach corner {slow fast} {
   puts [format "shift: before, %s corner, ring %.3f ns, capture %.3f ns" $corner \
@@ -73,7 +75,10 @@ foreach corner {slow fast} {
 set count 0
 while {1} {
   estimate_parasitics -placement
-  set gap [expr {[mean_scan_arrival $capture_sinks slow] + $lead - [mean_scan_arrival $ring_sinks slow]}]
+  set gap 0.0
+  foreach corner {slow fast} {
+    set gap [expr {max($gap, [mean_scan_arrival $capture_sinks $corner] + $lead - [mean_scan_arrival $ring_sinks $corner])}]
+  }
   if {$gap < 0.08 || $count >= 12} break
   set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
   set name ring_scan_delay$count
