@@ -32,9 +32,15 @@ clk_fast against a divided  0.5 ns    every register pair on a timed path betwee
 clock at crossings                    clk_fast and clk_half or clk_quarter, either way
 clock slew                  Liberty   every leaf pin of the clock network
 setup and hold              WNS >= 0  the whole flat design
-utilization                 52%       standard cells over the partition's core less
-                                      its four memories
+utilization                 51.5% to  standard cells over the partition's core less
+                            52%       its four memories
 =========================== ========= ==================================================
+
+The same file holds the 40 um limit on the channels between partitions, which
+``make check-top-floorplan`` applies to the top's floorplan together with the
+partition row and the memories' places. ``make check-top-floorplan-fault``
+moves ``u_search1`` 1 um east and expects that check to fail on the 40.84 um
+channel.
 
 Running
 -------
@@ -104,7 +110,9 @@ Utilization counts every standard cell except the fill cells, so antenna
 diodes and tie cells are included. The kit has no tap cells and the flow
 places no decap cells. The core is the outline of the rows, and the memories'
 own area is taken off it, halos excluded. The figure is read from the routed
-``final.def``.
+``final.def``. It must lie in a window, because a partition below 51.5% is
+larger than its cells need, and the outline goal of 1,180,000 um2 leaves no
+room to widen one above 52%.
 
 Reports
 -------
@@ -144,5 +152,6 @@ check             bad input                                              must fa
                                                                          crossings of ``u_search2``, clock
                                                                          slew
 ``flat_timing``   no top SPEF                                            the missing input
-``utilization``   partition DEF without its rows above 700 um            utilization
+``utilization``   partition DEF without its rows above 700 um            utilization above 52%
+``utilization``   partition DEF with every row again 840 um higher       utilization below 51.5%
 ================= ====================================================== =====================================

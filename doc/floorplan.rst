@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-Firenzo-SFS is a strip of 5,913.6 by 1,120 um. The four search partitions
+Firenzo-SFS is a strip of 5,775.84 by 1,120 um. The four search partitions
 ``u_search0`` to ``u_search3`` stand in a row along the north edge, west to
 east, and the top's own logic lives in a band along the south edge. The
 samples of carrier c enter on the north edge straight above partition c, and
@@ -19,14 +19,19 @@ Outline
 
 The partition is 840 um high, the strip's height less the band and a north
 strip. Its width is sized from the synthesized cells so that the final
-standard cells fill 52% of the core less the macros. We expect each flop to
-grow by 14.5 um2 when it becomes a scan flop, and the clock tree, repairs and
-hold buffers to add another 15%. With the current netlist (3,085 flops and
-284,883 um2 of cells) that gives 379,057 um2 of final cells, and with the four
-memories (460,740 um2) on a core 832.44 um high the core must be 1,429.2 um
-wide. The width is rounded up to a 9.6 um step, so the partition comes out
-1,438.08 by 840 um. After placement the cells fill 47.8% of the core less the
-macros, which leaves room for the tree and the hold repair within the 52%.
+standard cells fill 51.75% of the core less the macros, the middle of the
+51.5% to 52% window that the routed partition must reach. Each flop grows by
+14.5 um2 when it becomes a scan flop, and the clock tree, repairs, hold
+buffers, ties and antenna diodes add another 10%. That growth is measured,
+not assumed: an earlier routed partition held 362,570 um2 of final cells from
+284,883 um2 synthesized with 3,085 flops. With the current netlist the script
+expects 362,577 um2 of final cells, and with the four memories (460,740 um2)
+on a core of 220 rows (831.6 um) the core must be 1,396.8 um wide. The width
+steps by one site (0.48 um), because a step of 9.6 um would move the
+utilization by 0.6 points, more than the window. The partition comes out
+1,404.48 by 840 um (1,179,763 um2, within the 1,180,000 um2 goal). After
+placement the cells fill 49.7% of the core less the macros, and the routed
+partition reaches 51.8%.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -38,7 +43,7 @@ channel. Every macro has a 20 um halo without rows. The sample pins lie on the
 north edge between the banks.
 
 All other signal pins lie on the south edge in a span of 600 um at the east
-end, from x = 824.2 to 1,424.2 um, on Metal2 and Metal4, with the three clock
+end, from x = 790.6 to 1,390.6 um, on Metal2 and Metal4, with the three clock
 pins side by side in the middle of the span. The quarter-rate interface
 (``u_ctl``) is placed beside them, and the accumulator's registers sit in the
 channel between the accumulator memories and east of them, so the peak
@@ -70,9 +75,12 @@ Partition row
 ~~~~~~~~~~~~~
 
 The die width follows the partition row. Four partitions and three channels
-of 40.32 um (84 Metal2 tracks) take 5,873.28 um, and a strip of 20 um at each
-end carries the ring ports' wires, so the die is 5,913.6 um wide after
-rounding to the vertical track pitch. That is an aspect ratio of 5.28. The
+of 39.84 um (83 Metal2 tracks, within the 40 um allowed) take 5,737.44 um,
+and a strip of 19 um at each end carries the ring ports' wires, so the die is
+5,775.84 um wide after rounding to the vertical track pitch. That is
+6,468,941 um2, within the 6,470,000 um2 goal, and an aspect ratio of 5.16.
+``make check-top-floorplan`` fails a channel over 40 um, a memory under a
+south pin span and a partition out of its row. The
 partitions' north edges are 20 um below the die edge, and that strip keeps
 rows for the sample buffers and nothing else.
 
@@ -84,12 +92,12 @@ memories, and the gaps between the outer and the inner spans hold the memories.
 ================================ ============================ ===========
 instance                         lower left (um)              orientation
 ================================ ============================ ===========
-``u_search0``                    (20.16, 259.98)              R0
-``u_search1``                    (1,498.56, 259.98)           R0
-``u_search2``                    (2,976.96, 259.98)           MY
-``u_search3``                    (4,455.36, 259.98)           MY
-beam-state memory                (1,491.36, 3.78)             MX
-report memory                    (3,637.92, 3.78)             MX
+``u_search0``                    (19.20, 259.98)              R0
+``u_search1``                    (1,463.52, 259.98)           R0
+``u_search2``                    (2,907.84, 259.98)           MY
+``u_search3``                    (4,352.16, 259.98)           MY
+beam-state memory                (1,439.52, 3.78)             MX
+report memory                    (3,551.52, 3.78)             MX
 ================================ ============================ ===========
 
 The channels between the partitions and the strips west of ``u_search0`` and
@@ -110,17 +118,17 @@ removed within 10 um of a memory and within 4.8 um of a partition.
 Each memory is centred in the gap between two south pin spans on its side of
 the die centre, so no partition pin stands above a memory. A memory fits
 only if the gap is at least the macro width plus two halos (804.48 um). For
-two neighbours of the same orientation the gap is ``W + 40.32 - S``, where W
+two neighbours of the same orientation the gap is ``W + 39.84 - S``, where W
 is the partition width and S the length of its south pin span. The span must
-therefore stay within ``W - 764.16`` um. With W = 1,438.08 and S = 600 the gap
-is 878.4 um, which leaves 74 um to spare, and each memory lies under the
+therefore stay within ``W - 764.64`` um. With W = 1,404.48 and S = 600 the gap
+is 844.32 um, which leaves 39.84 um to spare, and each memory lies under the
 accumulator stack of ``u_search1`` or ``u_search2``. The floorplan script
 stops with an error when a memory does not fit.
 
-The stretch between the two memories (x = 2,285.84 to 3,627.92 um) is the hub.
+The stretch between the two memories (x = 2,234.0 to 3,541.52 um) is the hub.
 It holds the clock block and the shared logic, and the hop and report ports
-leave the south edge there. After placement the top's 31,550 cells (with
-scan flops and repair buffers) fill 54% of the band's rows.
+leave the south edge there. After placement the top's 33,024 cells (with
+scan flops and repair buffers, 617,613 um2) fill 53% of the band's rows.
 
 Pins
 ~~~~
@@ -169,11 +177,18 @@ layer             direction   width and pitch (um)      where
 ================= =========== ========================= ==============================================
 Metal1            west-east   0.44, every row           rails of the band's rows
 Metal5            west-east   1.2, pairs every 52.92    band only, each strap midway between two rails
-TopMetal1         north-south 2.2, pairs every 75.6     band and channels
+TopMetal1         north-south 2.2, pairs every 60.18    band and channels, one pair centred in each channel
 TopMetal2         west-east   4.0, pairs every 50.4     whole die, the top's supply pins
 Metal5, memory    west-east   2.0, pairs every 39.6     over each memory, across its Metal4 pins
 TopMetal2, blocks west-east   the core's straps         vias to each partition's TopMetal1 pins
 ================= =========== ========================= ==============================================
+
+The TopMetal1 pitch is the partition row's period (1,444.32 um) divided by
+24, so every channel holds a VDD and VSS pair, 10 um apart, at its centre.
+Those pairs are the only supply path from the band up to the TopMetal2 straps
+over the partitions. With a fixed pitch of 75.6 um and 39.84 um channels, no
+VDD strap fell inside a channel and the grid over the partitions was cut off
+from the band, which the router's grid check stopped on.
 
 A Metal5 strap over a rail leaves that rail without its vias to TopMetal1,
 even when the strap is on the rail's own net, so the straps sit midway
@@ -204,34 +219,29 @@ it below.
 
 .. Generated by 'make top-budget' from the floorplan database; do not edit by hand.
 
-Band from y = 3.78 to 259.98 um (256.20 um), hub centre at x = 2956.88 um.
+Band from y = 3.78 to 259.98 um (256.20 um), hub centre at x = 2887.76 um.
 A cut meets the budget when its nets take at most 50% of its tracks.
 
 ============ ===================================== ==== ====== ====== ====== ==== ================
 cut (x, um)  under the cut                         nets Metal3 Metal5 tracks used band needed (um)
 ============ ===================================== ==== ====== ====== ====== ==== ================
-0 to 20      rows                                  4    610    610    1220   0%   2
-20 to 845    rows                                  4    610    571    1181   0%   2
-845 to 1444  rows                                  140  610    571    1181   12%  61
-1444 to 1458 rows                                  191  610    579    1189   16%  82
-1458 to 1491 rows                                  191  610    586    1196   16%  82
-1491 to 1499 memory u_beam_memory.u_sram.u_macro   191  303    569    872    22%  150
-1499 to 2276 memory u_beam_memory.u_sram.u_macro   191  303    552    855    22%  152
-2276 to 2323 rows                                  191  610    579    1189   16%  82
-2323 to 2922 rows                                  322  610    571    1181   27%  140
-2922 to 2937 rows                                  371  610    490    1100   34%  173
-2937 to 2957 rows                                  371  610    571    1181   31%  161
-2957 to 2977 rows                                  369  610    488    1098   34%  172
-2977 to 2991 rows                                  369  610    571    1181   31%  160
-2991 to 3590 rows                                  320  610    571    1181   27%  139
-3590 to 3638 rows                                  189  610    586    1196   16%  81
-3638 to 4415 memory u_report_memory.u_sram.u_macro 189  303    552    855    22%  151
-4415 to 4422 memory u_report_memory.u_sram.u_macro 189  303    586    889    21%  147
-4422 to 4455 rows                                  189  610    586    1196   16%  81
-4455 to 4470 rows                                  189  610    579    1189   16%  81
-4470 to 5069 rows                                  138  610    571    1181   12%  60
-5069 to 5893 rows                                  2    610    571    1181   0%   1
-5893 to 5914 rows                                  2    610    610    1220   0%   1
+0 to 19      rows                                  4    610    610    1220   0%   2
+19 to 810    rows                                  4    610    571    1181   0%   2
+810 to 1409  rows                                  137  610    571    1181   12%  59
+1409 to 1440 rows                                  191  610    579    1189   16%  82
+1440 to 2224 memory u_beam_memory.u_sram.u_macro   191  303    552    855    22%  152
+2224 to 2254 rows                                  191  610    579    1189   16%  82
+2254 to 2854 rows                                  319  610    571    1181   27%  138
+2854 to 2888 rows                                  371  610    571    1181   31%  161
+2888 to 2922 rows                                  369  610    571    1181   31%  160
+2922 to 3521 rows                                  317  610    571    1181   27%  137
+3521 to 3552 rows                                  189  610    579    1189   16%  81
+3552 to 4312 memory u_report_memory.u_sram.u_macro 189  303    552    855    22%  151
+4312 to 4336 memory u_report_memory.u_sram.u_macro 189  303    512    815    23%  156
+4336 to 4366 rows                                  189  610    579    1189   16%  81
+4366 to 4966 rows                                  135  610    571    1181   11%  59
+4966 to 5757 rows                                  2    610    490    1100   0%   1
+5757 to 5776 rows                                  2    610    590    1200   0%   1
 ============ ===================================== ==== ====== ====== ====== ==== ================
 
 .. track budget ends
@@ -239,9 +249,9 @@ cut (x, um)  under the cut                         nets Metal3 Metal5 tracks use
 
 With the mirrored partitions the busiest cut is at the die centre, where
 ``u_search0`` and ``u_search1`` both reach the hub. It asks for a band of
-about 173 um, and a cut over a memory asks for 152 um. The band is 256 um
+about 161 um, and a cut over a memory asks for 156 um. The band is 256 um
 because cell area, not wiring, sets it: after placement the top's cells take
-54% of the band's rows, and the clock tree and the hold repair will add to
+53% of the band's rows, and the clock tree and the hold repair will add to
 that. In the table the cuts over the memories stay below a quarter of their
 tracks. A global route of the placed top finds crowded gcell edges along the
 memories' pin edges but no edge without free tracks.
