@@ -111,6 +111,18 @@ if {$mode eq "func"} {
   }
   puts $out "limits: insertion $insertion_limit ns from the clk_fast port, skew $skew_limit ns within a domain"
 
+  # Forwarded clock
+  # Its phase at the boundary, for the integration notes. No limit applies here: the hop and report
+  # ports are timed against it by the constraints.
+  set forwarded [rising_arrivals [get_ports clk_quarter_out]]
+  if {![dict exists $forwarded clk_quarter_out]} { error "no clk_quarter_out arrival at its port" }
+  set forwarded [midpoint [dict get $forwarded clk_quarter_out]]
+  set quarter_times [lmap sink [dict get $domains clk_quarter] { lindex $sink 1 }]
+  set quarter_mean [expr {[tcl::mathop::+ {*}$quarter_times] / [llength $quarter_times]}]
+  puts $out ""
+  puts $out [format "clk_quarter_out rises at its port %.3f ns after the clk_fast port edge, %+.3f ns from the mean clk_quarter register (%.3f ns)" \
+    $forwarded [expr {$forwarded - $quarter_mean}] $quarter_mean]
+
   # Crossings between clk_fast and each divided clock
   # Each register pair on a timed path between the two clocks, whichever way it runs. The
   # difference is the clk_fast register's arrival less the divided clock register's, so it is
