@@ -130,17 +130,19 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-# Every run goes ahead whatever the verdict before it, and the target fails if any did not pass.
-# Each command stands on a line of its own. make runs a line that holds $(MAKE) even under -n,
-# so a sign-off run on that line would start on a dry run.
+# Every run goes ahead whatever the verdict before it, and the target fails unless each run prints
+# SIGNOFF PASS and every check passes. A run that ends SIGNOFF OPEN exits with 0, so the verdict
+# line decides. Each command stands on a line of its own. make runs a line that holds $(MAKE)
+# even under -n, so a sign-off run on that line would start on a dry run.
 SIGNOFF_MISSED = $(BUILD)/signoff/not_passed
+signoff_level  = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
+                 | tee $(BUILD)/signoff/$(1).log; grep -q "^SIGNOFF PASS $(1)" $(BUILD)/signoff/$(1).log \
+                 || echo $(1) >> $(SIGNOFF_MISSED)
 
 signoff: search-final search-views top-final
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_MISSED)
-	signoff run signoff/sfs_search.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sfs_search \
-	  || echo sfs_search >> $(SIGNOFF_MISSED)
-	signoff run signoff/firenzo_sfs.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/firenzo_sfs \
-	  || echo firenzo_sfs >> $(SIGNOFF_MISSED)
+	$(call signoff_level,sfs_search)
+	$(call signoff_level,firenzo_sfs)
 	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
 	@echo "signoff: both levels SIGNOFF PASS and every check passed"
