@@ -3,9 +3,26 @@ Integration notes
 
 Firenzo-SFS is handed over as two hard blocks: the search partition
 ``sfs_search``, placed four times, and the top ``firenzo_sfs``, which contains
-them. The chip sees only ``firenzo_sfs``. Its ports and their rules are
+them. The chip sees only ``firenzo_sfs``, a hard block of 5,775.84 by 1,120 um
+inside the repeater's digital processor. Its ports and their rules are
 specified in Interface, and its clocking, resets and floorplan in the Design
-plan.
+plan and Floorplan. Every figure on this page comes from release run 1.0
+(``runs/release.rst``) unless another run is named.
+
+Hand-off conditions
+-------------------
+
+The block is handed over on these conditions, which the chip must meet:
+
+* Fill is not in the block. The chip's fill runs once over the merged chip GDS
+  at finishing, and the block is open to it on every layer (see Fill).
+* The chip's TopMetal2 grid joins the block's TopMetal2 supply straps and keeps
+  its own static drop within 1% of the supply, the share left by the block's
+  budget (see Supply).
+* The processor times the hop and report ports against ``clk_quarter_out``
+  (see Clocks).
+* The processor resets the block with ``rst_n`` after every kind 2 record
+  (see Open items).
 
 Hand-off views
 --------------
@@ -35,20 +52,52 @@ crossing arrival report       clk_fast against each divided clock at every      
 The kit's extraction rules hold one corner, so one SPEF a level serves every
 corner. The crossing arrival report is described in Design checks.
 
+Pins
+----
+
+Every signal pin is on Metal3 or Metal4 at the die edge, at least two tracks
+from its neighbours. The supply pins are the TopMetal2 straps (see Supply).
+
+================================================================= ====== ======= ====== ===================================
+ports                                                             edge   layer   pins   place (x or y, um)
+================================================================= ====== ======= ====== ===================================
+``sample0_*``                                                     north  Metal4  18     x = 490.6 to 605.8
+``sample1_*``                                                     north  Metal4  18     x = 1,934.9 to 2,050.1
+``sample2_*``                                                     north  Metal4  18     x = 3,725.8 to 3,841.0
+``sample3_*``                                                     north  Metal4  18     x = 5,170.1 to 5,285.3
+``clk_fast``, ``clk_scan``                                        south  Metal4  2      x = 2,888.2 and 2,897.8
+``clk_quarter_out``, ``hop_*``, ``report_*``, ``rst_n``,          south  Metal4  128    x = 2,234.9 to 3,541.4
+``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+``clk_ring``, ``ring_rst_n``, ``ring_in_*``                       west   Metal3  4      y = 14.3 to 121.8
+``ring_out_*``                                                    east   Metal3  2      y = 180.6 to 181.4
+================================================================= ====== ======= ====== ===================================
+
+The sample pins of carrier c stand straight above partition c, so the
+processor's four sample buses arrive from the north, and everything else but
+the configuration ring leaves the south edge between the two top memories.
+
 Clocks
 ------
 
 ``clk_fast`` (180 MHz) comes from the repeater's clock generator and enters on
-the south edge. ``clk_half`` and ``clk_quarter`` are made inside from it. The
-insertion delay from the ``clk_fast`` port to any register or memory pin is at
-most 5.0 ns, dividers included. ``clk_ring`` (25 MHz) enters on the west edge
-and is asynchronous to the rest. ``clk_scan`` (25 MHz) is used in shift mode
-only.
+the south edge. ``clk_half`` and ``clk_quarter`` are made inside from it by
+clock gates, and their rising edges are ``clk_fast`` edges. The insertion delay
+from the ``clk_fast`` port to any register or memory pin is at most 5.0 ns,
+and the release run measured 2.634 ns (slow) and 1.188 ns (fast).
+``clk_ring`` (25 MHz) enters on the west edge and is asynchronous to the rest.
+``clk_scan`` (25 MHz) is used in shift mode only, where it replaces every other
+clock.
 
 The hop and report ports are on ``clk_quarter``, and the block forwards that
-clock as ``clk_quarter_out`` on the south edge beside them. The processor must
-time these ports against ``clk_quarter_out``, not against its own copy of the
-clock. A processor that divides ``clk_fast`` by four itself has no defined phase
+clock as ``clk_quarter_out`` on the south edge beside them. It rises on every
+fourth ``clk_fast`` edge, the one on which ``clk_quarter`` rises, and leaves
+its port 2.720 ns (slow) and 1.178 ns (fast) after that ``clk_fast`` edge at
+the ``clk_fast`` port. That is 0.457 ns (slow) and 0.165 ns (fast) after the
+mean arrival at the block's clk_quarter registers, because a delay cell holds
+it back for shift-mode hold (these figures are from ``make checks`` on the
+release layouts, ``runs/release.rst``). The processor must time these ports
+against ``clk_quarter_out``, not against its own copy of the clock. A
+processor that divides ``clk_fast`` by four itself has no defined phase
 against it.
 
 Port budgets
@@ -57,26 +106,30 @@ Port budgets
 The budgets count from the mean clock arrival at the block's port registers.
 An input budget is the time that the sender uses outside the block before the
 port, and an output budget the time that the receiver needs outside after it.
+Hold budgets are zero: an input may change at the mean clock arrival, and an
+output holds until then.
 
-=============================== ================= ======= ================ ======
-ports                           clock             edge    budget           load
-=============================== ================= ======= ================ ======
-``sample{c}_*``                 ``clk_fast``      north   2.5 ns input     10 fF
-``hop_*``                       ``clk_quarter``   south   11 ns each way   20 fF
-``report_*``                    ``clk_quarter``   south   11 ns each way   20 fF
-``ring_in_*``                   ``clk_ring``      west    16 ns input      10 fF
-``ring_out_*``                  ``clk_ring``      east    16 ns output     10 fF
-=============================== ================= ======= ================ ======
+=============================== ===================== ======= ================ ======
+ports                           clock                 edge    budget           load
+=============================== ===================== ======= ================ ======
+``sample{c}_*``                 ``clk_fast``          north   2.5 ns input     10 fF
+``hop_*``                       ``clk_quarter_out``   south   11 ns each way   20 fF
+``report_*``                    ``clk_quarter_out``   south   11 ns each way   20 fF
+``ring_in_*``                   ``clk_ring``          west    16 ns input      10 fF
+``ring_out_*``                  ``clk_ring``          east    16 ns output     10 fF
+``scan_in[*]``, ``scan_out[*]`` ``clk_scan``          south   10 ns each way   10 fF
+=============================== ===================== ======= ================ ======
 
-Inputs are timed with an ``sg13g2_buf_4`` driver. The sample port of carrier
-c lies above partition c.
+Inputs are timed with an ``sg13g2_buf_4`` driver. In shift mode the other
+ports keep a 10 ns budget against ``clk_scan``, so that none goes unchecked.
 
 Resets
 ------
 
 ``rst_n`` must be low for at least 16 ``clk_fast`` cycles with ``clk_fast``
 running, and ``ring_rst_n`` for at least two ``clk_ring`` cycles with
-``clk_ring`` running. Both may be asserted at any time. After ``rst_n`` the
+``clk_ring`` running. Both are asynchronous, may be asserted at any time and
+are released through synchronizers in each clock domain. After ``rst_n`` the
 block clears its beam table before it raises ``hop_ready``, and a processor
 should send no hop entry before that. The divided clocks and
 ``clk_quarter_out`` keep running through ``rst_n``. What each reset does alone
@@ -100,10 +153,7 @@ Hop schedule
 One ``hop_ready`` serves all four carriers, and it stays low while any
 carrier's four-entry schedule is full. The processor should therefore send a
 carrier no more entries than it has dwells due, or one idle carrier stops the
-other three. A dwell overrun (kind 2 record) takes no hop entry, so that
-carrier's schedule is one entry behind from then on. Until this changes, the
-processor must reset the block with ``rst_n`` after a kind 2 record to bring
-the schedules back in step.
+other three.
 
 Scan
 ----
@@ -112,26 +162,102 @@ In shift mode ``test_mode`` is high, ``scan_en`` is high and ``clk_scan``
 clocks every flop at up to 25 MHz. There are 20 chains.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` belong to partition c, and
 ``scan_in[19:16]`` and ``scan_out[19:16]`` to the top. Each partition's four
-chains hold 772, 772, 772 and 769 flops with two lockup latches (run
-search-route-2), and the top's four chains are stitched after its global
-placement.
+chains hold 772, 772, 772 and 769 flops and each of the top's four holds 1,426,
+with a lockup latch wherever a chain changes clock. ``scan_out[19]`` leaves
+from a ring flop and is timed on the ring's clock branch. ``make scan-shift``
+shifts all 20 chains of the routed netlists in the simulator and checks their
+lengths and ends. The block has no compression and no test controller, and
+``test_mode`` and ``scan_en`` must be held low in functional use.
 
-Power
------
+Supply
+------
 
-The block has one supply pair, VDD and VSS. The chip's TopMetal2 grid joins the
-top's grid, which in turn reaches the partitions' TopMetal1 supply pins. The 3%
-static drop per rail is shared as 1.0% in the top and 2.0% in each partition,
-so the chip grid must keep its own drop out of that budget. Sign-off's static
-analysis reads 0.17% in the partition and 0.057% in the top, with ideal
-supplies at the supply pins. Power on the top's workload run is 254 mW at the
-typical corner, each partition counted at 59.7 mW.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Its supply pins
+are the top's TopMetal2 straps, 4 um wide in VDD and VSS pairs every 50.4 um,
+running west to east over the whole die (22 VDD and 23 VSS shapes). The chip's
+grid joins them from above, and every strap must be fed, since the straps
+over the partitions reach the band only through the TopMetal1 pairs in the
+channels. Inside, TopMetal2 reaches the partitions' TopMetal1 supply pins and
+the band's TopMetal1 straps, and the memories' ``VDD!`` and ``VDDARRAY!`` pins
+join VDD.
+
+The static drop budget of 3% per rail is shared as 1.0% in the top and 2.0% in
+each partition, so the chip grid must keep its own drop out of that budget.
+Sign-off's static analysis, with ideal supplies at the supply pins and the
+power of the workload run, reads 0.084% in the partition and 0.047% in the
+top. Power on the top's workload run is 256.8 mW at the typical corner, each
+partition counted at 60.2 mW.
 
 Fill
 ----
 
-Neither level carries metal or active fill. Every layer from Activ to
-TopMetal2 lies under the kit's minimum density in the partition (Activ 33.9%
-against 35%, Metal5 12.7% against 35%), so fill must be added before tape-out,
-either in the blocks or at chip level with the blocks' outlines open to it.
-Timing was signed off without fill capacitance.
+Neither level carries metal or active fill, and sign-off's DRC, as its limits
+set it, leaves density out. The chip's fill runs once over the merged chip
+GDS, and must fill inside the block on every layer. The kit's density deck
+(``run_drc.py --density_only``) on the unfilled release layouts reads as
+below (``runs/density_antenna.rst``). Every layer but GatPoly lies under its
+minimum at both levels.
+
+=========== ========= ============ ============== ==============
+layer       minimum   maximum      ``sfs_search`` ``firenzo_sfs``
+=========== ========= ============ ============== ==============
+Activ       35%       55%          34.10%         32.97%
+GatPoly     15%                    19.78%         19.88%
+Metal1      35%       60%          30.00%         28.38%
+Metal2      35%       60%          20.73%         18.00%
+Metal3      35%       60%          24.24%         21.97%
+Metal4      35%       60%          25.38%         21.19%
+Metal5      35%       60%          12.70%         13.72%
+TopMetal1   25%       70%          11.48%         10.95%
+TopMetal2   25%       70%          0.00%          15.69%
+=========== ========= ============ ============== ==============
+
+Fill must keep out of the 18 memories' outlines on Activ to Metal4, where the
+macros' own layouts are complete, and should keep its usual spacing from the
+clock nets. The margins left for the coupling that fill adds, which
+sign-off's extraction does not see, are the release run's worst slacks: setup
++0.663 ns in the partition and +0.904 ns at the top (slow corner), hold
++0.017 ns and +0.047 ns (fast corner, shift mode), and +0.739 ns setup and
++0.031 ns hold in flat timing across both levels. The hold margins are thin
+(see Thin margins), so fill that loads the clock nets unevenly should be
+checked by the chip's own timing after fill.
+
+Antennas
+--------
+
+Sign-off's antenna check passes on both levels' databases. The partitions'
+abstracts carry no antenna values, so the top places a diode beside each
+partition input and each gate that a partition drives. The kit's
+``antenna.drc``, with the diode credit removed for a driver that only a higher
+metal joins (a stricter reading than the kit's), was run flat on the top's
+merged release GDS, partitions included, and found no violation
+(``runs/density_antenna.rst``).
+
+Thin margins
+------------
+
+* Hold in shift mode at the fast corner: +0.017 ns in the partition, +0.047 ns
+  at the top, and +0.031 ns in flat timing, on the forwarded clock's port.
+* The crossing arrival difference between ``clk_fast`` and the divided clocks
+  at the partitions' crossing registers reaches 0.393 ns of the 0.5 ns allowed
+  (slow corner), because the top's balancing delay cells ahead of each
+  partition's ``clk_fast`` pin come in steps of about 0.1 ns.
+* The partition's utilization is 51.92%, inside its window of 51.5% to 52%
+  with 0.08 points to spare, and the die area 1,179,763 um2 of the
+  1,180,000 um2 allowed.
+
+Open items
+----------
+
+============================================= =================================================================
+item                                          effect on the chip
+============================================= =================================================================
+A dwell overrun (kind 2 record) takes no hop  That carrier's schedule is one entry behind from then on. The
+entry                                         processor must reset the block with ``rst_n`` after a kind 2
+                                              record to bring the schedules back in step.
+The top's mutant bar (25 of 30, 26 needed)    None on function: no output at the ports shows any survivor. The
+                                              top is not signed off until the bar is met (``signoff/pending``).
+Memory selection and segment-sum checks run   None on function. They run in ``make bench-rules`` in CI, because
+outside sign-off                              sign-off's design check fails a testbench that reaches inside the
+                                              design.
+============================================= =================================================================

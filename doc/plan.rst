@@ -490,7 +490,10 @@ partition's pins plus the drop of the partition's own grid. We give 2.0% to the
 partition and 1.0% to the top. The partition takes the larger share, because
 its current passes down through Metal5 and Metal1 to the cells, while the top's
 share covers only the thick TopMetal2 and TopMetal1 between the chip's grid and
-the partitions' pins. Power and IR drop have not been analysed yet. The workload run will give the activity for them.
+the partitions' pins. Release run 1.0 (``runs/release.rst``) reads a static
+drop of 0.084% in the partition and 0.047% at the top, with ideal supplies at
+each level's supply pins, and a power of 60.2 mW a partition and 256.8 mW for
+the whole block on the workload run at the typical corner.
 
 Memory selection
 ~~~~~~~~~~~~~~~~

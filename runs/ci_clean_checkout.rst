@@ -60,3 +60,19 @@ The third run, at commit 99a8332, passed in 13 minutes 38 seconds::
 
 Its routed layouts gave the same flow reports and design-check figures as
 the build tree that the whole sign-off runs read.
+
+Release layouts in CI
+---------------------
+
+``env -i PATH=$PATH HOME= bash .ci/run`` in a fresh clone of fc10068, the
+release commit, passed every part in 13 minutes. ``ci-top`` now also runs the
+top floorplan check and its 40.84 um channel fault, and ``ci-bench`` the
+memory rules over every bench run with their idle-bank fault::
+
+    ci: ci-model passed in 4 s
+    ci: reset-x passed in 2 s
+    ci: ci-flow passed in 24 s
+    ci: ci-top passed in 82 s
+    ci: ci-layout passed in 228 s
+    ci: ci-early passed in 36 s
+    ci: ci-bench passed in 403 s

@@ -151,6 +151,34 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - 0
      - 362,570
 
+   * - refloorplan-search
+     - a89f399 to 799cf2b
+     - partition at 51.75% (1,404.48 um wide), routed, layout checks of sign-off
+     - +0.841 at global route, +0.739 routed (flow)
+     - 0
+     - +0.017 (sign-off, shift, fast)
+     - 494 edges, none real
+     - 0
+     - 363,903
+   * - refloorplan-top
+     - bf98476 to fc10068
+     - top with 39.84 um channels, routed, layout checks of sign-off
+     - +0.400 at global route (flow); +0.904 (sign-off)
+     - 0
+     - +0.047 (sign-off, shift, fast)
+     - 2,781 edges, none real
+     - 0
+     - 644,858
+   * - release-1.0
+     - fc10068
+     - clean checkout, make signoff: partition SIGNOFF PASS, top SIGNOFF OPEN (mutants)
+     - +0.663 partition, +0.904 top, +0.739 flat
+     - 0
+     - +0.017 partition, +0.047 top, +0.031 flat (shift, fast)
+     - none real
+     - 0 (sign-off DRC)
+     - 363,903 and 644,858
+
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
 (the three top runs), ``ci_clean_checkout.rst``, ``search_route.rst`` (the
@@ -158,5 +186,6 @@ two routed runs of the partition), ``search_signoff.rst`` (its four whole
 sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 ``top_signoff.rst`` (the top's two whole sign-off runs), ``top_shift.rst``
 (the shift-mode and port fixes), ``density_antenna.rst`` (the kit's density and
-strict antenna decks) and ``design_checks.rst`` (the design checks
-on the layouts of the last whole runs).
+strict antenna decks), ``design_checks.rst`` (the design checks on the
+layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
+and 40 um channels) and ``release.rst`` (release run 1.0).

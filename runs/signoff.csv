@@ -1,30 +1,30 @@
 name,figure,value
 firenzo_sfs,bench_dwell_cycles,33709
 firenzo_sfs,bench_search_cycles,33569
-firenzo_sfs,cell_area_um2,644087
-firenzo_sfs,core_area_um2,1.47293e+06
-firenzo_sfs,die_area_um2,6.62323e+06
+firenzo_sfs,cell_area_um2,644858
+firenzo_sfs,core_area_um2,6.40814e+06
+firenzo_sfs,die_area_um2,6.46894e+06
 firenzo_sfs,excepted_endpoints,612
 firenzo_sfs,exceptions,13
-firenzo_sfs,hold_slack_ns,0.038102
+firenzo_sfs,hold_slack_ns,0.047306
 firenzo_sfs,max_delays_ns,27.1084
 firenzo_sfs,period_ns,5.555
-firenzo_sfs,power_mw,254.254
-firenzo_sfs,setup_slack_ns,0.332113
+firenzo_sfs,power_mw,256.795
+firenzo_sfs,setup_slack_ns,0.904438
 firenzo_sfs,synth_cells,26503
 firenzo_sfs,timed_endpoints,25494
-firenzo_sfs,wire_length_um,3.16386e+06
+firenzo_sfs,wire_length_um,2.94359e+06
 sfs_search,bench_search_cycles,33333
-sfs_search,cell_area_um2,362570
-sfs_search,core_area_um2,1.18952e+06
-sfs_search,die_area_um2,1.20799e+06
+sfs_search,cell_area_um2,363903
+sfs_search,core_area_um2,1.16158e+06
+sfs_search,die_area_um2,1.17976e+06
 sfs_search,excepted_endpoints,12
 sfs_search,exceptions,8
-sfs_search,hold_slack_ns,0.01815
+sfs_search,hold_slack_ns,0.017462
 sfs_search,max_delays_ns,5.555
 sfs_search,period_ns,5.555
-sfs_search,power_mw,59.6884
-sfs_search,setup_slack_ns,0.679897
+sfs_search,power_mw,60.2372
+sfs_search,setup_slack_ns,0.662707
 sfs_search,synth_cells,16462
 sfs_search,timed_endpoints,13073
-sfs_search,wire_length_um,1.22141e+06
+sfs_search,wire_length_um,1.26213e+06
