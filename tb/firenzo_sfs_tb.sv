@@ -15,8 +15,6 @@ module firenzo_sfs_tb;
   localparam int SCHEDULE_DEPTH = 4;
   localparam int REPORT_DEPTH = 256;
   localparam int RESET_CYCLES = 16;
-  localparam int CLEAR_CYCLES = 2400;
-  localparam int SETTLE_CYCLES = 100;
   localparam int WATCHDOG_CYCLES = 200000;
 
   localparam logic [3:0] OP_MARKER = 4'd1;
@@ -298,14 +296,28 @@ module firenzo_sfs_tb;
   logic [15:0] hop_queue [MAX_HOPS];
   int hop_queue_head;
   int hop_queue_tail;
+
+  // hop_ready model. Each started dwell takes the entry of the same rank, and its take lies in a
+  // window of clk_quarter edges. Edges are numbered from the start of the run.
+  localparam int SYNC_STAGES = 2;
+  localparam int CLEAR_ENTRIES = 256;
+  localparam int READY_EDGE = SYNC_STAGES + CLEAR_ENTRIES + 1;
+  localparam int EVENT_CYCLES = 200;
+  localparam int REACTION_EDGES = 2;
+
+  int quarter_edges;
+  int quarter_cycle;
+  int release_edges;
   int transfers [4];
   int starts [4];
-  int settled [4];
-  int start_time [MAX_DWELLS];
-  int start_carrier [MAX_DWELLS];
-  int start_head;
-  int start_tail;
-  int hop_stall;
+  int taken [4];
+  int take_floor [4];
+  int entry_edge [4][MAX_DWELLS];
+  int take_earliest [4][MAX_DWELLS];
+  int take_latest [4][MAX_DWELLS];
+  int take_marker [4][MAX_DWELLS];
+  int ready_judged;
+  int ready_open;
 
   // Report port
   int ready_mode;
@@ -359,9 +371,11 @@ module firenzo_sfs_tb;
     last_release = 0;
     hop_queue_head = 0;
     hop_queue_tail = 0;
-    start_head = 0;
-    start_tail = 0;
-    hop_stall = 0;
+    quarter_edges = 0;
+    quarter_cycle = 0;
+    release_edges = 0;
+    ready_judged = 0;
+    ready_open = 0;
     ready_mode = 1;
     ready_lfsr = 16'h1D2B;
     ring_queue_head = 0;
@@ -377,7 +391,8 @@ module firenzo_sfs_tb;
     for (int carrier = 0; carrier < 4; carrier++) begin
       transfers[carrier] = 0;
       starts[carrier] = 0;
-      settled[carrier] = 0;
+      taken[carrier] = 0;
+      take_floor[carrier] = 0;
       stream_active[carrier] = 1'b0;
       stream_index[carrier] = 0;
       stream_count[carrier] = 0;
@@ -443,12 +458,8 @@ module firenzo_sfs_tb;
         stream_lfsr[carrier] = entry[43:28];
         stream_dwell[carrier] = ident;
         stray_left[carrier] = 0;
-        if (entry[27]) begin
-          starts[carrier]++;
-          start_time[start_tail % MAX_DWELLS] = cycle;
-          start_carrier[start_tail % MAX_DWELLS] = carrier;
-          start_tail++;
-        end
+        if (entry[27])
+          window_of_take(carrier);
       end
       OP_STRAY: begin
         stray_left[int'(entry[91:90])] = int'(entry[67:56]);
@@ -513,6 +524,7 @@ module firenzo_sfs_tb;
       fail($sformatf("%0d loads never reached the next block", next_pending));
     if (next_loads > 0)
       $display("next block loaded and checked %0d times", next_loads);
+    $display("hop_ready judged in %0d cycles, %0d of them inside a take window", ready_judged, ready_open);
     if (search_figure > 0)
       $display("FIGURE search_cycles %0d", search_figure);
     if (dwell_figure > 0)
@@ -554,11 +566,6 @@ module firenzo_sfs_tb;
       event_head++;
     end
 
-    while (start_head < start_tail && cycle - start_time[start_head % MAX_DWELLS] >= SETTLE_CYCLES) begin
-      settled[start_carrier[start_head % MAX_DWELLS]]++;
-      start_head++;
-    end
-
     if (quarter)
       quarter_drive();
     drive_samples();
@@ -567,31 +574,26 @@ module firenzo_sfs_tb;
 
   // Transfers at the clk_quarter edge just passed
   task automatic quarter_edge();
+    quarter_edges++;
+    quarter_cycle = cycle;
+    if (rst_n)
+      release_edges++;
+
     if (rst_n && cycle - last_release > 4 && $isunknown({hop_ready, report_valid, ring_out_data, ring_out_load}))
       fail("unknown value on a control output");
 
     if (pre_hop_valid && pre_hop_ready) begin
       int carrier;
       carrier = int'(pre_hop_data[15:14]);
+      entry_edge[carrier][transfers[carrier] % MAX_DWELLS] = quarter_edges;
       transfers[carrier]++;
       hop_queue_head++;
-      if (transfers[carrier] - starts[carrier] > SCHEDULE_DEPTH)
+      if (transfers[carrier] - taken[carrier] > SCHEDULE_DEPTH)
         fail($sformatf("carrier %0d schedule took a fifth entry", carrier));
     end
 
-    // hop_ready must be high once the table is clear and every schedule has room
-    if (pre_hop_valid && !pre_hop_ready && rst_n && cycle - last_release > CLEAR_CYCLES) begin
-      bit room;
-      room = 1'b1;
-      for (int carrier = 0; carrier < 4; carrier++)
-        if (transfers[carrier] - settled[carrier] >= SCHEDULE_DEPTH)
-          room = 1'b0;
-      hop_stall = room ? hop_stall + 1 : 0;
-      if (hop_stall == 8)
-        fail("hop_ready low with room in every schedule");
-    end else begin
-      hop_stall = 0;
-    end
+    if (cycle > 8)
+      judge_hop_ready();
 
     if (pre_report_valid && pre_report_ready) begin
       if ($isunknown(pre_report_data))
@@ -614,6 +616,131 @@ module firenzo_sfs_tb;
         && (report_valid !== 1'b1 || report_data !== pre_report_data))
       fail("report record withdrawn or changed before its transfer");
   endtask
+
+  // Take window of the dwell whose marker is driven in this cycle, in clk_quarter edges
+  task automatic window_of_take(input int carrier);
+    int slot;
+    int marker_cycle;
+    int last_event_edge;
+    slot = starts[carrier] % MAX_DWELLS;
+    marker_cycle = cycle + 1;
+
+    // Earliest: the partition's dwell_start register, then the top's input register (Interface,
+    // Partition ports), so the count can change two edges after the first edge that sees the marker
+    take_earliest[carrier][slot] = quarter_edges + 3;
+
+    // Latest: dwell_start within 200 cycles of the marker (Partition testbench), registered by the
+    // top, and acted on within two cycles as for a registered cancel (Interface, Window transfer)
+    last_event_edge = quarter_edges + (marker_cycle + EVENT_CYCLES - quarter_cycle) / 4;
+    take_latest[carrier][slot] = last_event_edge + 1 + REACTION_EDGES;
+
+    take_marker[carrier][slot] = marker_cycle;
+    starts[carrier]++;
+  endtask
+
+  // hop_ready launched at this edge: out of reset, table cleared, room after this edge's transfers
+  task automatic judge_hop_ready();
+    bit full;
+    bit undecided [4];
+    int undecided_count;
+    int held [4];
+    int least [4];
+    string holding;
+    string closing;
+
+    ready_judged++;
+
+    if (!rst_n) begin
+      if (hop_ready !== 1'b0)
+        fail($sformatf("hop_ready %b while rst_n is low", hop_ready));
+      return;
+    end
+
+    // Two synchronizer stages (Interface, Resets), then one clear write a cycle for 256 cycles
+    // (Design plan, Power), and hop_ready is registered
+    if (release_edges < READY_EDGE) begin
+      if (hop_ready !== 1'b0)
+        fail($sformatf("hop_ready %b at clk_quarter edge %0d after release, before the clear ends (edge %0d)",
+                       hop_ready, release_edges, READY_EDGE));
+      return;
+    end
+
+    full = 1'b0;
+    undecided_count = 0;
+    holding = "";
+    closing = "";
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      int possible;
+      int earliest;
+
+      // Takes whose window has closed
+      while (taken[carrier] < starts[carrier] && taken[carrier] < transfers[carrier]
+             && quarter_edges >= latest_take(carrier, taken[carrier])) begin
+        if (quarter_edges == latest_take(carrier, taken[carrier]))
+          closing = {closing, $sformatf(", take window of carrier %0d's marker at cycle %0d closed", carrier,
+                                        take_marker[carrier][taken[carrier] % MAX_DWELLS])};
+        taken[carrier]++;
+      end
+
+      // Takes whose window is open, in dwell order
+      possible = 0;
+      earliest = take_floor[carrier];
+      while (taken[carrier] + possible < starts[carrier] && taken[carrier] + possible < transfers[carrier]) begin
+        int slot;
+        slot = (taken[carrier] + possible) % MAX_DWELLS;
+        earliest = max3(earliest, take_earliest[carrier][slot], entry_edge[carrier][slot]);
+        if (quarter_edges < earliest)
+          break;
+        possible++;
+      end
+
+      held[carrier] = transfers[carrier] - taken[carrier];
+      least[carrier] = held[carrier] - possible;
+      undecided[carrier] = least[carrier] < SCHEDULE_DEPTH && held[carrier] >= SCHEDULE_DEPTH;
+      if (least[carrier] >= SCHEDULE_DEPTH)
+        full = 1'b1;
+      if (undecided[carrier])
+        undecided_count++;
+      holding = {holding, $sformatf(" %0d", held[carrier])};
+      if (least[carrier] != held[carrier])
+        holding = {holding, $sformatf("-%0d", least[carrier])};
+    end
+
+    if (full || undecided_count == 0) begin
+      if (hop_ready !== !full)
+        fail($sformatf("hop_ready %b, expected %b, entries held per carrier%s%s", hop_ready, !full, holding, closing));
+      return;
+    end
+
+    // A take inside its window decides the value. A high hop_ready shows the takes done, and a low
+    // one with a single carrier undecided shows that carrier's take still to come.
+    ready_open++;
+    if (hop_ready === 1'b1) begin
+      for (int carrier = 0; carrier < 4; carrier++)
+        if (undecided[carrier])
+          taken[carrier] = transfers[carrier] - SCHEDULE_DEPTH + 1;
+    end else if (hop_ready === 1'b0) begin
+      for (int carrier = 0; carrier < 4; carrier++)
+        if (undecided[carrier] && undecided_count == 1 && held[carrier] == SCHEDULE_DEPTH)
+          take_floor[carrier] = quarter_edges + 1;
+    end else begin
+      fail($sformatf("hop_ready %b inside a take window, entries held per carrier%s", hop_ready, holding));
+    end
+  endtask
+
+  // An entry that comes after its dwell is taken within two cycles of its transfer, as above
+  function automatic int latest_take(input int carrier, input int rank);
+    int slot;
+    slot = rank % MAX_DWELLS;
+    return take_latest[carrier][slot] > entry_edge[carrier][slot] + REACTION_EDGES
+           ? take_latest[carrier][slot] : entry_edge[carrier][slot] + REACTION_EDGES;
+  endfunction
+
+  function automatic int max3(input int first, input int second, input int third);
+    int result;
+    result = first > second ? first : second;
+    return result > third ? result : third;
+  endfunction
 
   task automatic quarter_drive();
     if (hop_valid && pre_hop_valid && pre_hop_ready)
@@ -689,6 +816,7 @@ module firenzo_sfs_tb;
       if (reset_low_left == 0) begin
         rst_n = 1'b1;
         last_release = cycle;
+        release_edges = 0;
         if (reset_index > 0) begin
           release_tick[releases] = cycle;
           releases++;
@@ -713,9 +841,9 @@ module firenzo_sfs_tb;
     for (int carrier = 0; carrier < 4; carrier++) begin
       transfers[carrier] = 0;
       starts[carrier] = 0;
-      settled[carrier] = 0;
+      taken[carrier] = 0;
+      take_floor[carrier] = 0;
     end
-    start_head = start_tail;
     drain_left = 0;
     if (reset_both) begin
       ring_rst_n = 1'b0;
