@@ -1,6 +1,11 @@
 include = "signoff/firenzo_sfs.limits.toml"
 design = "designs/firenzo_sfs.json"
 
+# The top's mutant proofs model about 150,000 cells, and in release run 1.0 every survivor's proof ended
+# undecided at its time-out. Eight times every time-out is meant to give that analysis and the other checks
+# room at this size; in run mutants-patience the proofs' own CPU limit stayed at 20 s (runs/mutants_third.rst).
+patience = 8
+
 # clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
 related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
 
