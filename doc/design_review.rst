@@ -356,3 +356,115 @@ Cases found in verification
      - The replay cannot stall (Search arithmetic, Replay stream), so no legal
        input shows the mutant, and it stays a survivor.
      - the correlator's assertion of a stream without gaps, in every RTL run
+
+   * - V5
+     - Two cancel records of one carrier written in consecutive record slots
+       carry the same beam. Carrier 0's cancelled dwells take entries 0x51 and
+       0x52, and both kind 1 records name 0x51. The record engine loads a kind 1
+       record from the carrier's beam queue in its idle cycle, but popped the
+       queue only when the record left, one cycle after the next idle cycle had
+       read the same place. Found by the ECO's overrun run, which does the same
+       with two kind 2 records, and seen on the released RTL with two cancels.
+     - medium
+     - In the ECO, the queue is popped in the idle cycle that loads the record.
+       Release 1.0 keeps the fault (Integration notes, Open items).
+     - the ECO bench's overrun run (two overruns of carrier 0, and a cancel
+       and an overrun of carrier 2, each pair in consecutive slots)
+
+Cases found in the review of the overrun ECO
+--------------------------------------------
+
+The change in Overrun ECO was reviewed against the requirements and Interface
+before the RTL was patched. Rows marked open are not fixed in the ECO yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Carrier 0 has two started dwells and two overruns waiting while carrier
+       1's update holds the record engine for about 40 cycles. Three more
+       overruns with no room and then four entries back to back push a fifth
+       beam into the four-place beam queue, which overwrites its oldest place.
+       Cancels at the closest marker spacing could do the same in release 1.0.
+     - high
+     - Open. The processor rule (Overrun ECO, Behaviour at the ports) removes
+       the overruns with no room, but cancels and overruns at the closest
+       marker spacing can still outrun the engine. The queue depths must be
+       derived from the engine's worst wait.
+     - none yet; the carrier unit's assertion on a full beam queue fires in
+       simulation
+   * - E2
+     - The first patch wrote kind 2 records as ``{kind, carrier, no-entry,
+       beam}`` from bit 59 down, one bit off from the specified [59:52] beam
+       and bit 51.
+     - high
+     - Beam at [59:52] and the no-entry bit at 51.
+     - the ECO bench's overrun run checks the beam field of every kind 2 record
+   * - E3
+     - After an overrun with no room (bit 51), the processor cannot tell which
+       entry to drop, because waiting dwells show nothing at the ports until
+       they take an entry.
+     - high
+     - The no-room case is declared outside the interface: the entry for a
+       carrier's n-th marker is accepted before its (n+4)-th marker. Bit 51
+       only flags the fault, after which the processor resets the block.
+     - none yet (no legal input reaches it)
+   * - E4
+     - A bit-51 record dropped by a full report memory leaves the schedule
+       shifted with nothing to show it.
+     - high
+     - Unreachable under the processor rule of E3.
+     - none
+   * - E5
+     - Overruns can fill the four places, and a dwell that starts then gets no
+       place, is never searched and keeps its bank.
+     - medium
+     - Unreachable under the processor rule of E3, which counts every marker.
+     - none
+   * - E6
+     - Interface and the integration notes still described release 1.0, and
+       the change cited sections that did not exist.
+     - medium
+     - Overrun ECO says which document describes which design; the
+       integration notes give the processor rule.
+     - review of the documents
+   * - E7
+     - The order of records that end in one cycle was not given.
+     - low
+     - Carrier 0 first, and within a carrier kind 0, kind 1, kind 2, with the
+       latency from the entry to the record (Overrun ECO).
+     - none yet
+   * - E8
+     - Two rows of the meeting table could not happen or could not be seen at
+       the ports (an overrun and a cancel in one cycle, an overrun and an
+       entry in one cycle).
+     - low
+     - The first row is removed, since one marker gives one event. The second
+       states that entries follow marker order whatever the timing.
+     - the carrier unit's assertion that an overrun never meets a start or a
+       cancel
+   * - E9
+     - The text did not say that an overrun's entry leaves every bank's beam
+       alone.
+     - low
+     - Stated in Overrun ECO. The RTL writes a bank's beam only for a started
+       dwell's take.
+     - the ECO bench's overrun run (an overrun that takes an entry while a
+       search runs)
+   * - E10
+     - A marker in the first 28 clk_fast cycles after ``rst_n`` is ignored and
+       takes no entry.
+     - low
+     - Unchanged, and counted out of the processor rule (Overrun ECO).
+     - reset_fast run
+   * - E11
+     - No run, review row or sign-off configuration existed for the ECO.
+     - low
+     - This table, the ECO bench and ``signoff/firenzo_sfs_eco.toml``.
+     - the ECO's function checks in CI

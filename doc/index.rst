@@ -14,3 +14,4 @@ IHP SG13G2 at 180 MHz, built as four search partitions and a top level.
    integration
    checks
    design_review
+   eco
