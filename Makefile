@@ -195,6 +195,7 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 
 # Top level
 include flow/top/top.mk
+include flow/top/eco.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -325,7 +326,10 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-ci-bench: search-bench top-bench bench-rules
+# The released benches and the ECO's patched bench run side by side
+ci-bench:
+	$(MAKE) --no-print-directory -j 3 search-bench top-bench eco-bench
+	$(MAKE) --no-print-directory bench-rules
 
 # Both benches with the memory selection rules and the segment sum entry bound inside the design, and
 # once on a copy of the RTL whose second dwell bank is selected in every idle cycle, which must fail

@@ -134,8 +134,9 @@ cancel mark        a cancel marks only started places of its bank
 ``overrun_event``  the take of an overrun place, or an overrun with no room
 ``cancelled_beam`` now the beam queue of both kinds: one push for each kind 1
                    or kind 2 event, with the no-entry bit beside the beam
-engine             pops that queue after a kind 1 or a kind 2 record, and writes
-                   the beam and bit 51 into kind 2 records
+engine             pops that queue in the idle cycle that loads a kind 1 or a
+                   kind 2 record (V5), and writes the beam and bit 51 into kind
+                   2 records
 ================== ==============================================================
 
 The cancel and overrun events of one carrier never fall in the same cycle.

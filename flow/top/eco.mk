@@ -1,0 +1,94 @@
+# Overrun ECO on the released top: patched sources, their bench and synthesis, and the changed endpoints
+
+ECO_BUILD   := $(BUILD)/eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL      = $(ECO_SRC)/rtl/sfs_pkg.sv $(filter-out $(ECO_SRC)/rtl/sfs_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.v))
+
+.PHONY: eco-src eco-bench eco-synth eco-endpoints
+
+# The frozen RTL, bench, model and cases stay as released; the ECO's copies live under build/eco/src
+eco-src: $(ECO_SRC)/stamp
+
+$(ECO_BUILD)/src.key: $(ECO_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv $(wildcard model/*.py) designs/firenzo_sfs.json \
+                      tests/cases/README.rst FORCE
+	@mkdir -p $(ECO_BUILD)
+	$(call content_key,$^)
+
+$(ECO_SRC)/stamp: $(ECO_BUILD)/src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model designs $(ECO_SRC)/
+	mkdir -p $(ECO_SRC)/tests/cases && cp tests/cases/README.rst $(ECO_SRC)/tests/cases/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 $(ECO_SRC)/model/test_sfs_model.py
+	python3 $(ECO_SRC)/model/sfs_cases.py --out $(ECO_SRC)/tests/cases --jobs $(NUM_CORES)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + name for name in design["files"]]; \
+	  design["bench"]["files"] = [sys.argv[2] + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [sys.argv[2] + name for name in design["bench"]["data"]]; \
+	  design["bench"]["plusargs"] = [arguments + " +cases=" + sys.argv[2] + "tests/cases/" for arguments in design["bench"]["plusargs"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=1)' $(ECO_SRC)/designs/firenzo_sfs.json $(ECO_SRC)/
+	touch $@
+
+# Function checks of the patched design through the ECO's own configuration
+eco-bench: $(ECO_SRC)/stamp
+	signoff run signoff/firenzo_sfs_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/firenzo_sfs_eco.bench
+
+# Synthesis of the patched RTL with the released top's script and constraints
+eco-synth: $(ECO_BUILD)/synth/synth.v
+
+$(ECO_BUILD)/synth/synth.v: $(ECO_SRC)/stamp $(TOP_SDC) tools/synth_firenzo_sfs.tcl $(PLATFORM_STAMP)
+	@mkdir -p $(ECO_BUILD)/synth/reports
+	$(call synthesize,firenzo_sfs,$(ECO_RTL),$(TOP_SDC),$(ECO_BUILD)/synth,$(TOP_MEMORY) $(SEARCH_MACROS),tools/synth_firenzo_sfs.tcl)
+
+# Changed endpoints and the cells that bring their new cones into the released database
+ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(foreach macro,$(TOP_MEMORY) $(SEARCH_MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+              $(PARTITION_LIBS)
+
+eco-endpoints: $(ECO_BUILD)/edits.tcl
+
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/synth/synth.v $(TOP_NETLIST) $(TOP_BUILD)/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --released $(TOP_NETLIST) --patched $(ECO_BUILD)/synth/synth.v --routed $(TOP_BUILD)/final.v \
+	  --liberty $(ECO_LIBERTY) --tcl $@ --summary $(ECO_BUILD)/cones.json
+
+# The ECO stage on the released routed database, then the released final step and GDS on its result
+ECO_LAYOUT  := $(ECO_BUILD)/layout
+ECO_ENV      = $(TOP_LATE_ENV) RESULTS=$(ECO_LAYOUT) BUILD_DIR=$(ECO_LAYOUT)/reports
+
+.PHONY: eco-route eco-final eco-gds
+
+eco-route: $(ECO_LAYOUT)/eco_route.odb
+eco-final: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/frozen.checked
+
+# The ECO's sign-off reads the committed copy of the frozen table that the ECO stage writes
+$(ECO_LAYOUT)/frozen.checked: $(ECO_LAYOUT)/eco_route.odb signoff/firenzo_sfs_eco.frozen.toml
+	@cmp -s $(ECO_LAYOUT)/frozen.toml signoff/firenzo_sfs_eco.frozen.toml || { \
+	  echo "eco: signoff/firenzo_sfs_eco.frozen.toml differs from the ECO stage's $(ECO_LAYOUT)/frozen.toml"; exit 1; }
+	touch $@
+
+$(ECO_LAYOUT)/route.key: $(TOP_BUILD)/final.odb $(ECO_BUILD)/edits.tcl $(TOP_LATE) $(TOP_DIR)/eco.tcl flow/common/scan.tcl FORCE
+	@mkdir -p $(ECO_LAYOUT)/reports
+	$(call content_key,$^)
+
+$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/route.key
+	$(ECO_ENV) INPUT_DB=$(TOP_BUILD)/final.odb INPUT_DEF=$(TOP_BUILD)/final.def ECO_EDITS=$(ECO_BUILD)/edits.tcl \
+	  $(call layout_stage,$(TOP_DIR)/eco.tcl,$(ECO_LAYOUT)/eco.log)
+
+$(ECO_LAYOUT)/final.key: $(ECO_LAYOUT)/eco_route.odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
+	$(call content_key,$^)
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.key
+	$(ECO_ENV) INPUT_DB=$(ECO_LAYOUT)/eco_route.odb \
+	  $(call layout_stage,$(TOP_DIR)/final.tcl,$(ECO_LAYOUT)/final.log)
+
+$(ECO_LAYOUT)/%.def $(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb ;
+
+$(ECO_LAYOUT)/gds.key: $(ECO_LAYOUT)/final.odb $(SEARCH)/final.gds flow/common/merge_gds.py $(PLATFORM_STAMP) FORCE
+	$(call content_key,$^)
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.key
+	klayout -zz -r flow/common/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd input=$(ECO_LAYOUT)/final.def -rd top=firenzo_sfs \
+	  -rd out=$@.tmp > $(ECO_LAYOUT)/gds.log 2>&1 || { cat $(ECO_LAYOUT)/gds.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
