@@ -155,6 +155,15 @@ carrier's four-entry schedule is full. The processor should therefore send a
 carrier no more entries than it has dwells due, or one idle carrier stops the
 other three.
 
+In release 1.0 an overrun takes no entry, so the processor must reset the
+block after every kind 2 record. The overrun ECO (Overrun ECO) changes this:
+an overrun takes its carrier's next entry and its kind 2 record names that
+beam, so the processor sends one entry for every marker that the partition
+takes and needs no reset. It must then accept the entry for a carrier's n-th
+marker at least four clk_quarter cycles before the carrier's (n+4)-th marker
+reaches the block. A kind 2 record with bit 51 set shows that this rule was
+broken, and the processor must then reset the block.
+
 Scan
 ----
 
@@ -255,8 +264,16 @@ item                                          effect on the chip
 A dwell overrun (kind 2 record) takes no hop  That carrier's schedule is one entry behind from then on. The
 entry                                         processor must reset the block with ``rst_n`` after a kind 2
                                               record to bring the schedules back in step.
-The top's mutant bar (25 of 30, 26 needed)    None on function: no output at the ports shows any survivor. The
-                                              top is not signed off until the bar is met (``signoff/pending``).
+The top's mutant bar (25 of 30, 26 needed)    None seen on function, but not proved. Sign-off's proof of each
+                                              of the five survivors stopped undecided at its time-out, so that
+                                              no port shows them rests on reasoning that no run has checked,
+                                              with one survivor failed by ``make bench-rules`` in simulation
+                                              (``runs/mutants_third.rst``). The top is not signed off until
+                                              the bar is met (``signoff/pending``).
+Two cancel records of one carrier in         In release 1.0 the second record repeats the first one's beam
+consecutive record slots (review case V5)     when both are written back to back. The ECO fixes it. With the
+                                              released database the processor must not rely on the beam of
+                                              a kind 1 record that follows another of the same carrier.
 Memory selection and segment-sum checks run   None on function. They run in ``make bench-rules`` in CI, because
 outside sign-off                              sign-off's design check fails a testbench that reaches inside the
                                               design.

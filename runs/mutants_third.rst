@@ -80,6 +80,56 @@ mutant item's pending row now starts with ``tool:``.
 
 Since no proof decided any survivor, there is no counterexample to turn into
 a test or to set against the interface, and the benches gain no sequence from
-this attempt. The top bench now checks ``hop_ready`` in every clk_quarter
-cycle (see below), which is what an undecided reset mutant of the hop path
-would need.
+this attempt.
+
+hop_ready in every cycle
+------------------------
+
+The top bench used to fail ``hop_ready`` only when it stayed low for eight
+cycles with room in every schedule. It now judges ``hop_ready`` at every
+clk_quarter edge against a model of the schedules: low in reset and until the
+two synchronizer stages and the 256 clear writes have passed (edge 259 after
+release), and from then on high exactly when every schedule has room after the
+edge's transfer. A take is not visible at the ports, so either value is
+allowed only while a take of a full schedule may still be in flight, within a
+window from the marker. The last line of each run gives the count, for example
+60,809 edges judged in the workload run with none in a window, and 20,085 in
+the reports run with 320 in a window.
+
+Copies of the RTL on which the new check fails and the old one passed: the
+first stage of the top's clk_quarter reset synchronizer stuck at 1 (every run
+fails, ``hop_ready 1 at clk_quarter edge 258 after release, before the clear
+ends (edge 259)``), and a room test that ignores the edge's own transfer. A
+copy whose ``hop_ready`` ignores the schedules fails earlier than before.
+
+The bound on a take's latency is not in Interface. The window's late end uses
+the partition's 200 clk_fast cycles from marker to ``dwell_start`` (partition
+testbench notes) and two further edges, so a take that is late by less than
+the window passes.
+
+Whole run
+---------
+
+The top's whole sign-off at edd53ca, with ``--record``, after the partition's
+own whole run on its current GDS. Every other figure equals release run 1.0's
+(setup +0.904 ns, hold +0.047 ns in shift at the fast corner, 256.8 mW), and
+``runs/signoff.csv`` did not change.
+
+=============================== ==================== ====================
+figure                          release run 1.0      this run
+=============================== ==================== ====================
+mutants, all modules            25 of 30             25 of 30
+mutants, control logic          16 of 20             17 of 20 (106 caught)
+top's verdict                   SIGNOFF OPEN         SIGNOFF OPEN (mutants only), 48 min
+partition's verdict             SIGNOFF PASS         SIGNOFF PASS
+=============================== ==================== ====================
+
+The first attempt at the whole run stopped with an LVS error, since the
+work tree's partition sign-off (``build/signoff/sfs_search``) was older than
+the partition's GDS: sign-off reads a hardened block as clean only from a
+whole run on that GDS. The partition's whole run was made again first.
+
+Mutant 106 of the control draw, the first stage of ``u_reset_quarter`` stuck
+at 1, is now caught by the overlap run's ``hop_ready`` check. The five
+survivors of the main draw stay, so the top is still not signed off and no
+release 1.1 is cut.

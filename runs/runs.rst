@@ -178,6 +178,15 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none real
      - 0 (sign-off DRC)
      - 363,903 and 644,858
+   * - mutants-third
+     - edd53ca
+     - partition and top whole sign-off in the work tree, top with --record: partition SIGNOFF PASS, top SIGNOFF OPEN (mutants 25 of 30, control 17 of 20)
+     - +0.663 partition, +0.904 top
+     - 0
+     - +0.017 partition, +0.047 top (shift, fast)
+     - none real
+     - 0 (sign-off DRC)
+     - 363,903 and 644,858
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -188,4 +197,5 @@ sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 (the shift-mode and port fixes), ``density_antenna.rst`` (the kit's density and
 strict antenna decks), ``design_checks.rst`` (the design checks on the
 layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
-and 40 um channels) and ``release.rst`` (release run 1.0).
+and 40 um channels), ``release.rst`` (release run 1.0) and ``mutants_third.rst``
+(the top's mutant bar, third attempt).
