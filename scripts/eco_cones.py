@@ -1,0 +1,419 @@
+#!/usr/bin/env python3
+"""Functional ECO edits from two synthesized netlists of the same top.
+
+Both netlists are simulated on the same random values at their leaves
+(registers by name, ports, block outputs), a few thousand patterns at once.
+Every endpoint (an input pin of a register, memory or partition, or an output
+port) whose signature differs between the released and the patched netlist is
+changed. Its new cone is brought in cell by cell, and every net whose signature
+equals a released net's (constants aside) is taken from the released netlist.
+Signatures only suggest equality: the ECO layout is proved equal to the patched
+RTL by sign-off's equivalence check. The edits are written as Tcl for the ECO
+stage.
+"""
+
+import argparse
+import json
+import random
+import re
+import sys
+from collections import defaultdict
+
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dl|dll|sdl|lgcp|slgcp)")
+
+INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
+CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+
+
+FUNCTIONS = {}
+PATTERNS = 4096
+MASK = (1 << PATTERNS) - 1
+
+
+def read_directions(liberty_files):
+    """Output pins of every cell, with bus widths for bused pins."""
+    outputs = defaultdict(set)
+    widths = defaultdict(dict)
+    for path in liberty_files:
+        cell = None
+        bus = None
+        pin = None
+        bus_types = {}
+        type_name = None
+        with open(path) as handle:
+            for line in handle:
+                stripped = line.strip()
+                match = re.match(r"type\s*\(\s*\"?(\w+)\"?\s*\)", stripped)
+                if match:
+                    type_name = match.group(1)
+                    continue
+                match = re.match(r"bit_width\s*:\s*(\d+)", stripped)
+                if match and type_name is not None and cell is None:
+                    bus_types[type_name] = int(match.group(1))
+                    continue
+                match = re.match(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)", stripped)
+                if match:
+                    cell = match.group(1)
+                    bus = None
+                    continue
+                match = re.match(r"bus\s*\(\s*\"?(\w+)\"?\s*\)", stripped)
+                if match and cell:
+                    bus = match.group(1)
+                    pin = None
+                    continue
+                match = re.match(r"bus_type\s*:\s*\"?(\w+)\"?", stripped)
+                if match and cell and bus:
+                    widths[cell][bus] = bus_types.get(match.group(1), 0)
+                    continue
+                match = re.match(r"pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", stripped)
+                if match and cell:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"function\s*:\s*\"([^\"]*)\"", stripped)
+                if match and cell and pin and not bus:
+                    FUNCTIONS[(cell, pin)] = match.group(1)
+                    continue
+                match = re.match(r"direction\s*:\s*\"?(\w+)\"?", stripped)
+                if match and cell:
+                    if match.group(1) == "output":
+                        outputs[cell].add(bus if (bus and pin is None) else pin)
+                        if bus:
+                            outputs[cell].add(bus)
+    return outputs, widths
+
+
+LEAVES = {}
+
+
+def leaf_value(key):
+    if key not in LEAVES:
+        LEAVES[key] = random.Random(key).getrandbits(PATTERNS)
+    return LEAVES[key]
+
+
+COMPILED = {}
+
+
+def evaluate(function, values):
+    code = COMPILED.get(function)
+    if code is None:
+        text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+        text = re.sub(r"\b([A-Za-z_]\w*)\b", r"v['\1']", text)
+        if text.strip() == "0":
+            text = "0"
+        elif text.strip() == "1":
+            text = "MASK"
+        code = compile(text, function, "eval")
+        COMPILED[function] = code
+    return eval(code, {"MASK": MASK}, {"v": values}) & MASK
+
+
+def split_bits(text):
+    text = text.strip()
+    if text.startswith("{"):
+        parts = []
+        for part in text[1:-1].split(","):
+            parts.append(part.strip())
+        return parts
+    return [text]
+
+
+def normal(net):
+    net = net.strip()
+    if net.startswith("\\"):
+        net = net[1:].strip()
+    return net
+
+
+def read_netlist(path, widths):
+    """Instances with one entry per pin bit, and the ports."""
+    instances = {}
+    inputs = []
+    outputs = []
+    buses = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);", line)
+            if match:
+                names = [match.group(5)]
+                if match.group(2):
+                    high, low = int(match.group(3)), int(match.group(4))
+                    buses[match.group(5)] = (high, low)
+                    names = [f"{match.group(5)}[{bit}]" for bit in range(low, high + 1)]
+                (inputs if match.group(1) == "input" else outputs).extend(names)
+                continue
+            if current is None:
+                match = INSTANCE.match(line)
+                if match and match.group(1) not in ("module", "input", "output", "wire"):
+                    current = {"cell": match.group(1), "pins": {}}
+                    instances[normal(match.group(2))] = current
+                continue
+            if line.strip() == ");":
+                current = None
+                continue
+            match = CONNECTION.match(line)
+            if not match:
+                continue
+            pin, text = match.group(1), match.group(2)
+            bits = split_bits(text)
+            if len(bits) == 1 and pin not in widths.get(current["cell"], {}):
+                current["pins"][pin] = normal(bits[0])
+            else:
+                width = len(bits)
+                for index, bit in enumerate(bits):
+                    current["pins"][f"{pin}[{width - 1 - index}]"] = normal(bit)
+    for name in list(buses):
+        if len(outputs) == 0:
+            break
+    return instances, inputs, outputs
+
+
+class Netlist:
+    def __init__(self, path, outputs_of, widths):
+        self.instances, self.inputs, self.outputs = read_netlist(path, widths)
+        self.outputs_of = outputs_of
+        self.driver = {}
+        for name in self.inputs:
+            self.driver[name] = ("port", name)
+        for name, instance in self.instances.items():
+            cell_outputs = outputs_of.get(instance["cell"], set())
+            for pin, net in instance["pins"].items():
+                if pin in cell_outputs or pin.split("[")[0] in cell_outputs:
+                    self.driver[net] = (name, pin)
+        self.memo = {}
+
+    def is_leaf_cell(self, name):
+        cell = self.instances[name]["cell"]
+        return not cell.startswith("sg13g2_") or bool(SEQUENTIAL.match(cell))
+
+    def is_output(self, name, pin):
+        cell_outputs = self.outputs_of.get(self.instances[name]["cell"], set())
+        return pin in cell_outputs or pin.split("[")[0] in cell_outputs
+
+    def net_hash(self, net):
+        """Simulation signature of a net, with leaves drawn from their names."""
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.memo:
+                stack.pop()
+                continue
+            driver = self.driver.get(top)
+            if driver is None:
+                self.memo[top] = leaf_value("undriven:" + top)
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                self.memo[top] = leaf_value("port:" + pin)
+                stack.pop()
+                continue
+            if self.is_leaf_cell(name):
+                self.memo[top] = leaf_value(f"leaf:{name}:{pin}")
+                stack.pop()
+                continue
+            instance = self.instances[name]
+            pending = [n for p, n in instance["pins"].items() if not self.is_output(name, p) and n not in self.memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            function = FUNCTIONS.get((instance["cell"], pin))
+            if function is None:
+                raise SystemExit(f"eco_cones: no function for {instance['cell']} pin {pin}")
+            values = {p: self.memo[n] for p, n in instance["pins"].items() if not self.is_output(name, p)}
+            self.memo[top] = evaluate(function, values)
+            stack.pop()
+        return self.memo[net]
+
+    def endpoints(self):
+        points = {}
+        for name, instance in self.instances.items():
+            if not self.is_leaf_cell(name):
+                continue
+            for pin, net in instance["pins"].items():
+                if not self.is_output(name, pin):
+                    points[(name, pin)] = net
+        for name in self.outputs:
+            points[("port", name)] = name
+        return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--released", required=True)
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--routed", required=True, help="netlist of the released routed database")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True, help="database edits")
+    parser.add_argument("--summary", required=True, help="JSON summary")
+    arguments = parser.parse_args()
+
+    outputs_of, widths = read_directions(arguments.liberty)
+    released = Netlist(arguments.released, outputs_of, widths)
+    patched = Netlist(arguments.patched, outputs_of, widths)
+
+    old_points = released.endpoints()
+    new_points = patched.endpoints()
+    removed = sorted(set(old_points) - set(new_points))
+    # Only nets whose driver survived into the routed database can be reused
+    routed_cells = set()
+    with open(arguments.routed) as handle:
+        for line in handle:
+            match = re.match(r"^\s*(sg13g2_\w+|RM_\w+|sfs_search)\s+(\\\S+|\S+)\s*\(", line)
+            if match:
+                routed_cells.add(normal(match.group(2)))
+    old_nets_by_hash = {}
+    for net in released.driver:
+        driver = released.driver[net][0]
+        if driver != "port" and driver not in routed_cells:
+            continue
+        signature = released.net_hash(net)
+        if signature not in (0, MASK):
+            old_nets_by_hash.setdefault(signature, net)
+
+    changed = []
+    for point, net in sorted(new_points.items()):
+        new_hash = patched.net_hash(net)
+        if point in old_points and released.net_hash(old_points[point]) == new_hash:
+            continue
+        changed.append(point)
+
+    new_registers = sorted({name for name, _ in changed if name != "port" and name not in released.instances})
+
+    # Cells to bring in: every cone cell whose output has no released twin
+    added = {}
+    order = []
+    reused = {}
+
+    def bring(net):
+        stack = [net]
+        while stack:
+            top = stack.pop()
+            net_hash = patched.net_hash(top)
+            if net_hash in old_nets_by_hash or top in reused:
+                reused.setdefault(top, old_nets_by_hash.get(net_hash))
+                continue
+            driver = patched.driver.get(top)
+            if driver is None or driver[0] == "port":
+                raise SystemExit(f"eco_cones: net {top} has no released twin and no cell to copy")
+            name, _ = driver
+            if patched.is_leaf_cell(name):
+                if name in new_registers:
+                    reused[top] = None
+                    continue
+                raise SystemExit(f"eco_cones: leaf {name} of net {top} is not in the released netlist")
+            if name in added:
+                continue
+            added[name] = patched.instances[name]
+            order.append(name)
+            for pin, source in patched.instances[name]["pins"].items():
+                if not patched.is_output(name, pin):
+                    stack.append(source)
+
+    for point in changed:
+        bring(new_points[point])
+
+    # Tcl edits
+    lines = ["# Generated by scripts/eco_cones.py; do not edit", ""]
+    new_nets = {}
+    for name in order:
+        for pin, net in added[name]["pins"].items():
+            if patched.is_output(name, pin):
+                new_nets[net] = f"eco_net_{len(new_nets)}"
+    for name in new_registers:
+        for pin, net in patched.instances[name]["pins"].items():
+            if patched.is_output(name, pin):
+                new_nets[net] = f"eco_net_{len(new_nets)}"
+
+    def target(net):
+        if net in new_nets:
+            return ("new", new_nets[net])
+        old = reused.get(net)
+        if old is None:
+            raise SystemExit(f"eco_cones: net {net} is neither new nor released")
+        driver = released.driver[old]
+        return ("old", driver[0], driver[1], old)
+
+    lines.append("set eco_cells {")
+    for index, name in enumerate(order):
+        lines.append(f"  {{eco_cell_{index} {added[name]['cell']}}}")
+    lines.append("}")
+    lines.append("set eco_registers {")
+    for name in new_registers:
+        lines.append(f"  {{{{{name}}} {patched.instances[name]['cell']}}}")
+    lines.append("}")
+    lines.append("set eco_nets {")
+    for net, name in new_nets.items():
+        lines.append(f"  {name}")
+    lines.append("}")
+    lines.append("# instance pin source: new NET, or the released net at DRIVER PIN (port NAME)")
+    lines.append("set eco_connections {")
+    for index, name in enumerate(order):
+        for pin, net in sorted(added[name]["pins"].items()):
+            if patched.is_output(name, pin):
+                lines.append(f"  {{eco_cell_{index} {pin} new {new_nets[net]}}}")
+            else:
+                lines.append("  {eco_cell_%d %s %s}" % (index, pin, " ".join("{%s}" % part for part in target(net))))
+    for name in new_registers:
+        for pin, net in sorted(patched.instances[name]["pins"].items()):
+            if patched.is_output(name, pin):
+                lines.append(f"  {{{{{name}}} {pin} new {new_nets[net]}}}")
+            else:
+                lines.append("  {{%s} %s %s}" % (name, pin, " ".join("{%s}" % part for part in target(net))))
+    lines.append("}")
+    # A released register of the same module with the same clock and reset gives each new one its
+    # clock, reset, scan enable and place in a scan chain
+    lines.append("# new register, released sibling")
+    lines.append("set eco_siblings {")
+    for name in new_registers:
+        pins = patched.instances[name]["pins"]
+        prefix = name.rsplit(".", 1)[0]
+        sibling = None
+        for other, instance in sorted(patched.instances.items()):
+            if other in new_registers or other not in released.instances or not other.startswith(prefix + "."):
+                continue
+            if instance["cell"] != patched.instances[name]["cell"]:
+                continue
+            if all(patched.net_hash(instance["pins"][pin]) == patched.net_hash(pins[pin])
+                   for pin in ("CLK", "RESET_B") if pin in pins):
+                sibling = other
+                break
+        if sibling is None:
+            raise SystemExit(f"eco_cones: no released sibling for {name}")
+        lines.append("  {{%s} {%s}}" % (name, sibling))
+    lines.append("}")
+    lines.append("# changed endpoints of released cells: instance pin source")
+    lines.append("set eco_endpoints {")
+    for name, pin in changed:
+        if name in new_registers:
+            continue
+        net = new_points[(name, pin)]
+        lines.append("  {{%s} {%s} %s}" % (name, pin, " ".join("{%s}" % part for part in target(net))))
+    lines.append("}")
+    with open(arguments.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    summary = {
+        "endpoints_changed": len(changed),
+        "changed": [f"{name}/{pin}" for name, pin in changed],
+        "registers_added": new_registers,
+        "cells_brought": len(order),
+        "cells_by_type": {},
+        "removed_endpoints": [f"{name}/{pin}" for name, pin in removed],
+    }
+    for name in order:
+        cell = added[name]["cell"]
+        summary["cells_by_type"][cell] = summary["cells_by_type"].get(cell, 0) + 1
+    with open(arguments.summary, "w") as handle:
+        json.dump(summary, handle, indent=1)
+    print(f"eco_cones: {len(changed)} endpoints changed, {len(new_registers)} registers added, "
+          f"{len(order)} cells brought in, {len(removed)} endpoints removed")
+    if removed:
+        sys.exit("eco_cones: the patched netlist lost endpoints: " + ", ".join(summary["removed_endpoints"][:10]))
+
+
+if __name__ == "__main__":
+    main()
