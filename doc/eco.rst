@@ -15,8 +15,8 @@ names that beam. The partitions and the port list stay as released. What
 changes at the ports is the kind 2 record and which dwell takes which entry.
 Where this page and Interface differ, this page describes the ECO and
 Interface describes release 1.0. The change is built as a functional ECO on the released top's routed
-database (Design plan, Overrun ECO), and the RTL, model and testbench changes
-are patches in ``eco/``.
+database (see ECO stage), and the RTL, model and testbench changes are patches
+in ``eco/``.
 
 Behaviour at the ports
 ----------------------
@@ -149,3 +149,40 @@ A partition raises ``status[1]`` only for a marker that neither starts nor
 cuts short a dwell, and markers come at least 16 clk_quarter cycles apart, so
 an overrun pulse never meets ``dwell_start`` or ``dwell_cancel`` of its
 carrier in one cycle. The carrier unit asserts this.
+
+ECO stage
+---------
+
+The frozen RTL (726fa25) and the scripts that build the released databases
+stay as they are, so ``make`` still rebuilds release 1.0. ``make eco-src``
+applies ``eco/*.patch`` to a copy of the sources under ``build/eco/src`` and
+regenerates the cases from the patched model, and ``make eco-bench`` runs the
+patched bench, coverage and mutants through ``signoff/firenzo_sfs_eco.toml``
+(also in CI). The layout ECO then runs in three steps:
+
+#. The patched RTL is synthesized with the released top's script.
+#. ``scripts/eco_cones.py`` simulates the released and the patched netlist on
+   the same random values at their leaves (registers by name, ports, memory
+   and partition outputs) and marks every endpoint whose signature differs.
+   Each changed cone is brought in cell by cell, and a net whose signature
+   equals a net of the released database is taken from there. The signatures
+   only propose a match, and the ECO layout is proved against the patched RTL
+   by the equivalence check of its sign-off.
+#. ``flow/top/eco.tcl`` works on the released ``final.odb``: it adds the
+   cells and nets, gives each new register the clock leaf, reset and scan
+   enable of a released register of the same module and splices it into that
+   register's scan chain, removes the gates that no longer drive anything,
+   places the new cells with every released cell locked, reroutes the touched
+   nets incrementally, repairs antennas, fills and checks. It writes the
+   frozen table that ``signoff/firenzo_sfs_eco.toml`` reads.
+
+========================================= =========
+figure (patch with V5, edits of f524cb0)  value
+========================================= =========
+endpoints changed                         556
+registers added                           32
+cells brought in                          1,546
+========================================= =========
+
+Most of the new cells rebuild the write logic of the loop's 16-place event
+queue, whose push now also comes from an overrun's take.

@@ -19,7 +19,7 @@ import re
 import sys
 from collections import defaultdict
 
-SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dl|dll|sdl|lgcp|slgcp)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?dfr|dll|dlh|sdl|lgcp|slgcp)")
 
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\($")
 CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
@@ -126,52 +126,51 @@ def normal(net):
 
 
 def read_netlist(path, widths):
-    """Instances with one entry per pin bit, and the ports."""
+    """Instances with one entry per pin bit, the ports, and nets joined by assign."""
     instances = {}
     inputs = []
     outputs = []
-    buses = {}
-    current = None
+    aliases = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+);", line)
-            if match:
-                names = [match.group(5)]
-                if match.group(2):
-                    high, low = int(match.group(3)), int(match.group(4))
-                    buses[match.group(5)] = (high, low)
-                    names = [f"{match.group(5)}[{bit}]" for bit in range(low, high + 1)]
-                (inputs if match.group(1) == "input" else outputs).extend(names)
+        text = handle.read()
+    for statement in text.split(";"):
+        statement = statement.strip()
+        match = re.match(r"^(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
+        if match:
+            names = [match.group(5)]
+            if match.group(2):
+                high, low = int(match.group(3)), int(match.group(4))
+                names = [f"{match.group(5)}[{bit}]" for bit in range(low, high + 1)]
+            (inputs if match.group(1) == "input" else outputs).extend(names)
+            continue
+        match = re.match(r"^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$", statement)
+        if match:
+            aliases[normal(match.group(1))] = normal(match.group(2))
+            continue
+        if statement.startswith("module"):
+            continue
+        match = re.match(r"^(?:endmodule\s+)?(sg13g2_\w+|RM_\w+|sfs_search)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        if not match:
+            continue
+        cell, name, body = match.group(1), normal(match.group(2)), match.group(3)
+        current = {"cell": cell, "pins": {}}
+        instances[name] = current
+        for pin, value in re.findall(r"\.(\w+)\(\s*(\{[^}]*\}|[^()]*?)\s*\)", body):
+            bits = split_bits(value)
+            if value.strip() == "":
                 continue
-            if current is None:
-                match = INSTANCE.match(line)
-                if match and match.group(1) not in ("module", "input", "output", "wire"):
-                    current = {"cell": match.group(1), "pins": {}}
-                    instances[normal(match.group(2))] = current
-                continue
-            if line.strip() == ");":
-                current = None
-                continue
-            match = CONNECTION.match(line)
-            if not match:
-                continue
-            pin, text = match.group(1), match.group(2)
-            bits = split_bits(text)
-            if len(bits) == 1 and pin not in widths.get(current["cell"], {}):
+            if len(bits) == 1 and pin not in widths.get(cell, {}):
                 current["pins"][pin] = normal(bits[0])
             else:
                 width = len(bits)
                 for index, bit in enumerate(bits):
                     current["pins"][f"{pin}[{width - 1 - index}]"] = normal(bit)
-    for name in list(buses):
-        if len(outputs) == 0:
-            break
-    return instances, inputs, outputs
+    return instances, inputs, outputs, aliases
 
 
 class Netlist:
     def __init__(self, path, outputs_of, widths):
-        self.instances, self.inputs, self.outputs = read_netlist(path, widths)
+        self.instances, self.inputs, self.outputs, self.aliases = read_netlist(path, widths)
         self.outputs_of = outputs_of
         self.driver = {}
         for name in self.inputs:
@@ -182,6 +181,9 @@ class Netlist:
                 if pin in cell_outputs or pin.split("[")[0] in cell_outputs:
                     self.driver[net] = (name, pin)
         self.memo = {}
+        for net, source in self.aliases.items():
+            if net not in self.driver and source in self.driver:
+                self.driver[net] = self.driver[source]
 
     def is_leaf_cell(self, name):
         cell = self.instances[name]["cell"]
@@ -243,9 +245,8 @@ class Netlist:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--released", required=True)
+    parser.add_argument("--released", required=True, help="netlist of the released routed database")
     parser.add_argument("--patched", required=True)
-    parser.add_argument("--routed", required=True, help="netlist of the released routed database")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="database edits")
     parser.add_argument("--summary", required=True, help="JSON summary")
@@ -258,24 +259,17 @@ def main():
     old_points = released.endpoints()
     new_points = patched.endpoints()
     removed = sorted(set(old_points) - set(new_points))
-    # Only nets whose driver survived into the routed database can be reused
-    routed_cells = set()
-    with open(arguments.routed) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(sg13g2_\w+|RM_\w+|sfs_search)\s+(\\\S+|\S+)\s*\(", line)
-            if match:
-                routed_cells.add(normal(match.group(2)))
     old_nets_by_hash = {}
     for net in released.driver:
-        driver = released.driver[net][0]
-        if driver != "port" and driver not in routed_cells:
-            continue
         signature = released.net_hash(net)
         if signature not in (0, MASK):
             old_nets_by_hash.setdefault(signature, net)
 
+    # Scan chains are stitched in layout, so the chain outputs differ by design
     changed = []
     for point, net in sorted(new_points.items()):
+        if point[0] == "port" and point[1].startswith("scan_out"):
+            continue
         new_hash = patched.net_hash(net)
         if point in old_points and released.net_hash(old_points[point]) == new_hash:
             continue
@@ -411,8 +405,10 @@ def main():
         json.dump(summary, handle, indent=1)
     print(f"eco_cones: {len(changed)} endpoints changed, {len(new_registers)} registers added, "
           f"{len(order)} cells brought in, {len(removed)} endpoints removed")
-    if removed:
-        sys.exit("eco_cones: the patched netlist lost endpoints: " + ", ".join(summary["removed_endpoints"][:10]))
+    # Scan pins and lockup latches exist only in the routed netlist; a lost D pin is an error
+    lost = [point for point in removed if point[1] not in ("SCD", "SCE") and "lockup" not in point[0]]
+    if lost:
+        sys.exit("eco_cones: the patched netlist lost endpoints: " + ", ".join(f"{n}/{p}" for n, p in lost[:10]))
 
 
 if __name__ == "__main__":

@@ -48,21 +48,22 @@ ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 eco-endpoints: $(ECO_BUILD)/edits.tcl
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/synth/synth.v $(TOP_NETLIST) $(TOP_BUILD)/final.v scripts/eco_cones.py
-	python3 scripts/eco_cones.py --released $(TOP_NETLIST) --patched $(ECO_BUILD)/synth/synth.v --routed $(TOP_BUILD)/final.v \
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/synth/synth.v $(TOP_BUILD)/final.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --released $(TOP_BUILD)/final.v --patched $(ECO_BUILD)/synth/synth.v \
 	  --liberty $(ECO_LIBERTY) --tcl $@ --summary $(ECO_BUILD)/cones.json
 
 # The ECO stage on the released routed database, then the released final step and GDS on its result
 ECO_LAYOUT  := $(ECO_BUILD)/layout
 ECO_ENV      = $(TOP_LATE_ENV) RESULTS=$(ECO_LAYOUT) BUILD_DIR=$(ECO_LAYOUT)/reports
 
-.PHONY: eco-route eco-final eco-gds
+.PHONY: eco-route eco-repair eco-final eco-gds
 
 eco-route: $(ECO_LAYOUT)/eco_route.odb
+eco-repair: $(ECO_LAYOUT)/eco_repair.odb
 eco-final: $(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/frozen.checked
 
 # The ECO's sign-off reads the committed copy of the frozen table that the ECO stage writes
-$(ECO_LAYOUT)/frozen.checked: $(ECO_LAYOUT)/eco_route.odb signoff/firenzo_sfs_eco.frozen.toml
+$(ECO_LAYOUT)/frozen.checked: $(ECO_LAYOUT)/eco_repair.odb signoff/firenzo_sfs_eco.frozen.toml
 	@cmp -s $(ECO_LAYOUT)/frozen.toml signoff/firenzo_sfs_eco.frozen.toml || { \
 	  echo "eco: signoff/firenzo_sfs_eco.frozen.toml differs from the ECO stage's $(ECO_LAYOUT)/frozen.toml"; exit 1; }
 	touch $@
@@ -75,11 +76,19 @@ $(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/route.key
 	$(ECO_ENV) INPUT_DB=$(TOP_BUILD)/final.odb INPUT_DEF=$(TOP_BUILD)/final.def ECO_EDITS=$(ECO_BUILD)/edits.tcl \
 	  $(call layout_stage,$(TOP_DIR)/eco.tcl,$(ECO_LAYOUT)/eco.log)
 
-$(ECO_LAYOUT)/final.key: $(ECO_LAYOUT)/eco_route.odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
+# Second round on extracted wires: buffers and sizes for the ECO's nets, rerouted incrementally
+$(ECO_LAYOUT)/repair.key: $(ECO_LAYOUT)/eco_route.odb $(TOP_LATE) $(TOP_DIR)/eco_repair.tcl FORCE
+	$(call content_key,$^)
+
+$(ECO_LAYOUT)/eco_repair.odb: $(ECO_LAYOUT)/repair.key
+	$(ECO_ENV) INPUT_DB=$(ECO_LAYOUT)/eco_route.odb \
+	  $(call layout_stage,$(TOP_DIR)/eco_repair.tcl,$(ECO_LAYOUT)/eco_repair.log)
+
+$(ECO_LAYOUT)/final.key: $(ECO_LAYOUT)/eco_repair.odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
 	$(call content_key,$^)
 
 $(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/final.key
-	$(ECO_ENV) INPUT_DB=$(ECO_LAYOUT)/eco_route.odb \
+	$(ECO_ENV) INPUT_DB=$(ECO_LAYOUT)/eco_repair.odb \
 	  $(call layout_stage,$(TOP_DIR)/final.tcl,$(ECO_LAYOUT)/final.log)
 
 $(ECO_LAYOUT)/%.def $(ECO_LAYOUT)/%.v: $(ECO_LAYOUT)/%.odb ;

@@ -1,0 +1,110 @@
+# Second ECO round on the routed ECO database: slew and load of the ECO's nets on extracted wires
+
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+source flow/common/reports.tcl
+source flow/common/checks.tcl
+
+set block [ord::get_db_block]
+set report_dir $::env(BUILD_DIR)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
+
+# The first round's summary names the ECO's cells; every other cell is released
+set handle [open $report_dir/eco.summary.rpt]
+regexp -line {^added (.*)$} [read $handle] -> listed
+close $handle
+set eco_cells {}
+foreach name $listed {
+  dict set eco_cells $name 1
+}
+
+# Wires as routed, then the repair on nets that reach an ECO cell, with released cells untouched
+extract_routed [platform_file rcx_patterns.rules]
+remove_fillers
+set start_status {}
+set start_pins {}
+foreach inst [$block getInsts] {
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [llength [$net getITerms]]
+}
+set released_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cells [$inst getName]]} { lappend released_cells [$inst getName] }
+}
+set released_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set reaches_eco 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $eco_cells [[$iterm getInst] getName]]} { set reaches_eco 1; break }
+  }
+  if {!$reaches_eco} { lappend released_nets [$net getName] }
+}
+set_dont_touch [get_cells $released_cells]
+set_dont_touch [get_nets $released_nets]
+global_route -start_incremental
+repair_design
+
+foreach inst [$block getInsts] {
+  if {[dict exists $start_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
+}
+unset_dont_touch [get_cells $released_cells]
+unset_dont_touch [get_nets $released_nets]
+check_placement
+global_connect
+
+# Routes of the nets that the repair split or made
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] == [llength [$net getITerms]]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3} {incr round} {
+  set antenna_count [check_antennas -report_file $report_dir/eco_repair.antenna.rpt]
+  check_routed $report_dir/eco_repair.drc.rpt
+  set drc_count [router_violations $report_dir/eco_repair.drc.rpt]
+  puts "eco_repair: round $round, $drc_count router violations, $antenna_count antenna nets"
+  if {$antenna_count == 0 && $drc_count == 0} break
+  if {$antenna_count} { repair_antennas sg13g2_antennanp -ratio_margin 30 }
+  detailed_route {*}$route_args
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set wiring_faults [check_routed $report_dir/eco_repair.drc.rpt]
+set drc_count [router_violations $report_dir/eco_repair.drc.rpt]
+set antenna_count [check_antennas -report_file $report_dir/eco_repair.antenna.rpt]
+
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_status $name] && ![string match FILLER_* $name]} { lappend added $name }
+}
+
+puts "eco_repair: [llength $added] cells added, $rerouted nets rerouted"
+puts "eco_repair: $drc_count router violations, $antenna_count antenna nets, $wiring_faults wiring faults"
+if {$drc_count || $antenna_count || $wiring_faults} {
+  error "eco_repair: the routed design is not clean"
+}
+
+estimate_parasitics -global_routing
+require_timed eco_repair
+require_supplies
+require_grid
+
+save_top_stage eco_repair
