@@ -76,3 +76,22 @@ memory rules over every bench run with their idle-bank fault::
     ci: ci-layout passed in 228 s
     ci: ci-early passed in 36 s
     ci: ci-bench passed in 403 s
+
+The ECO's bench in CI
+---------------------
+
+``ci-bench`` now runs the partition's, the top's and the overrun ECO's
+function checks side by side (``make -j 3``), then the memory rules. In a
+fresh clone of a4d77be, with the ECO stage running on the same machine, every
+part passed in 19 minutes::
+
+    ci: ci-model passed in 5 s
+    ci: reset-x passed in 2 s
+    ci: ci-flow passed in 27 s
+    ci: ci-top passed in 96 s
+    ci: ci-layout passed in 238 s
+    ci: ci-early passed in 47 s
+    ci: ci-bench passed in 729 s
+
+The three mutant checks dominate ``ci-bench``. A clone of 28f7387 on the
+same loaded machine took 19.5 minutes.

@@ -102,6 +102,10 @@ others      PASS   lock, design, size, structure, bench, placement, grid,
                    clocks, exceptions, sdc, coverage, routing
 =========== ====== ==========================================================
 
+In these two runs the configuration had ``related_clocks`` below its
+``[vars]`` table, where TOML reads it as a variable, so the crossing and clock
+checks of round 4 ran without it; it is back at the top level now.
+
 The equivalence failure has a cause we can name. ``scripts/eco_cones.py``
 takes a net from the released database wherever its signature matches a net
 of the released synthesis netlist, and finds it there by its driver's name.
@@ -111,6 +115,38 @@ signatures must come from the routed netlist (``final.v``) instead, and
 ``scripts/eco_cones.py`` now reads it, with the scan pins, lockup latches and
 scan outputs, which only the routed netlist has, left out of the comparison.
 The frozen table now lists only the removed cells and the new registers.
+
+Round 5
+-------
+
+Round 5 ran the stage with the released signatures taken from the routed
+netlist and with the new registers named as the database names synthesis
+registers (escaped brackets). The stage gave 2,648 cells added, 1,406 removed
+and 2,426 nets rerouted, and the repair round 108 buffers and 115 nets, all
+routed clean. At the slow corner the final step reads clk_fast +0.347 ns,
+clk_half +0.767 ns and clk_quarter +1.116 ns, and hold +0.117 ns at the fast
+corner. ``signoff run signoff/firenzo_sfs_eco.toml --only
+equiv,gatesim,frozen,electrical,parasitics,slack`` on it:
+
+=========== ====== ==========================================================
+check       result reason
+=========== ====== ==========================================================
+parasitics  PASS   the names fixed the 113 partial nets of round 4
+slack       PASS   setup +0.653 ns, hold +0.048 ns (the run's worst)
+frozen      FAIL   10 released cells moved by one site, in the repair round
+                   (its buffer pass moves cells off sagging rails although
+                   the released cells are held); the clock tree and every
+                   other kept item pass
+electrical  FAIL   eight clk_quarter leaves drive 12 registers (at most 8)
+equiv       FAIL   11 registers differ: ``u_loop.cancel_taken[2..3]`` and
+                   nine event-queue bits
+gatesim     FAIL   overlap and overrun runs fail on the layout netlist
+=========== ====== ==========================================================
+
+So the name reuse was not the only cause of the equivalence failure, and the
+cones of ``cancel_taken`` and of the event-queue write are still wrong in the
+layout. That is the next thing to find, from ``equiv/points.txt`` and the
+cones that ``build/eco/edits.tcl`` brings in for those registers.
 
 Not done: a whole sign-off of an ECO layout that is equal to the patched RTL,
 ``make checks`` and ``make scan-shift`` on the ECO layout, the hand-off views

@@ -12,11 +12,15 @@ patience = 8
 # clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
 related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
 
+# A copy of an ECO layout can be judged with -D layout=FOLDER
+[vars]
+layout = "build/eco/layout"
+
 # Equivalence is against the patched RTL, resynthesized with the released script
 [files]
 synth = "build/eco/synth/synth.v"
-def = "build/eco/layout/final.def"
-gds = "build/eco/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
