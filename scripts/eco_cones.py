@@ -26,7 +26,13 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 
 
 FUNCTIONS = {}
-PATTERNS = 4096
+# Uniform values miss rare conditions (a decoded pointer and a rare event together), so that two
+# different cones can share a signature. Most segments therefore draw each leaf with its own bias.
+SEGMENT = 2048
+SEGMENTS = 64
+UNIFORM_SEGMENTS = 16
+BIASES = (-4, -3, -2, 2, 3, 4)
+PATTERNS = SEGMENT * SEGMENTS
 MASK = (1 << PATTERNS) - 1
 
 
@@ -85,9 +91,23 @@ def read_directions(liberty_files):
 LEAVES = {}
 
 
+def biased_bits(generator, bias):
+    """SEGMENT random bits, each 1 with probability 2**-n (bias -n) or 1 - 2**-n (bias +n)."""
+    words = [generator.getrandbits(SEGMENT) for _ in range(abs(bias))]
+    value = words[0]
+    for word in words[1:]:
+        value = (value & word) if bias < 0 else (value | word)
+    return value
+
+
 def leaf_value(key):
     if key not in LEAVES:
-        LEAVES[key] = random.Random(key).getrandbits(PATTERNS)
+        generator = random.Random(key)
+        value = generator.getrandbits(SEGMENT * UNIFORM_SEGMENTS)
+        for segment in range(UNIFORM_SEGMENTS, SEGMENTS):
+            bias = BIASES[generator.randrange(len(BIASES))]
+            value |= biased_bits(generator, bias) << (SEGMENT * segment)
+        LEAVES[key] = value
     return LEAVES[key]
 
 
