@@ -148,6 +148,88 @@ cones of ``cancel_taken`` and of the event-queue write are still wrong in the
 layout. That is the next thing to find, from ``equiv/points.txt`` and the
 cones that ``build/eco/edits.tcl`` brings in for those registers.
 
-Not done: a whole sign-off of an ECO layout that is equal to the patched RTL,
-``make checks`` and ``make scan-shift`` on the ECO layout, the hand-off views
-from the ECO database, and the release run.
+Causes of the round-5 failures
+------------------------------
+
+* equiv: the signatures were too weak. With 4,096 uniform patterns, nets
+  that differ only when a decoded queue pointer and a rare event meet shared
+  a signature, so ``scripts/eco_cones.py`` took ``cancel_taken[3]`` and nine
+  event-queue bits for unchanged and reused a released net of equal signature
+  for ``cancel_taken[2]``'s next state. A comparison of the round-5 layout
+  netlist against the patched synthesis netlist with the generator's own
+  signatures found 5 of the 11 registers at 16,384 patterns with per-leaf
+  biases, and all 11, and no others, at 131,072. The generator now draws
+  131,072 patterns a net, three quarters of them with a bias of 1/16 to 15/16
+  drawn for each leaf and segment: 566 endpoints changed, 1,558 cells.
+* frozen: the ten moved cells came from the first round's setup repair
+  (``RSZ-9496``, cells moved off the supply rails that sag most), not from the
+  repair round as written above; its cell moves ignore the released cells'
+  locked status. The stage now repairs setup with ``-skip_cell_moves``.
+* electrical: each new register joined its sibling's leaf, and every leaf of
+  the released ``clk_quarter`` tree drives eight registers (one leaf at the
+  east edge drives one). The new registers of one leaf now hang on a twin of
+  that leaf: the same inverter beside it on the same parent net, each parent
+  driving at most seven leaves before. The twins are in the frozen table's
+  ``except`` list beside the new registers.
+
+Round 6 and 7
+-------------
+
+Round 6 (``make eco-final NUM_CORES=12`` with the three changes) routed with
+115 markers left after three rounds of rerouting the marked nets, 82 on
+Metal5 and 33 on TopMetal1, all between x = 1,400 and 2,000 um and y = 90 and
+125 um: over the beam memory (``u_beam_memory``), where only the two upper
+layers are free beside the macro grid's straps. The stage stopped, as it must
+on an unclean route. Its added cells: 2,779, removed 1,512, nets rerouted
+2,409.
+
+Round 7 put the released global route's layer adjustments (0.65 on Metal2
+down to 0.15 on Metal5 and TopMetal1) and a cut of 0.8 on the two upper
+layers over both memories into the incremental global route. The released
+wires already use more than that capacity, so the incremental route saw an
+overflow of 23,436 and stopped (``GRT-0232``). Both were taken out again.
+
+Round 6's twins put a pin on eight parent nets of the ``clk_quarter`` tree,
+which are routed again, and those carry the tree's double-spaced rule
+(round 7's global route dropped it on five of them to ease congestion).
+
+
+Round 8 took the double-spaced rule off the eight parent nets before they are
+routed again, with up to five rounds of rerouting the marked nets. The
+incremental global route still left an overflow (18,715 before its own
+reroute passes, tightest near x = 1,642 um, y = 86 um over the beam memory),
+and the rounds went from 66 markers to 52, 30, 23 and 44: no convergence, so
+the run was stopped.
+
+Round 9 took out, in each round, the wires of every net whose global route
+passes within 4 um of a marker on its layer (204 to 270 nets a round). The
+markers grew to 153, 276 and 115, and the run was stopped.
+
+From round 10 the stage has two parts, so that the rounds can be judged
+without the first 10 minutes: ``flow/top/eco.tcl`` ends after the first
+detailed route and saves ``eco_first_route.odb`` with its state, and
+``flow/top/eco_clean.tcl`` runs the rounds (``flow/top/eco_rounds.tcl``: the
+nets at the markers rerouted, each round with a router seed of its own, up to
+ten rounds), the fill, the checks and the frozen table.
+
+Round 10 ran the first part once and three variants of the rounds on its
+database side by side: the stage's own (nets at the markers, a seed a round),
+the same with ``-spread_off_track``, and the same without timing. After three
+rounds they stood at 64, 64 and 48 markers, with 19 to 21 antenna nets, and
+were stopped. The rounds could not close what the global route had left.
+
+The cause was the placement of the new cells. Each was put at the mean of
+its released neighbours, but a cone's inner cells have only new neighbours,
+so they were put by their released neighbours alone or, with none, at one
+anchor, and legalized wherever the rows had room. Their nets were long: the
+first round's repair put 1,079 buffers on 711 nets, and the global route left
+an overflow of 18,715.
+
+Round 11 places each new cell at the mean of all its neighbours, released and
+new, over twelve passes, with nets of more than 16 pins left out; the twin
+leaves stay beside their leaves. No cell fell back to the anchor. The repair
+then put 294 buffers on 261 nets, the global route's overflow fell to 3,420
+before its own reroute passes and left no warning, and the first detailed
+route ended clean in round 1 of the rounds: 1,891 cells added, 1,512 removed,
+2,409 nets rerouted, 470 endpoints of released cells changed and 32 registers
+added.

@@ -68,16 +68,25 @@ $(ECO_LAYOUT)/frozen.checked: $(ECO_LAYOUT)/eco_repair.odb signoff/firenzo_sfs_e
 	  echo "eco: signoff/firenzo_sfs_eco.frozen.toml differs from the ECO stage's $(ECO_LAYOUT)/frozen.toml"; exit 1; }
 	touch $@
 
-$(ECO_LAYOUT)/route.key: $(TOP_BUILD)/final.odb $(ECO_BUILD)/edits.tcl $(TOP_LATE) $(TOP_DIR)/eco.tcl flow/common/scan.tcl FORCE
+$(ECO_LAYOUT)/first.key: $(TOP_BUILD)/final.odb $(ECO_BUILD)/edits.tcl $(TOP_LATE) $(TOP_DIR)/eco.tcl flow/common/scan.tcl FORCE
 	@mkdir -p $(ECO_LAYOUT)/reports
 	$(call content_key,$^)
 
-$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/route.key
+$(ECO_LAYOUT)/eco_first_route.odb: $(ECO_LAYOUT)/first.key
 	$(ECO_ENV) INPUT_DB=$(TOP_BUILD)/final.odb INPUT_DEF=$(TOP_BUILD)/final.def ECO_EDITS=$(ECO_BUILD)/edits.tcl \
 	  $(call layout_stage,$(TOP_DIR)/eco.tcl,$(ECO_LAYOUT)/eco.log)
 
+# Rounds of antenna repair and rerouting at the router's markers, fill, checks and the frozen table
+$(ECO_LAYOUT)/route.key: $(ECO_LAYOUT)/eco_first_route.odb $(TOP_LATE) $(TOP_DIR)/eco_clean.tcl $(TOP_DIR)/eco_rounds.tcl FORCE
+	$(call content_key,$^)
+
+$(ECO_LAYOUT)/eco_route.odb: $(ECO_LAYOUT)/route.key
+	$(ECO_ENV) INPUT_DB=$(ECO_LAYOUT)/eco_first_route.odb INPUT_DEF=$(TOP_BUILD)/final.def \
+	  ECO_STATE=$(ECO_LAYOUT)/eco_state.tcl \
+	  $(call layout_stage,$(TOP_DIR)/eco_clean.tcl,$(ECO_LAYOUT)/eco_clean.log)
+
 # Second round on extracted wires: buffers and sizes for the ECO's nets, rerouted incrementally
-$(ECO_LAYOUT)/repair.key: $(ECO_LAYOUT)/eco_route.odb $(TOP_LATE) $(TOP_DIR)/eco_repair.tcl FORCE
+$(ECO_LAYOUT)/repair.key: $(ECO_LAYOUT)/eco_route.odb $(TOP_LATE) $(TOP_DIR)/eco_repair.tcl $(TOP_DIR)/eco_rounds.tcl FORCE
 	$(call content_key,$^)
 
 $(ECO_LAYOUT)/eco_repair.odb: $(ECO_LAYOUT)/repair.key
@@ -101,3 +110,22 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.key
 	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd input=$(ECO_LAYOUT)/final.def -rd top=firenzo_sfs \
 	  -rd out=$@.tmp > $(ECO_LAYOUT)/gds.log 2>&1 || { cat $(ECO_LAYOUT)/gds.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# The ECO top's scan chains as traced in its routed database, in the stitcher's words
+$(ECO_LAYOUT)/chains.log: $(ECO_LAYOUT)/final.odb $(TOP_DIR)/eco_chains.tcl $(TOP_SETTINGS)
+	INPUT_DB=$(ECO_LAYOUT)/final.odb $(call layout_stage,$(TOP_DIR)/eco_chains.tcl,$@.tmp)
+	mv $@.tmp $@
+
+# The released top's checks on the ECO layout: scan shift through every chain, then flat timing in both
+# modes at both corners, clock trees and the crossing arrival report
+ECO_CHECKS     := $(ECO_BUILD)/checks
+ECO_CHECK_VARS  = CHECK_TOP=$(ECO_LAYOUT) CHECKS=$(ECO_CHECKS)
+
+.PHONY: eco-scan-shift eco-checks
+
+eco-scan-shift: eco-final $(ECO_LAYOUT)/chains.log
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP=$(ECO_LAYOUT) SCAN_TOP_LOG=$(ECO_LAYOUT)/chains.log \
+	  SHIFT=$(ECO_BUILD)/scan_shift
+
+eco-checks: eco-final
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) checks

@@ -81,9 +81,50 @@ foreach register $eco_registers {
   odb::dbInst_create $block [find_master [dict get $scan_twins $master]] [db_name $name]
   lappend added_names [db_name $name]
 }
-# A new register takes its sibling's clock, reset and scan enable, and goes into the sibling's chain
-# just ahead of it, so its clock comes from a leaf of the released tree
+# A new register takes its sibling's reset and scan enable, and goes into the sibling's chain just
+# ahead of it. Every leaf of the released clk_quarter tree already drives eight registers, Liberty's
+# fanout limit, so the new registers of one leaf hang on a twin of that leaf: the same cell, beside
+# it, on the same parent net, which drives fewer than eight leaves.
 set sibling_pins {CLK RESET_B SCE}
+set twin_leaves {}
+set twin_names {}
+proc twin_leaf {leaf_net added_name} {
+  upvar $added_name added_names
+  global twin_leaves twin_names touched
+  set block [ord::get_db_block]
+  set key [$leaf_net getName]
+  if {[dict exists $twin_leaves $key]} { return [dict get $twin_leaves $key] }
+  set driver NULL
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "NULL"} { error "eco: clock net $key has no driving cell" }
+  set leaf [$driver getInst]
+  set input NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+  }
+  set parent [$input getNet]
+  set loads [expr {[llength [$parent getITerms]] - 1}]
+  if {$loads >= 8} { error "eco: parent [$parent getName] of leaf [$leaf getName] already drives $loads cells" }
+  # The parent is routed again for the twin's pin. Its double-spaced rule took the channels that the
+  # ECO's own nets need (round 6 of runs/eco.rst), so it is routed at the default rule, as the leaves are.
+  $parent setNonDefaultRule NULL
+  set twin [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_eco"]
+  set net [odb::dbNet_create $block "${key}_eco"]
+  $net setSigType CLOCK
+  [$twin findITerm [[$input getMTerm] getName]] connect $parent
+  [$twin findITerm [[$driver getMTerm] getName]] connect $net
+  dict set touched [$parent getName] 1
+  dict set touched [$net getName] 1
+  lassign [$leaf getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  lappend added_names [$twin getName]
+  lappend twin_names [$twin getName]
+  dict set twin_leaves $key $net
+  return $net
+}
 set new_registers [lmap register $eco_registers {lindex $register 0}]
 set new_register_names [lmap name $new_registers {db_name $name}]
 foreach connection $eco_connections {
@@ -95,7 +136,8 @@ foreach pair $eco_siblings {
   lassign $pair name sibling_name
   set register [eco_inst $name]
   set sibling [eco_inst $sibling_name]
-  foreach pin $sibling_pins {
+  eco_connect $register CLK [twin_leaf [[$sibling findITerm CLK] getNet] added_names] touched
+  foreach pin {RESET_B SCE} {
     eco_connect $register $pin [[$sibling findITerm $pin] getNet] touched
   }
   set chain [[$sibling findITerm SCD] getNet]
@@ -165,35 +207,75 @@ foreach net [$block getNets] {
   }
 }
 
-# Placement of the new cells only: each starts at the mean of the released pins it connects to
+# Placement of the new cells only. A cone's inner cells connect only to other new cells, so each new
+# cell is put at the mean of its neighbours' places, released and new, over twelve passes that start
+# from the released neighbours alone. Nets of more than 16 pins do not pull. The twin leaves stay
+# beside their leaves.
 set added {}
 foreach name $added_names {
-  if {$name ni $removed} { lappend added [$block findInst $name] }
+  if {$name ni $removed && $name ni $twin_names} { lappend added [$block findInst $name] }
 }
+set is_new {}
 foreach inst $added {
-  set xs {}
-  set ys {}
+  dict set is_new [$inst getName] 1
+}
+set neighbours {}
+foreach inst $added {
+  set list {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} continue
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour in $added || ![$neighbour isPlaced]} continue
-      lassign [$neighbour getLocation] x y
-      lappend xs $x
-      lappend ys $y
+      if {$neighbour eq $inst} continue
+      set name [$neighbour getName]
+      if {[dict exists $is_new $name]} {
+        lappend list [list new $name]
+      } elseif {[$neighbour isPlaced]} {
+        lassign [$neighbour getLocation] x y
+        lappend list [list fixed $x $y]
+      }
     }
   }
-  if {[llength $xs] == 0} {
-    set anchor [eco_inst [lindex [lindex $eco_siblings 0] 1]]
-    lassign [$anchor getLocation] x y
-    set xs [list $x]
-    set ys [list $y]
+  dict set neighbours [$inst getName] $list
+}
+set position {}
+for {set pass 0} {$pass <= 12} {incr pass} {
+  set next $position
+  dict for {name list} $neighbours {
+    set sx 0
+    set sy 0
+    set count 0
+    foreach item $list {
+      if {[lindex $item 0] eq "fixed"} {
+        lassign $item kind x y
+      } elseif {$pass > 0 && [dict exists $position [lindex $item 1]]} {
+        lassign [dict get $position [lindex $item 1]] x y
+      } else {
+        continue
+      }
+      incr sx $x
+      incr sy $y
+      incr count
+    }
+    if {$count} { dict set next $name [list [expr {$sx / $count}] [expr {$sy / $count}]] }
   }
-  $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set position $next
+}
+set anchor [eco_inst [lindex [lindex $eco_siblings 0] 1]]
+set unplaced 0
+foreach inst $added {
+  set name [$inst getName]
+  if {[dict exists $position $name]} {
+    lassign [dict get $position $name] x y
+  } else {
+    lassign [$anchor getLocation] x y
+    incr unplaced
+  }
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+puts "eco: [llength $added] new cells placed by their neighbours, $unplaced at the anchor"
 proc lock_released {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $::released_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
@@ -231,7 +313,8 @@ set_dont_touch [get_cells $released_cells]
 set_dont_touch [get_nets $released_nets]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1
+# Released cells stay where they are: no moves along late paths or off sagging rails
+repair_timing -setup -setup_margin 0.1 -skip_cell_moves
 detailed_placement
 unset_dont_touch [get_cells $released_cells]
 unset_dont_touch [get_nets $released_nets]
@@ -252,85 +335,16 @@ global_route -end_incremental
 set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
 detailed_route {*}$route_args
 
-# Antennas and the router's last markers, up to three rounds of diodes and routing. The new cells
-# sit up to 120 um from their neighbours, so some of their nets are long.
-set antenna_diode sg13g2_antennanp
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_count [check_antennas -report_file $report_dir/eco.antenna.rpt]
-  check_routed $report_dir/eco.drc.rpt
-  set drc_count [router_violations $report_dir/eco.drc.rpt]
-  puts "eco: round $round, $drc_count router violations, $antenna_count antenna nets"
-  if {$antenna_count == 0 && $drc_count == 0} break
-  if {$antenna_count} {
-    lock_released
-    repair_antennas $antenna_diode -ratio_margin 30
-    unlock_released
-    global_connect
-  }
-
-  # Nets at the router's markers lose their wires, so that it routes them again from their guides
-  set handle [open $report_dir/eco.drc.rpt]
-  foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $handle]] {
-    foreach source [split [string trim $names]] {
-      if {![string match net:* $source]} continue
-      set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-  }
-  close $handle
-  detailed_route {*}$route_args
-}
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Checks
-set wiring_faults [check_routed $report_dir/eco.drc.rpt]
-set drc_count [router_violations $report_dir/eco.drc.rpt]
-set antenna_count [check_antennas -report_file $report_dir/eco.antenna.rpt]
-
-# Cells of the ECO against the start, fill aside
-set added {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $released_status $name] && ![string match FILLER_* $name]} { lappend added $inst }
-}
-set removed {}
-dict for {name status} $released_status {
-  if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} { lappend removed $name }
-}
-
-set summary [open $report_dir/eco.summary.rpt w]
-puts $summary "cells_added [llength $added]"
-puts $summary "cells_removed [llength $removed]"
-puts $summary "nets_rerouted $rerouted"
-puts $summary "registers_added [llength $eco_registers]"
-puts $summary "endpoints_changed [llength $eco_endpoints]"
-puts $summary "removed [lsort $removed]"
-puts $summary "added [lsort [lmap inst $added {$inst getName}]]"
-close $summary
-# The frozen table of the ECO's sign-off: the released database, with the ECO's own cells excepted
-set frozen [open $::env(RESULTS)/frozen.toml w]
-puts $frozen "# Generated by flow/top/eco.tcl from the ECO stage; do not edit"
-puts $frozen "\[frozen\]"
-puts $frozen "start = \"$::env(INPUT_DEF)\""
-puts $frozen "keep = \[\"ports\", \"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]"
-set names [lsort [concat $new_register_names $removed]]
-puts $frozen "except = \[[join [lmap name $names {format {"%s"} [string map {\\ \\\\} $name]}] {, }]\]"
-puts $frozen "reason = \"the released cells that the overrun ECO left unread and took out, and its new registers on the clk_quarter tree\""
-close $frozen
-
-puts "eco: [llength $added] cells added, [llength $removed] removed, $rerouted nets rerouted, $start_cells cells at the start"
-puts "eco: $drc_count router violations, $antenna_count antenna nets, $wiring_faults wiring faults"
-if {$drc_count || $antenna_count || $wiring_faults} {
-  error "eco: the routed design is not clean"
-}
-
-estimate_parasitics -global_routing
-require_timed eco
-require_supplies
-require_grid
-
-save_top_stage eco_route
+# The rounds of antenna repair and rerouting and the checks follow in flow/top/eco_clean.tcl, which
+# starts from this database and the state below
+set state [open $::env(RESULTS)/eco_state.tcl w]
+puts $state "# Generated by flow/top/eco.tcl for flow/top/eco_clean.tcl; do not edit"
+puts $state [list set released_status $released_status]
+puts $state [list set new_register_names $new_register_names]
+puts $state [list set twin_names $twin_names]
+puts $state [list set rerouted $rerouted]
+puts $state [list set registers_added [llength $eco_registers]]
+puts $state [list set endpoints_changed [llength $eco_endpoints]]
+puts $state [list set start_cells $start_cells]
+close $state
+write_db $::env(RESULTS)/eco_first_route.odb

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 source flow/common/reports.tcl
 source flow/common/checks.tcl
+source [file join [file dirname [info script]] eco_rounds.tcl]
 
 set block [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)
@@ -73,15 +74,7 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 detailed_route {*}$route_args
-for {set round 1} {$round <= 3} {incr round} {
-  set antenna_count [check_antennas -report_file $report_dir/eco_repair.antenna.rpt]
-  check_routed $report_dir/eco_repair.drc.rpt
-  set drc_count [router_violations $report_dir/eco_repair.drc.rpt]
-  puts "eco_repair: round $round, $drc_count router violations, $antenna_count antenna nets"
-  if {$antenna_count == 0 && $drc_count == 0} break
-  if {$antenna_count} { repair_antennas sg13g2_antennanp -ratio_margin 30 }
-  detailed_route {*}$route_args
-}
+eco_route_rounds eco_repair $report_dir $route_args 5 0
 filler_placement $fill_cells
 global_connect
 check_placement
