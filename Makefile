@@ -259,7 +259,7 @@ reset-x:
 # length, the top on a netlist copy with three scan faults.
 .PHONY: scan-shift-partition scan-shift-top
 
-SHIFT         := $(BUILD)/scan_shift
+SHIFT         ?= $(BUILD)/scan_shift
 SHIFT_BENCH   := tests/scan_shift/scan_shift_checker.sv
 SHIFT_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SHIFT_MODELS  := $(SHIFT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -285,10 +285,15 @@ scan-shift-partition: $(SEARCH)/final.odb
 	@echo "scan-shift failed a wrong chain length, as it must"
 
 # The top's netlist and placement log are copied first, because the top may be rebuilt during the run
-scan-shift-top: $(SEARCH)/final.odb $(TOP_BUILD)/final.odb
+# SCAN_TOP names the top's layout folder and SCAN_TOP_LOG the log that gives its chains: the released
+# top's stitching, or the ECO's traced chains
+SCAN_TOP     ?= $(TOP_BUILD)
+SCAN_TOP_LOG ?= $(TOP_BUILD)/place.log
+
+scan-shift-top: $(SEARCH)/final.odb $(SCAN_TOP)/final.odb
 	@mkdir -p $(SHIFT)
-	cp -p $(TOP_BUILD)/final.v $(SHIFT)/top_final.v
-	cp -p $(TOP_BUILD)/place.log $(SHIFT)/top_place.log
+	cp -p $(SCAN_TOP)/final.v $(SHIFT)/top_final.v
+	cp -p $(SCAN_TOP_LOG) $(SHIFT)/top_place.log
 	@echo "scan-shift: top netlist of $$(date -r $(SHIFT)/top_final.v '+%F %T')"
 	tests/scan_shift/chain_lengths.sh $(SEARCH)/4_gplace.log $(SHIFT)/top_place.log > $(SHIFT)/top_lengths
 	@start=$$(date +%s); \

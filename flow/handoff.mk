@@ -1,24 +1,32 @@
 # Hand-off views of both levels, included by the Makefile after the top's stages
 
 HANDOFF     := $(BUILD)/handoff
-TOP_VIEWS   := $(TOP_BUILD)/views
-TOP_LIBS_ALL := $(foreach corner,$(SEARCH_CORNERS),$(TOP_VIEWS)/firenzo_sfs_$(corner).lib)
 MODES       := func shift
+top_libs     = $(foreach corner,$(SEARCH_CORNERS),$(1)/views/firenzo_sfs_$(corner).lib)
 
-.PHONY: top-views handoff-sdc handoff
+# The top is handed off as the overrun ECO's database; the released top's views can still be made
+HANDOFF_TOP := $(ECO_LAYOUT)
+HANDOFF_CHECKS := $(ECO_CHECKS)
 
-# Abstract and timing views of the top, one corner a session
-top-views: $(TOP_LIBS_ALL) $(TOP_VIEWS)/firenzo_sfs.lef
+.PHONY: top-views eco-views handoff-sdc handoff
 
-$(TOP_BUILD)/views.key: $(TOP_BUILD)/final.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_DIR)/views.tcl $(SEARCH_LIBS) FORCE
-	$(call content_key,$^)
+# Abstract and timing views of a top layout folder, one corner a session
+define top_view_rules
+$(1)/views.key: $(1)/final.odb $(TOP_COMMON) $(TOP_SDC) $(TOP_DIR)/views.tcl $(SEARCH_LIBS) FORCE
+	$$(call content_key,$$^)
 
-$(TOP_VIEWS)/firenzo_sfs_%.lib: $(TOP_BUILD)/views.key
-	$(TOP_ENV) INPUT_DB=$(TOP_BUILD)/final.odb VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) PARTITION_VIEWS=$(SEARCH_VIEWS) \
-	  $(call layout_stage,$(TOP_DIR)/views.tcl,$(TOP_BUILD)/views_$*.log)
+$(1)/views/firenzo_sfs_%.lib: $(1)/views.key
+	$$(TOP_ENV) INPUT_DB=$(1)/final.odb VIEW_CORNER=$$* VIEW_DIR=$(1)/views PARTITION_VIEWS=$(SEARCH_VIEWS) \
+	  $$(call layout_stage,$(TOP_DIR)/views.tcl,$(1)/views_$$*.log)
 
 # The slow corner's session also writes the abstract
-$(TOP_VIEWS)/firenzo_sfs.lef: $(TOP_VIEWS)/firenzo_sfs_slow_1p08V_125C.lib ;
+$(1)/views/firenzo_sfs.lef: $(1)/views/firenzo_sfs_slow_1p08V_125C.lib ;
+endef
+$(eval $(call top_view_rules,$(TOP_BUILD)))
+$(eval $(call top_view_rules,$(ECO_LAYOUT)))
+
+top-views: $(call top_libs,$(TOP_BUILD)) $(TOP_BUILD)/views/firenzo_sfs.lef
+eco-views: $(call top_libs,$(ECO_LAYOUT)) $(ECO_LAYOUT)/views/firenzo_sfs.lef
 
 # Constraints of each mode as the timer holds them, with the reference pins resolved and without
 # the sign-off helper that the committed files source
@@ -30,23 +38,25 @@ $(HANDOFF)/sfs_search/sfs_search_%.sdc: $(SEARCH)/final.odb constraints/sfs_sear
 	PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=constraints/sfs_search_$*.sdc INPUT_DB=$(SEARCH)/final.odb \
 	SDC_OUT=$@ $(call layout_stage,$(SEARCH_FLOW)/mode_sdc.tcl,$(SEARCH)/mode_sdc_$*.log)
 
-$(HANDOFF)/firenzo_sfs/firenzo_sfs_%.sdc: $(TOP_BUILD)/final.odb $(TOP_SDC) $(TOP_DIR)/mode_sdc.tcl
+$(HANDOFF)/firenzo_sfs/firenzo_sfs_%.sdc: $(HANDOFF_TOP)/final.odb $(TOP_SDC) $(TOP_DIR)/mode_sdc.tcl
 	@mkdir -p $(@D)
-	$(TOP_LATE_ENV) SIGNOFF_MODE=$* INPUT_DB=$(TOP_BUILD)/final.odb SDC_OUT=$@ \
-	  $(call layout_stage,$(TOP_DIR)/mode_sdc.tcl,$(TOP_BUILD)/mode_sdc_$*.log)
+	$(TOP_LATE_ENV) SIGNOFF_MODE=$* INPUT_DB=$(HANDOFF_TOP)/final.odb SDC_OUT=$@ \
+	  $(call layout_stage,$(TOP_DIR)/mode_sdc.tcl,$(HANDOFF_TOP)/mode_sdc_$*.log)
 
-# Everything an integrator takes, with a list of checksums
-handoff: search-final search-views top-final top-views handoff-sdc spef $(CHECKS)/clock_checks_func_slow.rpt \
-         $(CHECKS)/clock_checks_func_fast.rpt
+# Everything an integrator takes, with a list of checksums: the partition as released, the top as
+# the overrun ECO's database with its own SPEF and crossing arrival report
+handoff: search-final search-views eco-final eco-views handoff-sdc $(SEARCH_SPEF) $(HANDOFF_TOP)/spef/firenzo_sfs.spef
+	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(HANDOFF_CHECKS)/clock_checks_func_slow.rpt \
+	  $(HANDOFF_CHECKS)/clock_checks_func_fast.rpt
 	@mkdir -p $(HANDOFF)/sfs_search $(HANDOFF)/firenzo_sfs
 	cp $(SEARCH)/final.gds $(HANDOFF)/sfs_search/sfs_search.gds
 	cp $(SEARCH)/final.v $(HANDOFF)/sfs_search/sfs_search.v
 	cp $(SEARCH_VIEWS)/sfs_search.lef $(SEARCH_LIBS) $(HANDOFF)/sfs_search/
-	cp $(TOP_BUILD)/final.gds $(HANDOFF)/firenzo_sfs/firenzo_sfs.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF)/firenzo_sfs/firenzo_sfs.v
-	cp $(TOP_VIEWS)/firenzo_sfs.lef $(TOP_LIBS_ALL) $(HANDOFF)/firenzo_sfs/
+	cp $(HANDOFF_TOP)/final.gds $(HANDOFF)/firenzo_sfs/firenzo_sfs.gds
+	cp $(HANDOFF_TOP)/final.v $(HANDOFF)/firenzo_sfs/firenzo_sfs.v
+	cp $(HANDOFF_TOP)/views/firenzo_sfs.lef $(call top_libs,$(HANDOFF_TOP)) $(HANDOFF)/firenzo_sfs/
 	cp $(SEARCH_SPEF) $(HANDOFF)/sfs_search/
-	cp $(TOP_SPEF) $(HANDOFF)/firenzo_sfs/
-	cp $(CHECKS)/crossings_slow.rpt $(CHECKS)/crossings_fast.rpt $(HANDOFF)/
+	cp $(HANDOFF_TOP)/spef/firenzo_sfs.spef $(HANDOFF)/firenzo_sfs/
+	cp $(HANDOFF_CHECKS)/crossings_slow.rpt $(HANDOFF_CHECKS)/crossings_fast.rpt $(HANDOFF)/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@cat $(HANDOFF)/SHA256SUMS

@@ -1,10 +1,12 @@
 # Own checks of the routed design: SPEF of each level, flat timing, clock trees and utilization,
 # included by the Makefile after the top's stages
 
-CHECKS        := $(BUILD)/checks
+# CHECK_TOP names the top's layout folder: the released top, or the ECO's with CHECKS elsewhere
+CHECK_TOP     ?= $(TOP_BUILD)
+CHECKS        ?= $(BUILD)/checks
 CHECK_FAULTS  := $(CHECKS)/fault
 SEARCH_SPEF   := $(SEARCH)/spef/sfs_search.spef
-TOP_SPEF      := $(TOP_BUILD)/spef/firenzo_sfs.spef
+TOP_SPEF      := $(CHECK_TOP)/spef/firenzo_sfs.spef
 CHECK_CORNERS := slow fast
 CHECK_MODES   := func shift
 CHECK_RUNS    := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)_$(corner)))
@@ -27,13 +29,14 @@ $(1)/spef/$(2).spef: $(1)/spef/$(2).key
 endef
 $(eval $(call spef_rules,$(SEARCH),sfs_search))
 $(eval $(call spef_rules,$(TOP_BUILD),firenzo_sfs))
+$(eval $(call spef_rules,$(ECO_LAYOUT),firenzo_sfs))
 
 spef: $(SEARCH_SPEF) $(TOP_SPEF)
 
 # Flat design: the top's netlist and SPEF, and the partition's for each of the four instances
 PARTITION_SPEFS = $(foreach index,0 1 2 3,u_search$(index) $(SEARCH_SPEF))
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DIR=$(CHECKS) CHECK_SDC=$(TOP_SDC) \
-           CHECK_TOP_NETLIST=$(TOP_BUILD)/final.v CHECK_TOP_SPEF=$(TOP_SPEF) \
+           CHECK_TOP_NETLIST=$(CHECK_TOP)/final.v CHECK_TOP_SPEF=$(TOP_SPEF) \
            CHECK_PARTITION_NETLIST=$(SEARCH)/final.v CHECK_PARTITION_SPEFS="$(PARTITION_SPEFS)"
 run_mode   = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
@@ -125,8 +128,9 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@tail -1 $(CHECK_FAULTS)/utilization_low.log
 	@echo "checks-fault: every check failed its bad input, as it must"
 
-# Whole sign-off of both levels, then the own checks, in this order, on layouts built first
-# SIGNOFF_FLAGS passes --record or --release to both runs.
+# Whole sign-off of both levels and of the overrun ECO, then the own checks on the released and on the
+# ECO layout, in this order, on layouts built first. SIGNOFF_FLAGS passes --record or --release to
+# every run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -134,15 +138,19 @@ SIGNOFF_FLAGS ?=
 # SIGNOFF PASS and every check passes. A run that ends SIGNOFF OPEN exits with 0, so the verdict
 # line decides. Each command stands on a line of its own. make runs a line that holds $(MAKE)
 # even under -n, so a sign-off run on that line would start on a dry run.
+# $(call signoff_level,CONFIGURATION,NAME): NAME as the verdict line gives it
 SIGNOFF_MISSED = $(BUILD)/signoff/not_passed
 signoff_level  = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) \
-                 | tee $(BUILD)/signoff/$(1).log; grep -q "^SIGNOFF PASS $(1)" $(BUILD)/signoff/$(1).log \
+                 | tee $(BUILD)/signoff/$(1).log; grep -q "^SIGNOFF PASS $(2)[: ]" $(BUILD)/signoff/$(1).log \
                  || echo $(1) >> $(SIGNOFF_MISSED)
 
-signoff: search-final search-views top-final
+signoff: search-final search-views top-final eco-final
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_MISSED)
-	$(call signoff_level,sfs_search)
-	$(call signoff_level,firenzo_sfs)
+	$(call signoff_level,sfs_search,sfs_search)
+	$(call signoff_level,firenzo_sfs,firenzo_sfs)
+	$(call signoff_level,firenzo_sfs_eco,firenzo_sfs-eco)
 	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory eco-checks || echo eco-checks >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory eco-scan-shift || echo eco-scan-shift >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: both levels SIGNOFF PASS and every check passed"
+	@echo "signoff: every level SIGNOFF PASS, the ECO's included, and every check passed"
