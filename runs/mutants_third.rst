@@ -133,3 +133,21 @@ Mutant 106 of the control draw, the first stage of ``u_reset_quarter`` stuck
 at 1, is now caught by the overlap run's ``hop_ready`` check. The five
 survivors of the main draw stay, so the top is still not signed off and no
 release 1.1 is cut.
+
+Retry with sign-off 1.6d
+------------------------
+
+Sign-off's version 1.6d asks for every ``tool:`` row to be tried again. Run
+mutants-retry: ``signoff run signoff/firenzo_sfs.toml --only
+lock,design,mutants -j 6`` at 7ba205d with sign-off 1.6d, on the same RTL and
+bench (460 s for the mutants check).
+
+* The result is unchanged: 25 of 30 caught (one further mutant proved
+  equivalent), the same five survivors (4, 10, 14, 28 and 30), and in the
+  control draw the survivors 92, 95 and 101.
+* 53 proof commands still carry ``prlimit --cpu=20`` and 14 spreading
+  commands carry ``--cpu=27``. The five survivors' proofs (``proof4``,
+  ``proof10``, ``proof14``, ``proof28`` and ``proof30``) ran at 20 s and left
+  empty logs, as in the whole run above.
+
+The pending row stays a ``tool:`` row.
