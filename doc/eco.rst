@@ -79,7 +79,7 @@ events of one carrier                            outcome
 overrun while the schedule is empty              the overrun waits behind the started dwells and takes the
                                                  entry after theirs
 two overruns before the next entry               both wait, in order, and take the next two entries
-overrun and an entry close together             entries go to the carrier's dwells in marker order, whatever
+overrun and an entry close together              entries go to the carrier's dwells in marker order, whatever
                                                  their relative timing
 a search's end and a waiting dwell's take in     records of one cycle are written carrier 0 first, and within
 one cycle                                        a carrier as kind 0, kind 1, kind 2
@@ -158,31 +158,51 @@ stay as they are, so ``make`` still rebuilds release 1.0. ``make eco-src``
 applies ``eco/*.patch`` to a copy of the sources under ``build/eco/src`` and
 regenerates the cases from the patched model, and ``make eco-bench`` runs the
 patched bench, coverage and mutants through ``signoff/firenzo_sfs_eco.toml``
-(also in CI). The layout ECO then runs in three steps:
+(also in CI). The layout ECO (``make eco-final``) then runs in these steps:
 
 #. The patched RTL is synthesized with the released top's script.
-#. ``scripts/eco_cones.py`` simulates the released and the patched netlist on
-   the same random values at their leaves (registers by name, ports, memory
-   and partition outputs) and marks every endpoint whose signature differs.
-   Each changed cone is brought in cell by cell, and a net whose signature
-   equals a net of the released database is taken from there. The signatures
-   only propose a match, and the ECO layout is proved against the patched RTL
-   by the equivalence check of its sign-off.
-#. ``flow/top/eco.tcl`` works on the released ``final.odb``: it adds the
-   cells and nets, gives each new register the clock leaf, reset and scan
-   enable of a released register of the same module and splices it into that
-   register's scan chain, removes the gates that no longer drive anything,
-   places the new cells with every released cell locked, reroutes the touched
-   nets incrementally, repairs antennas, fills and checks. It writes the
-   frozen table that ``signoff/firenzo_sfs_eco.toml`` reads.
+#. ``scripts/eco_cones.py`` simulates the released routed netlist and the
+   patched synthesis netlist on the same values at their leaves (registers by
+   name, ports, memory and partition outputs) and marks every endpoint whose
+   signature differs. Each net gets 131,072 patterns, three quarters of them
+   drawn with a bias of its own for each leaf (1/16 to 15/16), so that nets
+   that differ only when a decoded pointer meets a rare event do not share a
+   signature. Each changed cone is brought in cell by cell, and a net whose
+   signature equals a net of the released database is taken from there. The
+   signatures only propose a match, and the ECO layout is proved against the
+   patched RTL by the equivalence check of its sign-off.
+#. ``flow/top/eco.tcl`` works on the released ``final.odb``. It adds the
+   cells and nets and gives each new register the reset and scan enable of a
+   released register of the same module (its sibling), splicing it into that
+   register's scan chain just ahead of it. Every leaf of the released
+   ``clk_quarter`` tree already drives eight registers, the fanout limit, so
+   the new registers of a leaf hang on a twin of that leaf: the same inverter
+   beside it, driven by the same parent net. The stage removes the gates that
+   no longer drive anything, places each new cell at the mean of its
+   neighbours, released and new (twelve passes; nets of more than 16 pins do
+   not pull), legalizes them with every released cell locked, buffers and
+   sizes the new nets with released cells and nets held, repairs setup
+   without moving any cell, and reroutes the touched nets incrementally.
+#. ``flow/top/eco_clean.tcl`` runs up to ten rounds of antenna repair and
+   rerouting of the nets at the router's markers, fills, checks and writes
+   the frozen table that ``signoff/firenzo_sfs_eco.toml`` includes.
+#. ``flow/top/eco_repair.tcl`` repairs slew and load of the ECO's nets on
+   extracted wires and reroutes what it changed, and the released final step
+   and GDS merge follow.
 
-========================================= =========
-figure (patch with V5, edits of f524cb0)  value
-========================================= =========
-endpoints changed                         556
-registers added                           32
-cells brought in                          1,546
-========================================= =========
+``make eco-scan-shift`` shifts every chain of the ECO layout (its top chains
+traced from the routed database by ``flow/top/eco_chains.tcl``), ``make
+eco-checks`` runs the design checks on it, and ``make handoff`` takes the
+top's views from it. The run record is ``runs/eco.rst``.
+
+========================================= ============ ==============
+figure                                    edits of     round 11
+                                          f524cb0
+========================================= ============ ==============
+endpoints changed                         556          566
+registers added                           32           32
+cells brought in                          1,546        1,558
+========================================= ============ ==============
 
 Most of the new cells rebuild the write logic of the loop's 16-place event
 queue, whose push now also comes from an overrun's take.

@@ -4,10 +4,13 @@ Integration notes
 Firenzo-SFS is handed over as two hard blocks: the search partition
 ``sfs_search``, placed four times, and the top ``firenzo_sfs``, which contains
 them. The chip sees only ``firenzo_sfs``, a hard block of 5,775.84 by 1,120 um
-inside the repeater's digital processor. Its ports and their rules are
+inside the repeater's digital processor. The top is handed off as the overrun
+ECO's database (Overrun ECO): release 1.0's routed top with the overrun fix
+brought in as a functional ECO, on the same outline, pins and partitions. Its ports and their rules are
 specified in Interface, and its clocking, resets and floorplan in the Design
 plan and Floorplan. Every figure on this page comes from release run 1.0
-(``runs/release.rst``) unless another run is named.
+(``runs/release.rst``) unless another run is named; the ECO's figures come
+from its round 11 and its whole sign-off (``runs/eco.rst``).
 
 Hand-off conditions
 -------------------
@@ -21,14 +24,18 @@ The block is handed over on these conditions, which the chip must meet:
   budget (see Supply).
 * The processor times the hop and report ports against ``clk_quarter_out``
   (see Clocks).
-* The processor resets the block with ``rst_n`` after every kind 2 record
-  (see Open items).
+* The processor accepts each carrier's hop entry for its n-th marker at
+  least four clk_quarter cycles before that carrier's (n+4)-th marker
+  reaches the block, and resets the block with ``rst_n`` only after a kind 2
+  record with bit 51 set (see Hop schedule).
 
 Hand-off views
 --------------
 
 ``make handoff`` builds every view from a clean checkout and collects them in
-``build/handoff/``, with a list of checksums (``SHA256SUMS``). ``build/`` is
+``build/handoff/``: the partition's from its released database and the top's
+from the overrun ECO's database (``build/eco/layout``), with the crossing
+arrival report of the ECO layout, with a list of checksums (``SHA256SUMS``). ``build/`` is
 not committed. Each level's Liberty is written one corner a session, from
 constraints without driving cells, so the fast view carries the fast
 corner's clock-to-output. The constraints of each mode are written as the
@@ -155,14 +162,20 @@ carrier's four-entry schedule is full. The processor should therefore send a
 carrier no more entries than it has dwells due, or one idle carrier stops the
 other three.
 
-In release 1.0 an overrun takes no entry, so the processor must reset the
-block after every kind 2 record. The overrun ECO (Overrun ECO) changes this:
-an overrun takes its carrier's next entry and its kind 2 record names that
-beam, so the processor sends one entry for every marker that the partition
-takes and needs no reset. It must then accept the entry for a carrier's n-th
+In the handed-off database (the overrun ECO) a dwell overrun takes its
+carrier's next hop entry, as a cancelled dwell does, and its kind 2 record
+carries that entry's beam in bits [59:52]. The processor therefore sends one
+entry for every marker that the partition takes, overrun or not, and needs no
+reset after a kind 2 record. A dwell that waits for its entry while other
+carriers' dwells end is recorded when it takes the entry, so its record
+follows theirs. The processor must accept the entry for a carrier's n-th
 marker at least four clk_quarter cycles before the carrier's (n+4)-th marker
 reaches the block. A kind 2 record with bit 51 set shows that this rule was
-broken, and the processor must then reset the block.
+broken (the overrun found no entry), and the processor must then reset the
+block. Overrun ECO gives the cases where events meet.
+
+In release 1.0's database an overrun takes no entry, and the processor must
+reset the block after every kind 2 record.
 
 Scan
 ----
@@ -171,11 +184,13 @@ In shift mode ``test_mode`` is high, ``scan_en`` is high and ``clk_scan``
 clocks every flop at up to 25 MHz. There are 20 chains.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` belong to partition c, and
 ``scan_in[19:16]`` and ``scan_out[19:16]`` to the top. Each partition's four
-chains hold 772, 772, 772 and 769 flops and each of the top's four holds 1,426,
-with a lockup latch wherever a chain changes clock. ``scan_out[19]`` leaves
+chains hold 772, 772, 772 and 769 flops and the top's four hold 1,426, 1,438,
+1,446 and 1,426 (the ECO's 32 new registers joined the chains of their
+sibling registers; release 1.0 had 1,426 in each), with a lockup latch wherever a chain changes clock. ``scan_out[19]`` leaves
 from a ring flop and is timed on the ring's clock branch. ``make scan-shift``
 shifts all 20 chains of the routed netlists in the simulator and checks their
-lengths and ends. The block has no compression and no test controller, and
+lengths and ends, and ``make eco-scan-shift`` does the same on the ECO
+layout. The block has no compression and no test controller, and
 ``test_mode`` and ``scan_en`` must be held low in functional use.
 
 Supply
@@ -261,19 +276,20 @@ Open items
 ============================================= =================================================================
 item                                          effect on the chip
 ============================================= =================================================================
-A dwell overrun (kind 2 record) takes no hop  That carrier's schedule is one entry behind from then on. The
-entry                                         processor must reset the block with ``rst_n`` after a kind 2
-                                              record to bring the schedules back in step.
 The top's mutant bar (25 of 30, 26 needed)    None seen on function, but not proved. Sign-off's proof of each
                                               of the five survivors stopped undecided at its time-out, so that
                                               no port shows them rests on reasoning that no run has checked,
                                               with one survivor failed by ``make bench-rules`` in simulation
                                               (``runs/mutants_third.rst``). The top is not signed off until
                                               the bar is met (``signoff/pending``).
-Two cancel records of one carrier in         In release 1.0 the second record repeats the first one's beam
-consecutive record slots (review case V5)     when both are written back to back. The ECO fixes it. With the
-                                              released database the processor must not rely on the beam of
-                                              a kind 1 record that follows another of the same carrier.
+Two cancel records of one carrier in          In release 1.0's database the second record repeats the first
+consecutive record slots (review case V5)     one's beam when both are written back to back. The handed-off
+                                              ECO database fixes it. Only with release 1.0's database must the
+                                              processor not rely on the beam of a kind 1 record that follows
+                                              another of the same carrier.
+Cancels and overruns at the closest marker    The four-place beam queue can overflow when the record engine
+spacing (review case E1)                      is held longest, in the ECO as for cancels in release 1.0. The
+                                              queue depths are not yet derived from the engine's worst wait.
 Memory selection and segment-sum checks run   None on function. They run in ``make bench-rules`` in CI, because
 outside sign-off                              sign-off's design check fails a testbench that reaches inside the
                                               design.
