@@ -68,7 +68,8 @@ $(ECO_LAYOUT)/frozen.checked: $(ECO_LAYOUT)/eco_repair.odb signoff/firenzo_sfs_e
 	  echo "eco: signoff/firenzo_sfs_eco.frozen.toml differs from the ECO stage's $(ECO_LAYOUT)/frozen.toml"; exit 1; }
 	touch $@
 
-$(ECO_LAYOUT)/first.key: $(TOP_BUILD)/final.odb $(ECO_BUILD)/edits.tcl $(TOP_LATE) $(TOP_DIR)/eco.tcl flow/common/scan.tcl FORCE
+$(ECO_LAYOUT)/first.key: $(TOP_BUILD)/final.odb $(ECO_BUILD)/edits.tcl $(TOP_LATE) $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_rounds.tcl \
+                         flow/common/scan.tcl FORCE
 	@mkdir -p $(ECO_LAYOUT)/reports
 	$(call content_key,$^)
 

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 source flow/common/reports.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
+source [file join [file dirname [info script]] eco_rounds.tcl]
 source $::env(ECO_EDITS)
 
 set block [ord::get_db_block]
@@ -276,19 +277,6 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 puts "eco: [llength $added] new cells placed by their neighbours, $unplaced at the anchor"
-proc lock_released {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::released_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
-  }
-}
-
-proc unlock_released {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::released_status $name]} { $inst setPlacementStatus [dict get $::released_status $name] }
-  }
-}
-
 lock_released
 detailed_placement
 

@@ -13,30 +13,10 @@ set report_dir $::env(BUILD_DIR)
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
 
-proc lock_released {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::released_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
-  }
-}
-
-proc unlock_released {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::released_status $name]} { $inst setPlacementStatus [dict get $::released_status $name] }
-  }
-}
-
 # Antennas and the router's last markers, up to ten rounds of diodes and routing. The new cells
 # sit up to 120 um from their neighbours, so some of their nets are long.
 eco_route_rounds eco $report_dir $route_args 10 0 lock_released unlock_released
-filler_placement $fill_cells
-global_connect
-check_placement
-
-# Checks
-set wiring_faults [check_routed $report_dir/eco.drc.rpt]
-set drc_count [router_violations $report_dir/eco.drc.rpt]
-set antenna_count [check_antennas -report_file $report_dir/eco.antenna.rpt]
+lassign [eco_fill_and_check eco $report_dir $fill_cells] wiring_faults drc_count antenna_count
 
 # Cells of the ECO against the start, fill aside
 set added {}

@@ -75,13 +75,7 @@ foreach net [$block getNets] {
 global_route -end_incremental
 detailed_route {*}$route_args
 eco_route_rounds eco_repair $report_dir $route_args 5 0
-filler_placement $fill_cells
-global_connect
-check_placement
-
-set wiring_faults [check_routed $report_dir/eco_repair.drc.rpt]
-set drc_count [router_violations $report_dir/eco_repair.drc.rpt]
-set antenna_count [check_antennas -report_file $report_dir/eco_repair.antenna.rpt]
+lassign [eco_fill_and_check eco_repair $report_dir $fill_cells] wiring_faults drc_count antenna_count
 
 set added {}
 foreach inst [$block getInsts] {

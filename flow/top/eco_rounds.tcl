@@ -1,4 +1,19 @@
-# Rounds of antenna repair and rerouting for the ECO's stages, after their first detailed route
+# Procedures of the ECO's stages: released cells held in place, rounds of antenna repair and
+# rerouting after the first detailed route, and the fill and checks at a stage's end
+
+# The released cells' placement status, ::released_status, is kept by flow/top/eco.tcl
+proc lock_released {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::released_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
+  }
+}
+
+proc unlock_released {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::released_status $name]} { $inst setPlacementStatus [dict get $::released_status $name] }
+  }
+}
 
 # Nets whose global routing guides pass within MARGIN um of a router marker on the marker's layer,
 # with the nets that the marker names. Round 9 of runs/eco.rst took out the wires within 4 um of each
@@ -81,4 +96,15 @@ proc eco_route_rounds {name report_dir route_args rounds margin {lock {}} {unloc
     puts "$name: round $round, wires of $rerouted nets taken out"
     detailed_route {*}$route_args -or_seed $round
   }
+}
+
+# Fill, then the router's check, its violations and the antenna nets: returns the three counts
+proc eco_fill_and_check {name report_dir fill_cells} {
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  set wiring_faults [check_routed $report_dir/$name.drc.rpt]
+  set drc_count [router_violations $report_dir/$name.drc.rpt]
+  set antenna_count [check_antennas -report_file $report_dir/$name.antenna.rpt]
+  return [list $wiring_faults $drc_count $antenna_count]
 }
