@@ -209,7 +209,7 @@ define layout_image
 endef
 
 images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png \
-        doc/images/firenzo_sfs_routed.png
+        doc/images/firenzo_sfs_routed.png doc/images/firenzo_sfs_eco_routed.png
 
 doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)
@@ -224,6 +224,11 @@ doc/images/firenzo_sfs_placed.png: $(TOP_BUILD)/placed.odb scripts/layout_image.
 doc/images/firenzo_sfs_routed.png: export IMAGE_NETS := 1
 doc/images/firenzo_sfs_routed.png: $(TOP_BUILD)/final.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(TOP_BUILD)/final.def,$@,1600)
+
+# The handed-off top: the overrun ECO's routed database
+doc/images/firenzo_sfs_eco_routed.png: export IMAGE_NETS := 1
+doc/images/firenzo_sfs_eco_routed.png: $(ECO_LAYOUT)/final.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(PARTITION_LEF),$(ECO_LAYOUT)/final.def,$@,1600)
 
 # Landing checks
 # Every part runs, so that one failure does not hide the others, and each part's time is printed.
