@@ -95,3 +95,24 @@ part passed in 19 minutes::
 
 The three mutant checks dominate ``ci-bench``. A clone of 28f7387 on the
 same loaded machine took 19.5 minutes.
+
+After the ECO's checks and hand-off
+-----------------------------------
+
+``make ci`` with an empty ``HOME`` (``env -i PATH=$PATH HOME= bash
+.ci/run``) in a fresh clone of a40daab, which changed the scan shift, the
+design checks and the hand-off so that they also run on the ECO layout, passed
+in 22 minutes 45 seconds. The machine was running the ECO's whole sign-off and
+the start of a release run at the same time::
+
+    ci: ci-model passed in 4 s
+    ci: reset-x passed in 2 s
+    ci: ci-flow passed in 30 s
+    ci: ci-top passed in 109 s
+    ci: ci-layout passed in 305 s
+    ci: ci-early passed in 68 s
+    ci: ci-bench passed in 846 s
+
+The ECO's layout stage is not in CI: with the released top it needs, its
+views and its checks it would take the run past 20 minutes. Its bench,
+coverage and mutants are in CI through ``make eco-bench``.
