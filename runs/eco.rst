@@ -233,3 +233,72 @@ before its own reroute passes and left no warning, and the first detailed
 route ended clean in round 1 of the rounds: 1,891 cells added, 1,512 removed,
 2,409 nets rerouted, 470 endpoints of released cells changed and 32 registers
 added.
+
+Round 11: size, timing and sign-off
+-----------------------------------
+
+The ECO stage of round 11 (``make eco-final`` at 9303dd5, 12 threads; the
+same database came out again at 3ab7689 on 2 threads, since the final step's
+content key did not change) has the size below. The frozen check of sign-off
+counts 4,897 nets whose wires changed, which adds the nets whose wires the
+router moved to make way to the 2,439 that the stages rerouted.
+
+=========================================== =========================
+ECO size                                    round 11
+=========================================== =========================
+endpoints of released cells changed         470 (566 with the new registers' pins)
+registers added                             32, on 8 twin leaf inverters
+cells added                                 1,891 in the stage, 23 in the repair round (1,914 by sign-off's count)
+cells removed                               1,512
+cells resized, released cells moved         0 and 0 (sign-off's frozen check)
+nets rerouted                               2,409 in the stage, 30 in the repair round
+repair buffers on the new nets              294 on 261 nets
+=========================================== =========================
+
+Timing of the final step against the released top's final step (slow corner
+setup, fast corner hold, worst per clock):
+
+============ ============= ============= ============= =============
+clock        setup, 1.0    setup, ECO    hold, 1.0     hold, ECO
+============ ============= ============= ============= =============
+clk_fast     +0.407 ns     +0.394 ns     --            +0.143 ns
+clk_half     +0.794 ns     +0.793 ns     --            +0.124 ns
+clk_quarter  +1.137 ns     +1.136 ns     +0.117 ns     +0.117 ns
+============ ============= ============= ============= =============
+
+``signoff run signoff/firenzo_sfs_eco.toml --only
+equiv,gatesim,frozen,electrical,parasitics,slack`` (check3) passed all six,
+and then the whole run with ``--record`` at 5caffb6's layout (started at
+3ab7689, 20:36 to 21:27 UTC, ``-j 12``) ended::
+
+    SIGNOFF OPEN firenzo_sfs-eco (not signed off): 30 passed; open: mutants; not applicable: rebuilt, faults, record
+    OPEN  mutants      1 of 2 items passed, 605 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2933 s
+    PASS  lvs          11 of 11 items passed, 632 s
+
+============================= ================== ==================
+figure                        released top (1.0) ECO, round 11
+============================= ================== ==================
+setup slack (func, slow)      +0.904 ns          +0.824 ns
+hold slack (shift, fast)      +0.047 ns          +0.049 ns
+hold slack (func, fast)       --                 +0.113 ns
+equivalence                   to the RTL         5,750 of 5,750 registers and 69 outputs equal to the patched RTL
+frozen                        --                 ports, pins, order, outline, placement and clock tree kept; 1,512 removed cells, 32 registers and 8 twins excepted
+power (workload, typical)     256.8 mW           256.9 mW
+static IR drop                0.047%             0.047%
+DRC, LVS                      clean              clean
+coverage (lines, branches)    99.9%, 98.8%       99.9%, 98.7%
+mutants                       25 of 30           25 of 30 (the same five survivors; ``tool:`` row)
+============================= ================== ==================
+
+The setup figure is the worst over every path group, and in both runs it is
+the same path: ``u_search0/scan_out[3]`` to the port ``scan_out[3]`` against
+its output budget. It is 80 ps slower at the ECO although no cell on it
+changed; which wire moved on it was not traced. The ECO's own
+checks on this layout: ``make eco-scan-shift`` shifted all 20 chains (the
+top's four at 1,426, 1,438, 1,446 and 1,426 flops) and failed its three-fault
+copy as it must; ``make eco-checks`` passed every design check (flat setup
++0.739 ns func slow, flat hold +0.037 ns shift fast, insertion 2.634 ns, skew
+0.420 ns, crossings 0.393 ns); ``make handoff`` collected the top's views from
+this database.
