@@ -187,6 +187,15 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none real
      - 0 (sign-off DRC)
      - 363,903 and 644,858
+   * - eco-round-11
+     - 3ab7689
+     - overrun ECO on the released routed top, routed, GDS, whole sign-off of firenzo_sfs-eco with --record: SIGNOFF OPEN (mutants 25 of 30)
+     - +0.824 top (output budget of scan_out[3]); fast +0.394, half +0.793, quarter +1.136 in the final step
+     - 0
+     - +0.049 top (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 649,963 top (644,858 released)
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -197,5 +206,6 @@ sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 (the shift-mode and port fixes), ``density_antenna.rst`` (the kit's density and
 strict antenna decks), ``design_checks.rst`` (the design checks on the
 layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
-and 40 um channels), ``release.rst`` (release run 1.0) and ``mutants_third.rst``
-(the top's mutant bar, third attempt).
+and 40 um channels), ``release.rst`` (release run 1.0), ``mutants_third.rst``
+(the top's mutant bar, third attempt) and ``eco.rst`` (the overrun ECO's
+rounds and sign-off).
