@@ -209,11 +209,14 @@ Cases found while writing the plan
        window and updates beam 5. Every later dwell of carrier 1 stays one entry
        behind until ``rst_n``.
      - medium
-     - Not adopted yet. We propose that an overrun takes the carrier's next
-       entry as a cancel does and carries that beam in its kind 2 record
-       (Interface, Hop schedule). Until then the processor must reset the block
-       after a kind 2 record (Integration notes).
-     - overlap run (dwell overrun), which checks the behaviour as specified today
+     - Fixed by the overrun ECO (Overrun ECO): an overrun takes the carrier's
+       next entry as a cancel does and carries that beam in its kind 2 record.
+       The handed-off top is the ECO's database. With release 1.0's database
+       the processor must reset the block after a kind 2 record (Integration
+       notes).
+     - the ECO's overrun run (``make eco-bench``, which fails on the released
+       RTL) and the ECO's gate-level runs in its sign-off; the released
+       overlap run checks release 1.0's behaviour
    * - C2
      - A cancel before the hop entry breaks the record order. Carrier 0's dwell A
        is cancelled before its entry arrives, carrier 1's dwell B then ends with
