@@ -113,6 +113,9 @@ the start of a release run at the same time::
     ci: ci-early passed in 68 s
     ci: ci-bench passed in 846 s
 
-The ECO's layout stage is not in CI: with the released top it needs, its
-views and its checks it would take the run past 20 minutes. Its bench,
+The ECO's layout stage is not in CI. CI already took 19 to 23 minutes on a
+busy machine, against an aim of 20, and the stage with its checks would add
+about four minutes (in the release run of 5caffb6 the ECO's
+sources, synthesis and layout took 2 minutes 14 seconds on 4 threads, and
+``make eco-checks`` took 99 seconds on 2 in the work tree). Its bench,
 coverage and mutants are in CI through ``make eco-bench``.
