@@ -196,6 +196,15 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 649,963 top (644,858 released)
+   * - release-eco
+     - 5caffb6
+     - clean clone, make signoff with --record: partition SIGNOFF PASS, top and ECO SIGNOFF OPEN (mutants), every check passed
+     - +0.663 partition, +0.904 top, +0.824 ECO, +0.739 flat
+     - 0
+     - +0.017 partition, +0.047 top, +0.049 ECO, +0.031 flat (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,903, 644,858 and 649,963
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -207,5 +216,5 @@ sign-off runs), ``top_route.rst`` (the top from placement to GDS),
 strict antenna decks), ``design_checks.rst`` (the design checks on the
 layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
 and 40 um channels), ``release.rst`` (release run 1.0), ``mutants_third.rst``
-(the top's mutant bar, third attempt) and ``eco.rst`` (the overrun ECO's
-rounds and sign-off).
+(the top's mutant bar, third attempt), ``eco.rst`` (the overrun ECO's
+rounds and sign-off) and ``release_eco.rst`` (the release run with the ECO).
