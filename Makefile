@@ -341,8 +341,11 @@ ci-bench:
 	$(MAKE) --no-print-directory -j 3 search-bench top-bench eco-bench
 	$(MAKE) --no-print-directory bench-rules
 
-# Both benches with the memory selection rules and the segment sum entry bound inside the design, and
-# once on a copy of the RTL whose second dwell bank is selected in every idle cycle, which must fail
+# Both benches with the memory rules, the segment sum entry and the premises of the undecided mutants
+# bound inside the design. Then copies of the RTL that must each fail with their own message: an idle
+# dwell bank selected (every partition run), and for the premises (the partition's searches run) a
+# product valid one element early, a gap in the replay, symbol_seen reset to 1, load_seen inverted while
+# the clk_fast domain is in reset, and symbol_toggle reset to 1
 bench-rules:
 	tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/sfs_search
 	tools/bench_rules.sh firenzo_sfs $(BUILD)/bench_rules/firenzo_sfs
@@ -352,6 +355,36 @@ bench-rules:
 	  echo "bench-rules passed a dwell bank selected while idle"; exit 1; fi
 	@grep -q "read of word .* outside a search or SFFI replay" $(BUILD)/bench_rules/fault.log || { tail -5 $(BUILD)/bench_rules/fault.log; exit 1; }
 	@echo "bench-rules failed a dwell bank selected while idle, as it must"
+	rm -rf $(BUILD)/bench_rules/premise_rtl && for copy in fill replay symbol load toggle; do mkdir -p $(BUILD)/bench_rules/premise_rtl/$$copy && cp rtl/* $(BUILD)/bench_rules/premise_rtl/$$copy/; done
+	sed -i 's/product_valid <= take && !in_first;/product_valid <= take;/' $(BUILD)/bench_rules/premise_rtl/fill/sfs_diff_product.v
+	sed -i "s/tag_high <= (word != LAST_WORD);/tag_high <= (word != LAST_WORD) \&\& (word != 12'd100);/" $(BUILD)/bench_rules/premise_rtl/replay/sfs_replay.v
+	sed -i "s/symbol_seen <= 1'b0;/symbol_seen <= 1'b1;/; s/symbol_seen <= symbol_toggle;/if (rst_fast_n) symbol_seen <= symbol_toggle;/" \
+	  $(BUILD)/bench_rules/premise_rtl/symbol/sfs_search_ctl.v
+	sed -i 's/load_seen <= load_toggle;/load_seen <= load_toggle ^ !rst_fast_n;/' $(BUILD)/bench_rules/premise_rtl/load/sfs_search_ctl.v
+	sed -i "s/symbol_toggle <= 1'b0;/symbol_toggle <= 1'b1;/" $(BUILD)/bench_rules/premise_rtl/toggle/sfs_search_ctl.v
+	@for copy in fill replay symbol load toggle; do \
+	  if diff -q rtl $(BUILD)/bench_rules/premise_rtl/$$copy > /dev/null; then echo "bench-rules: the $$copy copy of the RTL is unchanged"; exit 1; fi; \
+	  if tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/premise_$$copy $(BUILD)/bench_rules/premise_rtl/$$copy searches \
+	    > $(BUILD)/bench_rules/premise_$$copy.log 2>&1; then \
+	    echo "bench-rules passed the $$copy copy of the RTL"; exit 1; fi; \
+	done
+	@grep -q "fill read by a product before a first product has written it since reset" $(BUILD)/bench_rules/premise_fill.log \
+	  || { tail -5 $(BUILD)/bench_rules/premise_fill.log; exit 1; }
+	@echo "bench-rules failed a product valid one element early on its fill premise, as it must"
+	@grep -q "replay stream stalls after element [0-9]* of" $(BUILD)/bench_rules/premise_replay.log \
+	  || { tail -5 $(BUILD)/bench_rules/premise_replay.log; exit 1; }
+	@echo "bench-rules failed a replay stream with a one-cycle gap on its replay premise, as it must"
+	@grep -q "symbol_seen 1, symbol_toggle 0 when the clk_fast domain leaves reset" $(BUILD)/bench_rules/premise_symbol.log \
+	  || { tail -5 $(BUILD)/bench_rules/premise_symbol.log; exit 1; }
+	@grep -q "symbol_seen 1 where a copy without reset holds 0" $(BUILD)/bench_rules/premise_symbol.log \
+	  || { tail -5 $(BUILD)/bench_rules/premise_symbol.log; exit 1; }
+	@echo "bench-rules failed symbol_seen reset to 1 on its seen premise, as it must"
+	@grep -q "load_seen 1, load_toggle 0 when the clk_fast domain leaves reset" $(BUILD)/bench_rules/premise_load.log \
+	  || { tail -5 $(BUILD)/bench_rules/premise_load.log; exit 1; }
+	@echo "bench-rules failed load_seen copying the inverse toggle on its seen premise, as it must"
+	@grep -q "symbol_seen 0 where a copy without reset holds 1, at a clk_quarter edge out of reset" \
+	  $(BUILD)/bench_rules/premise_toggle.log || { tail -5 $(BUILD)/bench_rules/premise_toggle.log; exit 1; }
+	@echo "bench-rules failed symbol_toggle reset to 1 on its seen premise, as it must"
 
 search-bench:
 	signoff run signoff/sfs_search.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sfs_search.bench

@@ -155,3 +155,99 @@ check             bad input                                              must fa
 ``utilization``   partition DEF without its rows above 700 um            utilization above 52%
 ``utilization``   partition DEF with every row again 840 um higher       utilization below 51.5%
 ================= ====================================================== =====================================
+
+Premise checks in simulation
+----------------------------
+
+Five mutants of the top survive sign-off because their proofs stop undecided
+at the CPU limit (Top mutant bar, third attempt). For four of them the claim
+that no port shows them rests on a property of the design, and
+``tb/premise_rules.sv`` checks each property in every run of both testbenches.
+``make bench-rules`` binds it inside the design beside the memory rules, and
+sign-off's own bench does not compile it. The file holds one checker module
+for each property.
+
+======= =================================== ==========================================================
+mutant  checker, bound in                   checked
+======= =================================== ==========================================================
+4       ``fill_premise_rules`` in           every product with ``d_valid`` high and ``d_first`` low
+        ``sfs_correlator``, for ``fill``    comes after a product with both high since the last fall
+        never reset                         of the correlator's reset
+10      ``replay_premise_rules`` in         every stream taken by the unit (``in_valid`` high,
+        ``sfs_diff_product``, for the hold  ``in_sffi`` low) runs from its ``in_first`` element to its
+        of ``previous_i``                   last without a gap, and no element is taken outside a
+                                            stream
+28, 30  ``seen_premise_rules`` in           ``symbol_seen`` equals ``symbol_toggle`` and
+        ``sfs_search_ctl``, for             ``load_seen`` equals ``load_toggle`` at every release of
+        ``symbol_seen`` and ``load_seen``   ``rst_fast_n``, and a copy of each seen register without
+        never reset                         reset matches it at every clk_quarter edge out of reset
+======= =================================== ==========================================================
+
+Each checker samples its inputs on the falling edge of its clock, so it sees
+what the next rising edge takes.
+
+The correlator's ``fill`` reaches a register only through ``fill_next`` in a
+cycle with ``d_valid`` high and ``d_first`` low. A first product sets
+``fill_next`` to 1 whatever ``fill`` holds, and ``tap_even`` and
+``tap_pair_first`` matter only together with ``tap_valid``, which needs
+``d_valid``. The checker therefore counts every valid product that is not a
+first as a read of ``fill``. This reading of the RTL is not itself simulated.
+The assertion on ``stream_open`` reads ``fill`` in every cycle, but it is not
+part of the netlist.
+
+A hypothesis's stream has 2 x (PASSES x 512 + TAPS / 2) elements (4,160 with
+64 taps). These are the upper sample of word 511, both samples of each
+following word and the lower sample of the last word. ``previous_i`` holds in
+every cycle without a take, so with no gap inside a stream the held value
+never reaches a valid product. Without a gap, the correlator's delay line also
+holds only valid products at each sum.
+
+A seen register that loses its reset copies its toggle on every clk_quarter
+edge, in reset as well. The copy without reset in the checker does the same,
+from the toggle as it stood before the edge. Note that on the released RTL the
+equality at the release of ``rst_fast_n`` follows from the resets alone, since
+``rst_n`` clears both registers and the fast domain cannot toggle before its
+release. It is the comparison with the copy without reset that shows the
+mutants' premise. The checker also requires, before each release, at least one
+clk_quarter edge with the control out of reset and the fast domain still in
+reset, which is where the seen registers take the cleared toggles.
+
+Every run prints one line, for example::
+
+    premise rules: fill 40 streams (166320 products), replay 40 streams (166400 elements), seen copies 1 releases (42844 edges), 0 errors
+
+A run passes only with this line and 0 errors. A
+premise with a count of 0 is printed as not exercised, and a level fails when
+a premise is exercised in none of its runs. The counts over all runs of the
+RTL in ``rtl/`` are:
+
+=============== ============== ================ ===================
+level           fill streams   replay streams   releases of
+                                                ``rst_fast_n``
+=============== ============== ================ ===================
+``sfs_search``  226            225              12
+``firenzo_sfs`` 1,075          1,051            68
+=============== ============== ================ ===================
+
+A stream cut by a reset counts toward the fill and not toward the replay.
+
+Each check is seen to fail on a copy of the RTL in
+``build/bench_rules/premise_rtl/COPY``, in the partition's ``searches`` run.
+``make bench-rules`` fails unless each copy fails with its own message.
+
+======= =============================================== ======================================================
+copy    change                                          must fail on
+======= =============================================== ======================================================
+fill    ``sfs_diff_product`` gives a valid product on   ``fill read by a product before a first product has
+        the ``in_first`` element, one element early     written it since reset``
+replay  ``sfs_replay`` drops the upper sample of word   ``replay stream stalls after element 200 of 4160``
+        100
+symbol  ``symbol_seen`` resets to 1 and is copied only  ``symbol_seen 1, symbol_toggle 0 when the clk_fast
+        while ``rst_fast_n`` is high                    domain leaves reset`` and the copy without reset
+load    ``load_seen`` takes the inverse of              ``load_seen 1, load_toggle 0 when the clk_fast domain
+        ``load_toggle`` while ``rst_fast_n`` is low     leaves reset``
+toggle  ``symbol_toggle`` resets to 1                   ``symbol_seen 0 where a copy without reset holds 1``
+======= =============================================== ======================================================
+
+The partition's bench passes the copies with ``symbol_seen`` or
+``symbol_toggle`` reset to 1, so these faults show in the premise checks alone.
