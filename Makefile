@@ -336,10 +336,12 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches and the ECO's patched bench run side by side
+# The released benches and the ECO's patched bench run side by side, then the rules inside the design
+# and the ECO's loop unit bench
 ci-bench:
 	$(MAKE) --no-print-directory -j 3 search-bench top-bench eco-bench
 	$(MAKE) --no-print-directory bench-rules
+	$(MAKE) --no-print-directory eco-loop-bench
 
 # Both benches with the memory rules, the segment sum entry and the premises of the undecided mutants
 # bound inside the design. Then copies of the RTL that must each fail with their own message: an idle

@@ -378,7 +378,15 @@ Cases found in the review of the overrun ECO
 --------------------------------------------
 
 The change in Overrun ECO was reviewed against the requirements and Interface
-before the RTL was patched. Rows marked open are not fixed in the ECO yet.
+before the RTL was patched (E1 to E11). The derivation and fix of E1 had a
+review of their own against the requirements, the plan, Interface and Overrun
+ECO, with cases worked cycle by cycle on the loop: every carrier ending
+searches in one cycle, updates back to back on all four carriers, cancels and
+overruns of one carrier at the closest spacing, the report memory full with
+``report_ready`` high and low, and ``rst_n`` while records wait (E12 to E17).
+That review found the engine's costs, the read-start hold, the kind 3 write at
+255 held records, the bit 51 record, the V5 pop and ``hop_ready`` as stated.
+Rows marked open are not fixed in the ECO yet.
 
 .. list-table::
    :header-rows: 1
@@ -396,12 +404,18 @@ before the RTL was patched. Rows marked open are not fixed in the ECO yet.
        beam into the four-place beam queue, which overwrites its oldest place.
        Cancels at the closest marker spacing could do the same in release 1.0.
      - high
-     - Open. The processor rule (Overrun ECO, Behaviour at the ports) removes
-       the overruns with no room, but cancels and overruns at the closest
-       marker spacing can still outrun the engine. The queue depths must be
-       derived from the engine's worst wait.
-     - none yet; the carrier unit's assertion on a full beam queue fires in
-       simulation
+     - Fixed in the ECO (Overrun ECO, Record engine wait). The engine waited at
+       a kind 0 token up to 69 cycles for its update, so a carrier cut short
+       at the closest spacing raised eight events in one wait. A searched dwell
+       is now queued once its update is ready, the report memory takes a record
+       that it drops without holding it, the event queue has 32 entries and
+       each beam queue 8 places. No event then waits more than 67 cycles, one
+       carrier holds at most 8 beams, and at most 27 events wait. Release 1.0
+       keeps the fault for cancels (Integration notes, Open items).
+     - the ECO bench's ``engine_wait`` run, which fails on the first ECO
+       (beam-queue assertion and two wrong beams) and passes with the fix; the
+       loop unit bench (``make eco-loop-bench``) with four updates, twelve takes
+       and four cancels back to back
    * - E2
      - The first patch wrote kind 2 records as ``{kind, carrier, no-entry,
        beam}`` from bit 59 down, one bit off from the specified [59:52] beam
@@ -417,7 +431,9 @@ before the RTL was patched. Rows marked open are not fixed in the ECO yet.
      - The no-room case is declared outside the interface: the entry for a
        carrier's n-th marker is accepted before its (n+4)-th marker. Bit 51
        only flags the fault, after which the processor resets the block.
-     - none yet (no legal input reaches it)
+     - the ECO bench's ``entry_rule_break`` run, which breaks the rule on
+       purpose (bit 51 and beam 0, the schedule one entry behind until
+       ``rst_n``, normal traffic after it)
    * - E4
      - A bit-51 record dropped by a full report memory leaves the schedule
        shifted with nothing to show it.
@@ -442,7 +458,10 @@ before the RTL was patched. Rows marked open are not fixed in the ECO yet.
      - low
      - Carrier 0 first, and within a carrier kind 0, kind 1, kind 2, with the
        latency from the entry to the record (Overrun ECO).
-     - none yet
+     - the loop unit bench (``make eco-loop-bench``): four carriers ending in
+       one cycle, kind 0 and kind 1 of one carrier, kind 1 and kind 2 of two
+       carriers, a cancel before a pending update; a copy with the order
+       reversed fails it
    * - E8
      - Two rows of the meeting table could not happen or could not be seen at
        the ports (an overrun and a cancel in one cycle, an overrun and an
@@ -471,3 +490,49 @@ before the RTL was patched. Rows marked open are not fixed in the ECO yet.
      - low
      - This table, the ECO bench and ``signoff/firenzo_sfs_eco.toml``.
      - the ECO's function checks in CI
+   * - E12
+     - After the E1 fix a searched dwell ends when its update is ready, so a
+       cancel of the same carrier 11 cycles after its ``sffi_last`` comes out
+       first, while the ECO's model still ordered the search first. Neither the
+       35-to-69-cycle window nor the angle unit's turns show at the ports.
+     - medium
+     - The model orders a kind 0 record 136 to 300 clk_fast cycles after the
+       last SFFI transfer, and Overrun ECO (Cases where events meet) leaves
+       the order free inside that window.
+     - every ECO bench run (no case becomes ambiguous); the loop unit bench's
+       cancel before a pending update
+   * - E13
+     - The derivation counted at most three cancelled or overrun dwells
+       waiting a carrier, but two dwells with entries and four overruns behind
+       them are legal, which gives 16 waiting takes and, counted as written, 9
+       beams for one carrier.
+     - low
+     - The count now uses four, and the eight places follow from the processor
+       rule: a ninth beam needs the marker n + 8, at least 68 cycles after the
+       first beam's take, which leaves within 67.
+     - review of the derivation with cycle-by-cycle cases on the loop
+   * - E14
+     - The worked case claimed 17 event-queue entries, one more than the first
+       ECO's 16, but it peaks at 14 to 16.
+     - low
+     - Replaced by the loop unit bench's measured figure (13 entries with the
+       fix, 16 and full before it).
+     - the loop unit bench
+   * - E15
+     - The update latency was given as 34 to 69 cycles after the top takes
+       ``sffi_last``; counted from the transfer's cycle it is 35 to 69.
+     - low
+     - Record timing gives 35 to 69 cycles after the cycle of the transfer.
+     - the loop unit bench measures 36 with the loop's own registering
+   * - E16
+     - The report unit's comment said one record every three cycles; reads
+       start every four, as Interface says.
+     - low
+     - Comment corrected in the ECO's patch.
+     - review of the RTL
+   * - E17
+     - Integration notes, the Design table and the ECO stage table still
+       described the four-place beam queue and the 16-entry event queue.
+     - low
+     - Updated with the ECO's round 12.
+     - review of the documents

@@ -10,7 +10,7 @@ brought in as a functional ECO, on the same outline, pins and partitions. Its po
 specified in Interface, and its clocking, resets and floorplan in the Design
 plan and Floorplan. Every figure on this page comes from release run 1.0
 (``runs/release.rst``) unless another run is named; the ECO's figures come
-from its round 11 and its whole sign-off (``runs/eco.rst``).
+from its round 12 and its whole sign-off (``runs/eco.rst``).
 
 Hand-off conditions
 -------------------
@@ -172,7 +172,11 @@ follows theirs. The processor must accept the entry for a carrier's n-th
 marker at least four clk_quarter cycles before the carrier's (n+4)-th marker
 reaches the block. A kind 2 record with bit 51 set shows that this rule was
 broken (the overrun found no entry), and the processor must then reset the
-block. Overrun ECO gives the cases where events meet.
+block. A searched dwell counts as ended when its loop update is ready, 35 to
+69 clk_quarter cycles after its ``sffi_last``, so a cancel or overrun record of
+the same carrier raised in that window can come before or after the search's
+record, and the processor must not rely on their order. Overrun ECO gives the
+cases where events meet.
 
 In release 1.0's database an overrun takes no entry, and the processor must
 reset the block after every kind 2 record.
@@ -277,19 +281,25 @@ Open items
 item                                          effect on the chip
 ============================================= =================================================================
 The top's mutant bar (25 of 30, 26 needed)    None seen on function, but not proved. Sign-off's proof of each
-                                              of the five survivors stopped undecided at its time-out, so that
-                                              no port shows them rests on reasoning that no run has checked,
-                                              with one survivor failed by ``make bench-rules`` in simulation
-                                              (``runs/mutants_third.rst``). The top is not signed off until
-                                              the bar is met (``signoff/pending``).
+                                              of the five survivors stopped undecided at its time-out. That no
+                                              port shows four of them rests on simulation checks over every
+                                              bench run of both levels (``make bench-rules``, Design checks,
+                                              Premise checks in simulation), and the fifth is failed by
+                                              ``make bench-rules`` in simulation (``runs/mutants_third.rst``).
+                                              None of this is a proof. The top is not signed off until the bar
+                                              is met (``signoff/pending``).
 Two cancel records of one carrier in          In release 1.0's database the second record repeats the first
 consecutive record slots (review case V5)     one's beam when both are written back to back. The handed-off
                                               ECO database fixes it. Only with release 1.0's database must the
                                               processor not rely on the beam of a kind 1 record that follows
                                               another of the same carrier.
-Cancels and overruns at the closest marker    The four-place beam queue can overflow when the record engine
-spacing (review case E1)                      is held longest, in the ECO as for cancels in release 1.0. The
-                                              queue depths are not yet derived from the engine's worst wait.
+Cancels at the closest marker spacing in      In release 1.0's database the four-place beam queue can overflow
+release 1.0 (review case E1)                  while other carriers' updates hold the record engine, and a
+                                              kind 1 record then carries a later dwell's beam. The handed-off
+                                              ECO database fixes it: no record waits more than 67 clk_quarter
+                                              cycles for the engine, a carrier holds at most eight beams in
+                                              eight places, and at most 27 events wait in 32 entries (Overrun
+                                              ECO, Record engine wait).
 Memory selection and segment-sum checks run   None on function. They run in ``make bench-rules`` in CI, because
 outside sign-off                              sign-off's design check fails a testbench that reaches inside the
                                               design.

@@ -1,6 +1,6 @@
 diff -ruN a/model/sfs_cases.py b/model/sfs_cases.py
---- a/model/sfs_cases.py	2026-12-24 11:07:44.544891952 +0000
-+++ b/model/sfs_cases.py	2026-12-24 15:15:05.740501139 +0000
+--- a/model/sfs_cases.py
++++ b/model/sfs_cases.py
 @@ -172,7 +172,7 @@
  
      def check_intents(self):
@@ -32,7 +32,7 @@ diff -ruN a/model/sfs_cases.py b/model/sfs_cases.py
  
      # Both banks full before their entries arrive: the older is searched first
      case.dwell(1, START, signal(case, frequency, chip_seed=0), None)
-@@ -805,7 +806,64 @@
+@@ -805,7 +806,160 @@
      return case
  
  
@@ -94,13 +94,109 @@ diff -ruN a/model/sfs_cases.py b/model/sfs_cases.py
 +    return case
 +
 +
-+SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring, sffi, ring, directed, overrun]
++
++# The loop registers the last SFFI transfer of a search without replay this many clk_fast cycles
++# after a marker whose samples come without gaps. The bursts of engine_wait are placed against it,
++# so they must move with any change of the partition's timing.
++SEARCH_END = 34421
++
++
++def churn(case, carrier, end, block, beams, count=8, delay=0):
++    """Markers at the closest spacing into one bank, each cancelling the dwell that fills it. The
++    entries of the first four are held back and sent back to back, just after other carriers' last
++    SFFI transfers at cycle end and as late as the entry rule allows, and the later ones come with
++    their markers."""
++    burst = end + 8 + delay
++    first = burst + 16 - 4 * 64
++    for index in range(count):
++        time = first + index * 64
++        case.dwell(carrier, time, block, None, fast=False)
++        if index >= 4:
++            case.hop(time, carrier, beams + index)
++    for index in range(4):
++        case.hop(burst, carrier, beams + index)
++
++
++def engine_wait(taps):
++    """Cancels at the closest marker spacing while other carriers' loop updates hold the record engine."""
++    case = Case("engine_wait", taps, 21)
++    begin(case)
++    case.set_ready(0, 1)
++    quiet = noise(case)
++    frequency = [sector_frequency(case, s) for s in (2, 5, 3, 6)]
++
++    # A carrier's kind 0 record can be ordered anywhere in a window of hundreds of cycles around its
++    # search's end, so a carrier churns only well away from its own search ends. Its own search ends
++    # 1,400 cycles before the three others, and a second dwell is searched while it churns.
++    def searches(time, beam, late):
++        case.dwell(0, time, signal(case, frequency[0], replay=False), beam, fast=False)
++        case.dwell(0, time + 2000, signal(case, frequency[0]), beam + 1, fast=False)
++        for carrier in (1, 2, 3):
++            case.dwell(carrier, time + late, signal(case, frequency[carrier], replay=False), beam + 2 * carrier,
++                       fast=False)
++
++    # Carrier 0 churns while the updates of carriers 1 to 3, ended in one cycle, hold the engine
++    searches(START, 0x10, 1400)
++    churn(case, 0, START + 1400 + SEARCH_END, quiet, 0x80)
++
++    # Every carrier: 1 to 3 churn behind carrier 0's update, with their bursts 20 cycles apart on
++    # the hop port, then carrier 0 again behind theirs
++    time = 106000
++    searches(time, 0x30, 1400)
++    for carrier in (1, 2, 3):
++        churn(case, carrier, time + SEARCH_END, quiet, 0x90 + 16 * carrier, delay=20 * (carrier - 1))
++    churn(case, 0, time + 1400 + SEARCH_END, quiet, 0x90)
++    return case
++
++
++def entry_rule_break(taps):
++    """An overrun with four dwells of its carrier waiting, the schedule one entry behind, then rst_n."""
++    case = Case("entry_rule_break", taps, 22)
++    begin(case)
++    case.set_ready(0, 1)
++    quiet = noise(case)
++    frequency = [sector_frequency(case, s) for s in (3, 6)]
++
++    # Carrier 0 gets no entry for five markers, so the fifth overrun finds every place taken. Its
++    # record comes at once with bit 51 and beam 0, and the entry sent for it goes to the next dwell.
++    time = START
++    first = case.dwell(0, time, signal(case, frequency[0]), None)
++    second = case.dwell(0, time + 1200, signal(case, frequency[0] + 200), None)
++    waiting = [case.dwell(0, time + 2400 + 64 * index, quiet, None) for index in range(2)]
++    broken = case.dwell(0, time + 2528, quiet, None)
++    case.intend(broken, kind=2, beam=0, no_entry=1)
++    for beam in (0x51, 0x52, 0x53, 0x54, 0x55):
++        case.hop(time + 4000, 0, beam)
++    case.intend(first, kind=0, beam=0x51)
++    case.intend(second, kind=0, beam=0x52)
++    case.intend(waiting[0], kind=2, beam=0x53, no_entry=0)
++    case.intend(waiting[1], kind=2, beam=0x54, no_entry=0)
++    behind = case.dwell(0, time + 40000, signal(case, frequency[0]), None)
++    case.intend(behind, kind=0, beam=0x55)
++
++    # Carrier 1 keeps its own schedule throughout
++    for index in range(3):
++        case.intend(case.dwell(1, time + 1000 + index * SPACING, signal(case, frequency[1]), 0x60 + index),
++                    kind=0, beam=0x60 + index)
++
++    # rst_n, then both carriers in step with their schedules again
++    reset = time + 3 * SPACING + 8000
++    case.fast_reset(reset)
++    for carrier in (0, 1):
++        marker = case.dwell(carrier, reset + 4000 + carrier * 1000, signal(case, frequency[carrier]),
++                            0x70 + carrier, lead=1000)
++        case.intend(marker, kind=0, beam=0x70 + carrier)
++    case.intend(case.dwell(0, reset + 4000 + SPACING, signal(case, frequency[0]), 0x72), kind=0, beam=0x72)
++    return case
++
++SCENARIOS = [workload, shared, overlap, reports, reset_fast, reset_ring, sffi, ring, directed, overrun, engine_wait,
++             entry_rule_break]
  
  
  def build(arguments):
 diff -ruN a/model/sfs_model.py b/model/sfs_model.py
---- a/model/sfs_model.py	2026-12-24 11:07:44.546487318 +0000
-+++ b/model/sfs_model.py	2026-12-24 14:54:18.539600322 +0000
+--- a/model/sfs_model.py
++++ b/model/sfs_model.py
 @@ -236,8 +236,8 @@
      return KIND_CANCELLED << 62 | (carrier & 3) << 60 | (beam & 0xFF) << 52
  
@@ -113,8 +209,8 @@ diff -ruN a/model/sfs_model.py b/model/sfs_model.py
  
  def dropped_record(count):
 diff -ruN a/model/sfs_system.py b/model/sfs_system.py
---- a/model/sfs_system.py	2026-12-24 11:07:44.546487318 +0000
-+++ b/model/sfs_system.py	2026-12-24 15:15:05.739096881 +0000
+--- a/model/sfs_system.py
++++ b/model/sfs_system.py
 @@ -8,6 +8,7 @@
  import sfs_model as model
  
@@ -123,9 +219,12 @@ diff -ruN a/model/sfs_system.py b/model/sfs_system.py
  REPORT_DEPTH = 256
  STORE_AFTER_RELEASE = 28
  SETTINGS_GUARD = 60
-@@ -27,6 +28,7 @@
+@@ -25,8 +26,9 @@
+     "search": (33280, 33950),
+     "replay": (128, 420),
      "no_replay": (1, 60),
-     "update": (8, 320),
+-    "update": (8, 320),
++    "ready": (136, 300),
      "cancel": (2, 80),
 +    "take_end": (1, 16),
      "overrun": (3, 120),
@@ -203,7 +302,18 @@ diff -ruN a/model/sfs_system.py b/model/sfs_system.py
                  return True
          return False
  
-@@ -498,9 +523,14 @@
+@@ -463,7 +488,9 @@
+         partition = self.partitions[dwell.carrier]
+         partition.banks[dwell.bank] = None
+         self.try_start(dwell.carrier)
+-        self.at(self.ordered(dwell.carrier, self.now + self.draw("update")), self.update, dwell)
++        # The dwell counts as ended for the order of its carrier's records once its SFFI row and
++        # frequency estimate are in, and its record is written then
++        self.at(self.ordered(dwell.carrier, self.now + self.draw("ready")), self.update, dwell)
+ 
+     def update(self, dwell):
+         if dwell.lost:
+@@ -498,9 +525,14 @@
          partition.last_write = max(time, partition.last_write + 1)
          return partition.last_write
  
@@ -222,8 +332,8 @@ diff -ruN a/model/sfs_system.py b/model/sfs_system.py
      def write(self, record):
          record.written = self.now
 diff -ruN a/model/test_sfs_model.py b/model/test_sfs_model.py
---- a/model/test_sfs_model.py	2026-12-24 11:07:44.546487318 +0000
-+++ b/model/test_sfs_model.py	2026-12-24 15:01:35.613515132 +0000
+--- a/model/test_sfs_model.py
++++ b/model/test_sfs_model.py
 @@ -128,6 +128,12 @@
      assert bits < 1 << model.SETTINGS_BITS
  

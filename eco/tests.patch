@@ -1,6 +1,22 @@
---- a/tests/cases/README.rst	2026-12-24 11:07:44.552458275 +0000
-+++ b/tests/cases/README.rst	2026-12-24 15:13:40.112086103 +0000
-@@ -47,6 +47,10 @@
+diff -ruN a/designs/firenzo_sfs.json b/designs/firenzo_sfs.json
+--- a/designs/firenzo_sfs.json
++++ b/designs/firenzo_sfs.json
+@@ -82,7 +82,10 @@
+    "+test=reset_ring",
+    "+test=sffi",
+    "+test=ring",
+-   "+test=directed"
++   "+test=directed",
++   "+test=overrun",
++   "+test=engine_wait",
++   "+test=entry_rule_break"
+   ]
+  },
+  "spec": "doc/interface.rst",
+diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
+--- a/tests/cases/README.rst
++++ b/tests/cases/README.rst
+@@ -47,6 +47,18 @@
                            search, searches without SFFI in either bank with the next dwell
                            waiting, and ``ring_rst_n`` after two loads with no load after it, so
                            that the next searches run on cleared settings
@@ -8,10 +24,18 @@
 +                          schedule, one with four dwells waiting (bit 51), one whose entry
 +                          arrives with it, overruns next to cancels, records of other dwells
 +                          written while one waits, and ``rst_n`` while one waits
++engine_wait               cancels at the closest marker spacing while the loop updates of other
++                          carriers hold the record engine, first on carrier 0 and then on every
++                          carrier, with the first four entries of each burst held back to the
++                          limit of the entry rule and then sent back to back
++entry_rule_break          an overrun that finds four dwells of its carrier waiting, against the
++                          entry rule: its bit 51 record with beam 0, the schedule one entry
++                          behind until ``rst_n`` while another carrier keeps its own, and
++                          normal traffic after ``rst_n``
  ========================= ====================================================================
  
  Files
-@@ -73,8 +77,8 @@
+@@ -73,8 +85,8 @@
  ============= ==== ===================================================================
  marker        1    [91:90] carrier, [89] cycle counts from the release of reset [88:84],
                     [83:68] block, [67:56] samples sent, [55:48] gap probability out of
