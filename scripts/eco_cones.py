@@ -15,6 +15,8 @@ stage.
 import argparse
 import json
 import random
+
+import numpy
 import re
 import sys
 from collections import defaultdict
@@ -28,10 +30,18 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 FUNCTIONS = {}
 # Uniform values miss rare conditions (a decoded pointer and a rare event together), so that two
 # different cones can share a signature. Most segments therefore draw each leaf with its own bias.
+# Biased bits alone rarely put a whole counter at one value (a 9-bit count at 256, or a 16-bit count
+# at 0x7fff, say), so in the last segments each register bus takes, pattern by pattern, one of the
+# values zero, all ones, a power of two, one below a power of two or a random word, drawn for each
+# bus on its own, with every bit then flipped with probability 1/16.
 SEGMENT = 2048
-SEGMENTS = 64
 UNIFORM_SEGMENTS = 16
+BIASED_SEGMENTS = 48
+BUS_SEGMENTS = 48
+SEGMENTS = UNIFORM_SEGMENTS + BIASED_SEGMENTS + BUS_SEGMENTS
+BUS_VALUES = [0, (1 << 64) - 1] + [1 << power for power in range(17)] + [(1 << power) - 1 for power in range(2, 17)]
 BIASES = (-4, -3, -2, 2, 3, 4)
+BUS_BIT = re.compile(r"^leaf:\\?(.*)\[(\d+)\](\$[^:]*)?:(\w+)$")
 PATTERNS = SEGMENT * SEGMENTS
 MASK = (1 << PATTERNS) - 1
 
@@ -91,22 +101,44 @@ def read_directions(liberty_files):
 LEAVES = {}
 
 
-def biased_bits(generator, bias):
-    """SEGMENT random bits, each 1 with probability 2**-n (bias -n) or 1 - 2**-n (bias +n)."""
-    words = [generator.getrandbits(SEGMENT) for _ in range(abs(bias))]
+def biased_bits(generator, bias, count=SEGMENT):
+    """COUNT random bits, each 1 with probability 2**-n (bias -n) or 1 - 2**-n (bias +n)."""
+    words = [generator.getrandbits(count) for _ in range(abs(bias))]
     value = words[0]
     for word in words[1:]:
         value = (value & word) if bias < 0 else (value | word)
     return value
 
 
+def bus_bits(bus, index, count):
+    """Bit INDEX of a bus whose value is drawn pattern by pattern from BUS_VALUES or at random."""
+    generator = numpy.random.default_rng(list(bus.encode()))
+    choice = generator.integers(0, len(BUS_VALUES) + 1, size=count)
+    words = generator.integers(0, 1 << 62, size=count, dtype=numpy.uint64)
+    if index >= 62:
+        chosen = numpy.zeros(count, dtype=numpy.uint8)
+    else:
+        chosen = ((words >> numpy.uint64(index)) & numpy.uint64(1)).astype(numpy.uint8)
+    for number, word in enumerate(BUS_VALUES):
+        chosen[choice == number] = (word >> index) & 1
+    return int.from_bytes(numpy.packbits(chosen, bitorder="little").tobytes(), "little")
+
+
 def leaf_value(key):
     if key not in LEAVES:
         generator = random.Random(key)
         value = generator.getrandbits(SEGMENT * UNIFORM_SEGMENTS)
-        for segment in range(UNIFORM_SEGMENTS, SEGMENTS):
+        for segment in range(UNIFORM_SEGMENTS, UNIFORM_SEGMENTS + BIASED_SEGMENTS):
             bias = BIASES[generator.randrange(len(BIASES))]
             value |= biased_bits(generator, bias) << (SEGMENT * segment)
+        bus = BUS_BIT.match(key)
+        count = SEGMENT * BUS_SEGMENTS
+        if bus is None:
+            bits = generator.getrandbits(count)
+        else:
+            bits = bus_bits(f"{bus.group(1)}:{bus.group(4)}", int(bus.group(2)), count)
+            bits ^= biased_bits(generator, -4, count)
+        value |= bits << (SEGMENT * (UNIFORM_SEGMENTS + BIASED_SEGMENTS))
         LEAVES[key] = value
     return LEAVES[key]
 
@@ -270,6 +302,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="database edits")
     parser.add_argument("--summary", required=True, help="JSON summary")
+    parser.add_argument("--whole", help="register name prefixes whose cones are brought in whole, one a line")
     arguments = parser.parse_args()
 
     outputs_of, widths = read_directions(arguments.liberty)
@@ -302,15 +335,25 @@ def main():
     order = []
     reused = {}
 
-    def bring(net):
+    # A cone brought in whole takes no released net but at its leaves, where signatures proposed a
+    # match that the equivalence check of sign-off refuted
+    whole = []
+    if arguments.whole:
+        for line in open(arguments.whole):
+            line = line.split("#")[0].strip()
+            if line:
+                whole.append(line)
+
+    def bring(net, entire=False):
         stack = [net]
         while stack:
             top = stack.pop()
             net_hash = patched.net_hash(top)
-            if net_hash in old_nets_by_hash or top in reused:
+            driver = patched.driver.get(top)
+            at_leaf = driver is None or driver[0] == "port" or patched.is_leaf_cell(driver[0])
+            if (not entire or at_leaf) and (net_hash in old_nets_by_hash or top in reused):
                 reused.setdefault(top, old_nets_by_hash.get(net_hash))
                 continue
-            driver = patched.driver.get(top)
             if driver is None or driver[0] == "port":
                 raise SystemExit(f"eco_cones: net {top} has no released twin and no cell to copy")
             name, _ = driver
@@ -328,7 +371,7 @@ def main():
                     stack.append(source)
 
     for point in changed:
-        bring(new_points[point])
+        bring(new_points[point], any(point[0].startswith(prefix) for prefix in whole))
 
     # Tcl edits
     lines = ["# Generated by scripts/eco_cones.py; do not edit", ""]

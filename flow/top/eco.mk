@@ -34,6 +34,24 @@ $(ECO_SRC)/stamp: $(ECO_BUILD)/src.key
 eco-bench: $(ECO_SRC)/stamp
 	signoff run signoff/firenzo_sfs_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/firenzo_sfs_eco.bench
 
+# The loop's unit bench on the patched RTL, then on a copy with the event order within a queue entry
+# reversed, on which it must fail its order checks
+ECO_LOOP := $(ECO_BUILD)/loop_bench
+REVERSED := $(ECO_LOOP)/reversed_rtl
+
+.PHONY: eco-loop-bench
+
+eco-loop-bench: $(ECO_SRC)/stamp
+	tools/loop_bench.sh $(ECO_SRC)/rtl $(ECO_SRC)/tb/sfs_loop_tb.sv $(ECO_LOOP)/patched
+	rm -rf $(REVERSED) && mkdir -p $(REVERSED) && cp $(ECO_SRC)/rtl/*.v $(REVERSED)/
+	sed -i 's/for (bit_index = 11; bit_index >= 0; bit_index = bit_index - 1)/for (bit_index = 0; bit_index <= 11; bit_index = bit_index + 1)/' \
+	  $(REVERSED)/sfs_loop.v
+	@if cmp -s $(ECO_SRC)/rtl/sfs_loop.v $(REVERSED)/sfs_loop.v; then \
+	  echo "eco-loop-bench: the token loop of sfs_loop.v was not found, so its order could not be reversed"; exit 1; fi
+	@tools/loop_bench.sh $(REVERSED) $(ECO_SRC)/tb/sfs_loop_tb.sv $(ECO_LOOP)/reversed; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco-loop-bench: no order failure on the reversed copy (status $$status)"; exit 1; fi; \
+	  echo "eco-loop-bench: the reversed copy fails, as it must"
+
 # Synthesis of the patched RTL with the released top's script and constraints
 eco-synth: $(ECO_BUILD)/synth/synth.v
 
@@ -48,9 +66,9 @@ ECO_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 eco-endpoints: $(ECO_BUILD)/edits.tcl
 
-$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/synth/synth.v $(TOP_BUILD)/final.v scripts/eco_cones.py
+$(ECO_BUILD)/edits.tcl: $(ECO_BUILD)/synth/synth.v $(TOP_BUILD)/final.v scripts/eco_cones.py eco/cones_whole.txt
 	python3 scripts/eco_cones.py --released $(TOP_BUILD)/final.v --patched $(ECO_BUILD)/synth/synth.v \
-	  --liberty $(ECO_LIBERTY) --tcl $@ --summary $(ECO_BUILD)/cones.json
+	  --liberty $(ECO_LIBERTY) --whole eco/cones_whole.txt --tcl $@ --summary $(ECO_BUILD)/cones.json
 
 # The ECO stage on the released routed database, then the released final step and GDS on its result
 ECO_LAYOUT  := $(ECO_BUILD)/layout

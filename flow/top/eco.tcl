@@ -85,7 +85,7 @@ foreach register $eco_registers {
 # A new register takes its sibling's reset and scan enable, and goes into the sibling's chain just
 # ahead of it. Every leaf of the released clk_quarter tree already drives eight registers, Liberty's
 # fanout limit, so the new registers of one leaf hang on a twin of that leaf: the same cell, beside
-# it, on the same parent net, which drives fewer than eight leaves.
+# it, on the same parent net, where that parent drives fewer than eight cells.
 set sibling_pins {CLK RESET_B SCE}
 set twin_leaves {}
 set twin_names {}
@@ -107,7 +107,7 @@ proc twin_leaf {leaf_net added_name} {
   }
   set parent [$input getNet]
   set loads [expr {[llength [$parent getITerms]] - 1}]
-  if {$loads >= 8} { error "eco: parent [$parent getName] of leaf [$leaf getName] already drives $loads cells" }
+  if {$loads >= 8} { return "" }
   # The parent is routed again for the twin's pin. Its double-spaced rule took the channels that the
   # ECO's own nets need (round 6 of runs/eco.rst), so it is routed at the default rule, as the leaves are.
   $parent setNonDefaultRule NULL
@@ -126,6 +126,47 @@ proc twin_leaf {leaf_net added_name} {
   dict set twin_leaves $key $net
   return $net
 }
+# A twin carries at most eight new registers. Where the sibling's leaf has no room for a twin, or its
+# twin is full, the nearest leaf of the same tree with room takes the register.
+set twin_loads {}
+set tree_leaves {}
+proc clock_for {leaf_net added_name} {
+  upvar $added_name added_names
+  global twin_loads tree_leaves
+  set block [ord::get_db_block]
+  set leaf NULL
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] {} tree
+  if {![dict exists $tree_leaves $tree]} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[string match "clkbuf_leaf_*_$tree" [$inst getName]]} { lappend found $inst }
+    }
+    dict set tree_leaves $tree $found
+  }
+  lassign [$leaf getLocation] x y
+  set ranked {}
+  foreach other [dict get $tree_leaves $tree] {
+    lassign [$other getLocation] other_x other_y
+    lappend ranked [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+  }
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set candidate NULL
+    foreach iterm [[lindex $pair 1] getITerms] {
+      if {[$iterm isOutputSignal]} { set candidate [$iterm getNet] }
+    }
+    if {$candidate eq "NULL"} continue
+    set net [twin_leaf $candidate added_names]
+    if {$net eq ""} continue
+    set key [$net getName]
+    if {[dict exists $twin_loads $key] && [dict get $twin_loads $key] >= 8} continue
+    dict incr twin_loads $key
+    return $net
+  }
+  error "eco: no leaf of $tree has room for another twin"
+}
 set new_registers [lmap register $eco_registers {lindex $register 0}]
 set new_register_names [lmap name $new_registers {db_name $name}]
 foreach connection $eco_connections {
@@ -137,7 +178,7 @@ foreach pair $eco_siblings {
   lassign $pair name sibling_name
   set register [eco_inst $name]
   set sibling [eco_inst $sibling_name]
-  eco_connect $register CLK [twin_leaf [[$sibling findITerm CLK] getNet] added_names] touched
+  eco_connect $register CLK [clock_for [[$sibling findITerm CLK] getNet] added_names] touched
   foreach pin {RESET_B SCE} {
     eco_connect $register $pin [[$sibling findITerm $pin] getNet] touched
   }
@@ -278,6 +319,13 @@ foreach inst $added {
 }
 puts "eco: [llength $added] new cells placed by their neighbours, $unplaced at the anchor"
 lock_released
+
+# The deeper queues bring some 400 registers with their multiplexers, and at their neighbours' mean
+# they pile up over the loop's own cells (round 12 of runs/eco.rst). An incremental global placement
+# at the released density spreads them, with every released cell and the twin leaves held.
+foreach name $twin_names { [$block findInst $name] setPlacementStatus LOCKED }
+global_placement -incremental -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
+foreach name $twin_names { [$block findInst $name] setPlacementStatus PLACED }
 detailed_placement
 
 # The new cells drive nets that synthesis sized for its own placement, some now 100 um long or more,

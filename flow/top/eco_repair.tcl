@@ -47,7 +47,12 @@ foreach net [$block getNets] {
 set_dont_touch [get_cells $released_cells]
 set_dont_touch [get_nets $released_nets]
 global_route -start_incremental
-repair_design
+# After this repair sign-off found a beam memory output 9% over its 64 fF limit
+# (round 12 of runs/eco.rst), so the ECO's nets keep a tenth of each limit in hand
+repair_design -cap_margin 10
+# Sign-off read 0.09 ns less hold than this stage on a scan hop between two new registers on different
+# twin leaves (round 12 of runs/eco.rst), so the ECO's paths get the released route stage's 0.1 ns
+repair_timing -hold -hold_margin 0.1 -skip_cell_moves
 
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [$inst isPlaced]} { $inst setPlacementStatus LOCKED }
