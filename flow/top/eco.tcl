@@ -126,11 +126,11 @@ proc twin_leaf {leaf_net added_name} {
   dict set twin_leaves $key $net
   return $net
 }
-# A twin carries at most eight new registers. Where the sibling's leaf has no room for a twin, or its
-# twin is full, the nearest leaf of the same tree with room takes the register.
+# A twin carries at most eight new registers. Each register takes the twin of the leaf of its
+# sibling's tree nearest to where it is placed, among leaves with room for a twin or twins with room.
 set twin_loads {}
 set tree_leaves {}
-proc clock_for {leaf_net added_name} {
+proc clock_for {leaf_net x y added_name} {
   upvar $added_name added_names
   global twin_loads tree_leaves
   set block [ord::get_db_block]
@@ -146,7 +146,6 @@ proc clock_for {leaf_net added_name} {
     }
     dict set tree_leaves $tree $found
   }
-  lassign [$leaf getLocation] x y
   set ranked {}
   foreach other [dict get $tree_leaves $tree] {
     lassign [$other getLocation] other_x other_y
@@ -178,7 +177,6 @@ foreach pair $eco_siblings {
   lassign $pair name sibling_name
   set register [eco_inst $name]
   set sibling [eco_inst $sibling_name]
-  eco_connect $register CLK [clock_for [[$sibling findITerm CLK] getNet] added_names] touched
   foreach pin {RESET_B SCE} {
     eco_connect $register $pin [[$sibling findITerm $pin] getNet] touched
   }
@@ -323,9 +321,44 @@ lock_released
 # The deeper queues bring some 400 registers with their multiplexers, and at their neighbours' mean
 # they pile up over the loop's own cells (round 12 of runs/eco.rst). An incremental global placement
 # at the released density spreads them, with every released cell and the twin leaves held.
-foreach name $twin_names { [$block findInst $name] setPlacementStatus LOCKED }
 global_placement -incremental -skip_initial_place -density $place_density -pad_left 1 -pad_right 1
-foreach name $twin_names { [$block findInst $name] setPlacementStatus PLACED }
+detailed_placement
+
+# Clocks of the new registers from where they now stand, so that no clock wire crosses the band
+# (round 12 of runs/eco.rst: 91 clock pins over the typical slew limit with clocks chosen before the
+# spread), and the twins legalized beside their leaves
+foreach pair [lsort -index 0 $eco_siblings] {
+  lassign $pair name sibling_name
+  set register [eco_inst $name]
+  set sibling [eco_inst $sibling_name]
+  lassign [$register getLocation] x y
+  eco_connect $register CLK [clock_for [[$sibling findITerm CLK] getNet] $x $y added_names] touched
+}
+# Where the leaves near the registers have no room, a twin's registers lie up to 850 um away, and at
+# the leaf's strength their clock slew went to 183 ps of the typical corner's 150 ps (round 12), so a
+# twin whose registers span more than 250 um is twice as strong
+set dbu [$block getDbUnitsPerMicron]
+foreach name $twin_names {
+  set twin [$block findInst $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$twin getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      lassign [[$load getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= 250} continue
+  set master [$twin getMaster]
+  if {[regexp {^(.*_)([0-9]+)$} [$master getName] -> stem strength]} {
+    set stronger [[ord::get_db] findMaster ${stem}[expr {2 * $strength}]]
+    if {$stronger ne "NULL"} { $twin swapMaster $stronger }
+  }
+}
 detailed_placement
 
 # The new cells drive nets that synthesis sized for its own placement, some now 100 um long or more,
