@@ -279,14 +279,16 @@ patched bench, coverage and mutants through ``signoff/firenzo_sfs_eco.toml``
    register's scan chain just ahead of it. Every leaf of the released
    ``clk_quarter`` tree already drives eight registers, the fanout limit, so
    the new registers of a leaf hang on a twin of that leaf: the same inverter
-   beside it, driven by the same parent net. A twin takes at most eight new
-   registers and a parent at most eight cells, so where the sibling's leaf has
-   no room the nearest leaf of the tree that has takes the register. The stage
-   removes the gates that no longer drive anything, places each new cell at
-   the mean of its neighbours, released and new (twelve passes; nets of more
-   than 16 pins do not pull), spreads the new cells by an incremental global
-   placement at the released density with every released cell and twin held,
-   legalizes them with every released cell locked, buffers and
+   beside it, driven by the same parent net. The stage removes the gates that
+   no longer drive anything, places each new cell at the mean of its
+   neighbours, released and new (twelve passes; nets of more than 16 pins do
+   not pull), and spreads the new cells by an incremental global placement at
+   the released density with every released cell held. Then each new register
+   takes the twin of the leaf nearest to where it stands, among leaves whose
+   parent drives fewer than eight cells and twins with fewer than eight
+   registers, and a twin whose registers span more than 250 um is twice the
+   leaf's strength. The stage legalizes the new cells with every released cell
+   locked, buffers and
    sizes the new nets with released cells and nets held, repairs setup
    without moving any cell, and reroutes the touched nets incrementally.
 #. ``flow/top/eco_clean.tcl`` runs up to ten rounds of antenna repair and

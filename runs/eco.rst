@@ -302,3 +302,96 @@ copy as it must; ``make eco-checks`` passed every design check (flat setup
 +0.739 ns func slow, flat hold +0.037 ns shift fast, insertion 2.634 ns, skew
 0.420 ns, crossings 0.393 ns); ``make handoff`` collected the top's views from
 this database.
+
+Round 12: the E1 fix
+--------------------
+
+Round 12 is the ECO stage with the fix for review case E1 (Overrun ECO,
+Record engine wait): the kind 0 token queued at the update, the report memory
+taking dropped records at once, a 32-entry event queue and eight-place beam
+queues. It adds twelve times the registers of round 11, and the stage needed
+four changes before the layout passed sign-off's quick checks (``--only
+frozen,equiv,electrical,parasitics,slack``, each with its own ``--out``):
+
+========= ======================================================= ===================================================
+try       what failed                                             change
+========= ======================================================= ===================================================
+12a       eco.tcl stopped: a twin's parent net already drove 8    a twin takes at most 8 new registers, and the
+          cells (all new u_loop registers had one sibling)         nearest leaf of the tree with room takes the rest
+12b       global route overflow 24,805, router 32,602 violations  an incremental global placement at the released
+          (3,520 new cells at their neighbours' mean, 1785, 216)  density spreads the new cells: overflow 3,495, clean
+12c       equivalence: 39 registers unequal (queue head, count,   three schemes of patterns with whole buses at one
+          ``current``, ``dropped``)                               value; ``dropped`` then equal, 23 left
+12d       equivalence: 23 registers, the same head, count and     their cones brought in whole (``eco/cones_whole.txt``);
+          ``current``                                             all equal
+12e       beam memory ``A_DOUT[14]`` at 69.5 fF of 64 (both       ``repair_design -cap_margin 10`` on the ECO's nets
+          modes, slow)
+12f       hold -0.030 ns, fast, on the scan hop from              ``repair_timing -hold -hold_margin 0.1`` on the
+          ``queue[26][9]`` to ``queue[27][0]``                    ECO's nets
+12g       clock slew at the typical corner 386 ps of 150 ps at    clocks chosen after the spread, from the leaf
+          91 new registers' clock pins (whole run, stopped)       nearest to each register: 12 pins over, 183 ps
+12h       the 12 pins, on twins whose registers lie up to 850 um  a twin spanning over 250 um is twice as strong
+          apart where the near leaves have no room                (24 of 50 twins): every check passes
+========= ======================================================= ===================================================
+
+The equivalence failures came from signatures again. The new record handshake
+differs from the released one only while the report memory holds 256 records
+and a read starts, and the new drop count only when the count stands at
+0x7fff and more. Biased bits almost never put a 9-bit or 16-bit count at one
+value, so the signatures matched the new nets to released ones. With the bus
+values the count's cones came out right. The event queue's head, count and
+``current`` need the full memory, a record in its last cycle and one pending
+token together, which the patterns still did not reach, so those cones are
+now built without released nets. The check that decides is sign-off's
+equivalence, as before.
+
+=========================================== ========================= =========================
+ECO size                                    round 11                  round 12
+=========================================== ========================= =========================
+endpoints of released cells changed         470                       505 (1,654 with the new registers' pins)
+registers added                             32, on 8 twin leaves      383, on 50 twin leaves (24 at twice the strength)
+cells added                                 1,891 + 23 repair round   4,360 + 4 repair round
+cells removed                               1,512                     1,836
+released cells resized or moved             0 and 0                   0 and 0 (sign-off's frozen check)
+nets rerouted                               2,409 + 30                4,482 + 5
+repair buffers on the new nets              294 on 261 nets           598 on 426 nets, 330 for setup
+=========================================== ========================= =========================
+
+Final step, slow corner setup and fast corner hold, worst per clock:
+
+============ ============= ============= ============= ============= =============
+clock        setup, 1.0    setup, r11    setup, r12    hold, r11     hold, r12
+============ ============= ============= ============= ============= =============
+clk_fast     +0.407 ns     +0.394 ns     +0.404 ns     +0.143 ns     +0.143 ns
+clk_half     +0.794 ns     +0.793 ns     +0.793 ns     +0.124 ns     +0.124 ns
+clk_quarter  +1.137 ns     +1.136 ns     +1.105 ns     +0.117 ns     +0.117 ns
+============ ============= ============= ============= ============= =============
+
+The ``scan_out[3]`` output budget
+---------------------------------
+
+Sign-off's worst setup path at the released top and at both ECO rounds is
+``u_search0/scan_out[3]`` through four released buffers to the port. At round
+11 it had +0.824 ns against +0.904 ns released, and at round 12 +0.758 ns.
+No cell on it changed, and the wires of its nets are byte for byte the
+released ones (net6478, net6479 and net7016 compared in both DEFs). What
+changed is their neighbours. In sign-off's slow-corner extraction:
+
+============ ================ ================ ================ ==========================================
+net          driver           released         round 11         new neighbours at round 11 (coupling)
+============ ================ ================ ================ ==========================================
+net6478      rebuffer6478     73.0 fF          94.1 fF          net11439 12.8 fF, net10833 7.1 fF,
+                                                                eco_net_1554 6.5 fF, net11502 3.6 fF
+net6479      rebuffer6479     85.1 fF          95.4 fF          _01800_ 6.5 fF, net11578 6.5 fF,
+                                                                net11627 5.8 fF
+============ ================ ================ ================ ==========================================
+
+These are ECO nets and the repair buffers' nets (numbers above the released
+netlist's), routed in the tracks beside the two long Metal4 and Metal5 runs of
+the path over the loop. At try 12f of round 12 the two nets read 117.9 and 112.2 fF, and
+the launching clock's net ``clkbuf_3_0__f__00425_`` gained 32 fF the same way.
+The stage does not keep these neighbours away. The router here takes no
+spacing rule against wires that it does not route, a blockage over the
+released wires would be a fault against those wires, and a wider rule on the
+new nets would double their tracks in a band that already runs near its
+limit. The path keeps +0.758 ns, and the README lists the loss.
