@@ -303,14 +303,14 @@ traced from the routed database by ``flow/top/eco_chains.tcl``), ``make
 eco-checks`` runs the design checks on it, and ``make handoff`` takes the
 top's views from it. The run record is ``runs/eco.rst``.
 
-========================================= ============ ==============
-figure                                    edits of     round 11
-                                          f524cb0
-========================================= ============ ==============
-endpoints changed                         556          566
-registers added                           32           32
-cells brought in                          1,546        1,558
-========================================= ============ ==============
+========================================= ============ ============== ==============
+figure                                    edits of     round 11       round 12
+                                          f524cb0                     (E1 fix)
+========================================= ============ ============== ==============
+endpoints changed                         556          566            1,654
+registers added                           32           32             383
+cells brought in                          1,546        1,558          3,230
+========================================= ============ ============== ==============
 
 Most of the new cells build the loop's 32-entry event queue and the eight-place
 beam queues, and rebuild the event queue's write logic, whose push now also

@@ -15,3 +15,4 @@ IHP SG13G2 at 180 MHz, built as four search partitions and a top level.
    checks
    design_review
    eco
+   release

@@ -188,9 +188,10 @@ In shift mode ``test_mode`` is high, ``scan_en`` is high and ``clk_scan``
 clocks every flop at up to 25 MHz. There are 20 chains.
 ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` belong to partition c, and
 ``scan_in[19:16]`` and ``scan_out[19:16]`` to the top. Each partition's four
-chains hold 772, 772, 772 and 769 flops and the top's four hold 1,426, 1,438,
-1,446 and 1,426 (the ECO's 32 new registers joined the chains of their
-sibling registers; release 1.0 had 1,426 in each), with a lockup latch wherever a chain changes clock. ``scan_out[19]`` leaves
+chains hold 772, 772, 772 and 769 flops and the top's four hold 1,426, 1,642,
+1,593 and 1,426 (the ECO's 383 new registers joined the chains of their
+sibling registers; release 1.0 had 1,426 in each, so a shift now takes 1,642
+clk_scan cycles), with a lockup latch wherever a chain changes clock. ``scan_out[19]`` leaves
 from a ring flop and is timed on the ring's clock branch. ``make scan-shift``
 shifts all 20 chains of the routed netlists in the simulator and checks their
 lengths and ends, and ``make eco-scan-shift`` does the same on the ECO

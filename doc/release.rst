@@ -1,0 +1,49 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the top's overrun ECO database (``build/eco/layout``, built by
+``make eco-final`` on release 1.0's routed top) with the partition of release
+1.0 unchanged. Its figures come from release run 1.1 (``runs/release_1_1.rst``).
+
+What changed since release 1.0, all at the ports of ``firenzo_sfs``:
+
+============================= ===================================================================
+review case                   change
+============================= ===================================================================
+C1 (an overrun took no entry) An overrun takes its carrier's next hop entry, and its kind 2 record
+                              carries that beam in [59:52]. The processor sends one entry for every
+                              marker that the partition takes, and resets the block only after a
+                              kind 2 record with bit 51 set, which shows that it broke the entry rule.
+V5 (repeated beam)            Two kind 1 or kind 2 records of one carrier in consecutive slots carry
+                              their own beams.
+E1 (beam queue overflow)      No record waits more than 67 clk_quarter cycles for the record engine,
+                              and the engine's queues hold the worst case (Overrun ECO, Record
+                              engine wait). A searched dwell's record is now ordered when its update
+                              is ready, 35 to 69 clk_quarter cycles after its ``sffi_last``, so a
+                              cancel or overrun record of the same carrier raised in that window can
+                              come before it.
+============================= ===================================================================
+
+The processor rule that comes with the release: the hop entry for a carrier's
+n-th marker is accepted at least four clk_quarter cycles before the carrier's
+(n+4)-th marker reaches the block (Integration notes).
+
+The outline, pins, partitions and clock tree are release 1.0's. The ECO adds
+383 registers on 50 new clock leaves beside released ones, and two top scan
+chains grow from 1,426 to 1,642 and 1,593 flops. Its worst setup path, the
+``scan_out[3]`` output budget, is 0.146 ns slower than in release 1.0 (new
+wires beside its released wires, ``runs/eco.rst``).
+
+Signed off, and open
+--------------------
+
+``sfs_search`` is signed off (SIGNOFF PASS). ``firenzo_sfs`` is not: the whole
+sign-off of release 1.1 passes every check but the mutant bar, which is open
+at 25 of 30 caught (26 needed). Sign-off's proofs of the five survivors stop
+undecided at a fixed time-out, and four of them rest on simulation checks over
+every bench run (``make bench-rules``), not on a proof (``signoff/pending``).
+No ``--release`` run was made. The block carries no fill (Integration notes,
+Fill).
