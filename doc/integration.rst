@@ -5,12 +5,14 @@ Firenzo-SFS is handed over as two hard blocks: the search partition
 ``sfs_search``, placed four times, and the top ``firenzo_sfs``, which contains
 them. The chip sees only ``firenzo_sfs``, a hard block of 5,775.84 by 1,120 um
 inside the repeater's digital processor. The top is handed off as the overrun
-ECO's database (Overrun ECO): release 1.0's routed top with the overrun fix
-brought in as a functional ECO, on the same outline, pins and partitions. Its ports and their rules are
+ECO's database (Overrun ECO), release 1.1: release 1.0's routed top with the
+overrun and record-engine fixes brought in as a functional ECO, on the same
+outline, pins and partitions (Release notes). Its ports and their rules are
 specified in Interface, and its clocking, resets and floorplan in the Design
 plan and Floorplan. Every figure on this page comes from release run 1.0
 (``runs/release.rst``) unless another run is named; the ECO's figures come
-from its round 12 and its whole sign-off (``runs/eco.rst``).
+from its round 12 (``runs/eco.rst``) and release run 1.1
+(``runs/release_1_1.rst``).
 
 Hand-off conditions
 -------------------

@@ -119,3 +119,23 @@ about four minutes (in the release run of 5caffb6 the ECO's
 sources, synthesis and layout took 2 minutes 14 seconds on 4 threads, and
 ``make eco-checks`` took 99 seconds on 2 in the work tree). Its bench,
 coverage and mutants are in CI through ``make eco-bench``.
+
+With the E1 fix and the premise checks
+--------------------------------------
+
+``env -i PATH=$PATH HOME= bash .ci/run`` in a fresh clone of 0832504, with
+the machine otherwise idle, passed in 19 minutes 10 seconds. ``ci-bench`` now
+also runs the ECO's two new bench runs (``engine_wait`` and
+``entry_rule_break``), the premise checks inside ``make bench-rules`` with
+their five fault copies, and the loop unit bench with its reversed copy::
+
+    ci: ci-model passed in 4 s
+    ci: reset-x passed in 1 s
+    ci: ci-flow passed in 23 s
+    ci: ci-top passed in 82 s
+    ci: ci-layout passed in 259 s
+    ci: ci-early passed in 44 s
+    ci: ci-bench passed in 736 s
+
+The ECO's layout stage stays out of CI, for the reason above; in release run
+1.1 the ECO's sources, synthesis and layout took about 3 minutes on 8 threads.

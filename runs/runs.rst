@@ -205,6 +205,33 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,903, 644,858 and 649,963
+   * - eco-engine-wait
+     - 908bea7 + tree
+     - ECO bench with the new engine_wait run: FAIL on the first ECO (beam-queue assertion, two wrong beams), PASS with the E1 fix (17 of 17)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - eco-round-12
+     - a51652d
+     - overrun ECO with the E1 fix on the released routed top, routed, GDS; sign-off's frozen, equivalence, electrical, parasitics, slack and clocks passed
+     - +0.758 top (output budget of scan_out[3]); fast +0.404, half +0.793, quarter +1.105 in the final step
+     - 0
+     - +0.052 top
+     - none
+     - 0
+     - 688,922 top
+   * - release-1.1
+     - dbffd70
+     - clean clone, make signoff with --record: partition SIGNOFF PASS, top and ECO SIGNOFF OPEN (mutants), every check passed
+     - +0.663 partition, +0.904 top, +0.758 ECO, +0.739 flat
+     - 0
+     - +0.017 partition, +0.047 top, +0.052 ECO, +0.026 flat ECO (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,903, 644,858 and 688,922
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -217,4 +244,6 @@ strict antenna decks), ``design_checks.rst`` (the design checks on the
 layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
 and 40 um channels), ``release.rst`` (release run 1.0), ``mutants_third.rst``
 (the top's mutant bar, third attempt), ``eco.rst`` (the overrun ECO's
-rounds and sign-off) and ``release_eco.rst`` (the release run with the ECO).
+rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
+``eco_engine_wait.rst`` (the ECO bench runs for review cases E1, E3 and E7)
+and ``release_1_1.rst`` (release run 1.1).

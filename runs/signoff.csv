@@ -14,21 +14,21 @@ firenzo_sfs,setup_slack_ns,0.904438
 firenzo_sfs,synth_cells,26503
 firenzo_sfs,timed_endpoints,25494
 firenzo_sfs,wire_length_um,2.94359e+06
-firenzo_sfs-eco,bench_dwell_cycles,33709
-firenzo_sfs-eco,bench_search_cycles,33569
-firenzo_sfs-eco,cell_area_um2,649963
+firenzo_sfs-eco,bench_dwell_cycles,33717
+firenzo_sfs-eco,bench_search_cycles,33577
+firenzo_sfs-eco,cell_area_um2,688922
 firenzo_sfs-eco,core_area_um2,6.40814e+06
 firenzo_sfs-eco,die_area_um2,6.46894e+06
 firenzo_sfs-eco,excepted_endpoints,612
 firenzo_sfs-eco,exceptions,13
-firenzo_sfs-eco,hold_slack_ns,0.04865
+firenzo_sfs-eco,hold_slack_ns,0.051895
 firenzo_sfs-eco,max_delays_ns,27.1084
 firenzo_sfs-eco,period_ns,5.555
-firenzo_sfs-eco,power_mw,256.926
-firenzo_sfs-eco,setup_slack_ns,0.824366
-firenzo_sfs-eco,synth_cells,26708
-firenzo_sfs-eco,timed_endpoints,25638
-firenzo_sfs-eco,wire_length_um,3.09476e+06
+firenzo_sfs-eco,power_mw,258.024
+firenzo_sfs-eco,setup_slack_ns,0.757971
+firenzo_sfs-eco,synth_cells,28351
+firenzo_sfs-eco,timed_endpoints,27057
+firenzo_sfs-eco,wire_length_um,3.20971e+06
 sfs_search,bench_search_cycles,33333
 sfs_search,cell_area_um2,363903
 sfs_search,core_area_um2,1.16158e+06
