@@ -202,8 +202,12 @@ together, then twelve takes of waiting cancelled dwells and four cancels back
 to back, with ``record_ready`` always high. The event queue then holds at most
 13 entries, where the first ECO's 16-entry queue was full. The ECO bench's
 ``engine_wait`` run, which drives the same kind of traffic through the ports,
-fills a beam queue to four places at most, so no run reaches the fifth to
-eighth places (runs/eco_engine_wait.rst).
+fills a beam queue to four places at most (runs/eco_engine_wait.rst). The
+storage beyond that is used only by two unit bench cases that hold
+``record_ready`` low, which the report unit never does: one carrier's eight
+beams in eight places, and the event queue at 32 entries with every beam
+queue full, each read back in order with its own beams. A copy whose beam
+queues wrap at four places fails the first.
 
 Design
 ------

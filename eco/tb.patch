@@ -34,8 +34,8 @@ diff -ruN a/tb/firenzo_sfs_tb.sv b/tb/firenzo_sfs_tb.sv
 diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 --- a/tb/sfs_loop_tb.sv
 +++ b/tb/sfs_loop_tb.sv
-@@ -0,0 +1,437 @@
-+// Unit testbench of sfs_loop: the order of records whose dwells end in one cycle
+@@ -0,0 +1,546 @@
++// Unit testbench of sfs_loop: record order for events in one cycle and behind a stalled record port
 +`timescale 1ns/1ps
 +
 +module sfs_loop_tb;
@@ -74,6 +74,7 @@ diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 +  logic [63:0]  beam_rdata;
 +  wire          record_valid;
 +  wire  [63:0]  record_data;
++  logic         record_ready;
 +
 +  sfs_loop dut (
 +    .clk            (clk),
@@ -113,7 +114,7 @@ diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 +    .beam_rdata     (beam_rdata[30:0]),
 +    .record_valid   (record_valid),
 +    .record_data    (record_data),
-+    .record_ready   (1'b1)
++    .record_ready   (record_ready)
 +  );
 +
 +  initial begin
@@ -169,7 +170,7 @@ diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 +      end_seen = cycle;
 +    if (rst_n && int'(dut.queue_count) > queue_most)
 +      queue_most = int'(dut.queue_count);
-+    if (record_valid)
++    if (record_valid && record_ready)
 +      records.push_back(record_data);
 +    if (rst_n && dut.push)
 +      arrivals.push_back(dut.arriving);
@@ -296,11 +297,22 @@ diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 +    return {2'(kind), 2'(carrier), 8'(beam), 52'd0};
 +  endfunction
 +
++  // Beams waiting in a carrier unit's beam queue
++  function automatic int beam_places(input int carrier);
++    case (carrier)
++      0:       return int'(dut.gen_carrier[0].u_carrier.cancel_count);
++      1:       return int'(dut.gen_carrier[1].u_carrier.cancel_count);
++      2:       return int'(dut.gen_carrier[2].u_carrier.cancel_count);
++      default: return int'(dut.gen_carrier[3].u_carrier.cancel_count);
++    endcase
++  endfunction
++
 +  initial begin
 +    errors = 0;
 +    cycle = 0;
 +    queue_most = 0;
 +    rst_n = 1'b0;
++    record_ready = 1'b1;
 +    dwell_start = 4'd0;
 +    dwell_cancel = 4'd0;
 +    dwell_bank = 4'd0;
@@ -463,6 +475,103 @@ diff -ruN a/tb/sfs_loop_tb.sv b/tb/sfs_loop_tb.sv
 +      expect_records("burst behind four updates", wanted, 12'b001_001_001_001);
 +    end
 +    $display("event queue held at most %0d entries", queue_most);
++
++    // Carrier 2 fills its beam queue to eight places while the record port is held off. Carrier 0's
++    // overrun comes first and holds the engine in its record, so none of carrier 2's beams leaves
++    // before the port is released.
++    record_ready = 1'b0;
++    overrun[0] = 1'b1;
++    tick();
++    send(0, 8'hA0);
++    tick(4);
++    for (int round = 0; round < 2; round++) begin
++      for (int place = 0; place < 4; place++) begin
++        if ((place + round) % 2 == 0) begin
++          overrun[2] = 1'b1;
++          tick();
++        end else begin
++          start(2, place / 2);
++          tick();
++          cancel(2, place / 2);
++          tick();
++        end
++      end
++      for (int place = 0; place < 4; place++) begin
++        send(2, 8'hA1 + 4 * round + place);
++        tick();
++      end
++    end
++    tick(4);
++    if (beam_places(2) != 8) begin
++      $display("ERROR eight beams: carrier 2 holds %0d beams, expected 8", beam_places(2));
++      errors++;
++    end
++    record_ready = 1'b1;
++    begin
++      logic [63:0] wanted [$];
++      wanted.push_back(record(2, 0, 8'hA0));
++      for (int round = 0; round < 2; round++)
++        for (int place = 0; place < 4; place++)
++          wanted.push_back(record((place + round) % 2 == 0 ? 2 : 1, 2, 8'hA1 + 4 * round + place));
++      expect_records("eight beams", wanted, 12'b000_100_000_000);
++    end
++
++    // The event queue fills to its 32 entries while the record port is held off: eight cancelled
++    // dwells on each carrier take their entries one a cycle, carrier by carrier. Carrier 3's search
++    // ends first, and the engine holds its record, so that the queue keeps all 32. The second round
++    // takes the carriers in reverse, so that no entry equals the one 16 places before it.
++    record_ready = 1'b0;
++    send(3, 8'hB3);
++    start(3, 0);
++    tick();
++    windows(4'b1000, 0);
++    peaks(4'b1000, 0);
++    tick(80);
++    search_end(3, 0);
++    tick(end_delay + 8);
++    for (int round = 0; round < 2; round++) begin
++      for (int place = 0; place < 4; place++) begin
++        for (int carrier = 0; carrier < 4; carrier++)
++          start(carrier, 1);
++        tick();
++        for (int carrier = 0; carrier < 4; carrier++)
++          cancel(carrier, 1);
++        tick();
++      end
++      for (int rank = 0; rank < 4; rank++) begin
++        int carrier;
++        carrier = round == 0 ? rank : 3 - rank;
++        for (int place = 0; place < 4; place++) begin
++          send(carrier, 8'hC0 + 16 * carrier + 4 * round + place);
++          tick();
++        end
++      end
++    end
++    tick(4);
++    if (int'(dut.queue_count) != 32) begin
++      $display("ERROR full event queue: %0d entries, expected 32", int'(dut.queue_count));
++      errors++;
++    end
++    for (int carrier = 0; carrier < 4; carrier++) begin
++      if (beam_places(carrier) != 8) begin
++        $display("ERROR full event queue: carrier %0d holds %0d beams, expected 8", carrier, beam_places(carrier));
++        errors++;
++      end
++    end
++    record_ready = 1'b1;
++    begin
++      logic [63:0] wanted [$];
++      wanted.push_back(record(0, 3, 8'hB3));
++      for (int round = 0; round < 2; round++) begin
++        for (int rank = 0; rank < 4; rank++) begin
++          int carrier;
++          carrier = round == 0 ? rank : 3 - rank;
++          for (int place = 0; place < 4; place++)
++            wanted.push_back(record(1, carrier, 8'hC0 + 16 * carrier + 4 * round + place));
++        end
++      end
++      expect_records("full event queue", wanted, 12'b000_000_000_010);
++    end
 +
 +    if (errors == 0)
 +      $display("LOOP BENCH PASS");

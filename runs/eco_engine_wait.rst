@@ -97,3 +97,23 @@ Not run
 -------
 
 The mutant check and the memory-rules bench were not run, nor anything after simulation.
+
+Deeper queues in the unit bench
+-------------------------------
+
+Two later cases hold the loop's ``record_ready`` low, which the report unit
+never does, to use the storage that no legal traffic reaches. In the first,
+an overrun of carrier 0 holds the engine in its record while carrier 2 raises
+eight kind 1 and kind 2 events (beams 0xA1 to 0xA8); the bench sees eight
+places held, the full-queue assertion stays quiet, and all nine records come
+out in order with their own beams. In the second, a kind 0 record holds the
+engine while each carrier raises eight kind 1 events, one a cycle; the bench
+sees 32 event-queue entries and every beam queue at eight, and all 33 records
+come out in order. The second round of that case takes the carriers in
+reverse, because with one order throughout a copy whose event queue wraps at
+16 entries passed (entry k + 16 matched entry k); with the reverse order such
+a copy fails 16 records. That copy was run by hand and is not in the target.
+``make eco-loop-bench`` runs a copy whose beam queues wrap at four places and
+requires it to fail the eight-beam case, which it does (it also fails the
+burst and full-queue cases). Records are compared on bits [63:52] only, so
+bit 51 of kind 2 records is not checked here.

@@ -35,9 +35,11 @@ eco-bench: $(ECO_SRC)/stamp
 	signoff run signoff/firenzo_sfs_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/firenzo_sfs_eco.bench
 
 # The loop's unit bench on the patched RTL, then on a copy with the event order within a queue entry
-# reversed, on which it must fail its order checks
+# reversed, on which it must fail its order checks, and on a copy whose beam queues wrap at four places,
+# on which the eight-beam case must return wrong beams
 ECO_LOOP := $(ECO_BUILD)/loop_bench
 REVERSED := $(ECO_LOOP)/reversed_rtl
+WRAPPED  := $(ECO_LOOP)/wrapped_rtl
 
 .PHONY: eco-loop-bench
 
@@ -51,6 +53,15 @@ eco-loop-bench: $(ECO_SRC)/stamp
 	@tools/loop_bench.sh $(REVERSED) $(ECO_SRC)/tb/sfs_loop_tb.sv $(ECO_LOOP)/reversed; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "eco-loop-bench: no order failure on the reversed copy (status $$status)"; exit 1; fi; \
 	  echo "eco-loop-bench: the reversed copy fails, as it must"
+	rm -rf $(WRAPPED) && mkdir -p $(WRAPPED) && cp $(ECO_SRC)/rtl/*.v $(WRAPPED)/
+	sed -i 's/cancelled_beam\[cancel_write\] <=/cancelled_beam[cancel_write[1:0]] <=/' $(WRAPPED)/sfs_loop_carrier.v
+	@if cmp -s $(ECO_SRC)/rtl/sfs_loop_carrier.v $(WRAPPED)/sfs_loop_carrier.v; then \
+	  echo "eco-loop-bench: the beam queue write of sfs_loop_carrier.v was not found, so it could not be made to wrap"; exit 1; fi
+	@tools/loop_bench.sh $(WRAPPED) $(ECO_SRC)/tb/sfs_loop_tb.sv $(ECO_LOOP)/wrapped; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco-loop-bench: no failure on the wrapped copy (status $$status)"; exit 1; fi; \
+	  if ! grep -q "^ERROR eight beams: record " $(ECO_LOOP)/wrapped/sfs_loop_tb.log; then \
+	    echo "eco-loop-bench: the wrapped copy fails, but not on the eight-beam case's records"; exit 1; fi; \
+	  echo "eco-loop-bench: the copy whose beam queues wrap at four places fails the eight-beam case, as it must"
 
 # Synthesis of the patched RTL with the released top's script and constraints
 eco-synth: $(ECO_BUILD)/synth/synth.v
