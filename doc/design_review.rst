@@ -415,7 +415,8 @@ Rows marked open are not fixed in the ECO yet.
      - the ECO bench's ``engine_wait`` run, which fails on the first ECO
        (beam-queue assertion and two wrong beams) and passes with the fix; the
        loop unit bench (``make eco-loop-bench``) with four updates, twelve takes
-       and four cancels back to back
+       and four cancels back to back, and with ``record_ready`` held low eight
+       beams of one carrier and a full 32-entry event queue
    * - E2
      - The first patch wrote kind 2 records as ``{kind, carrier, no-entry,
        beam}`` from bit 59 down, one bit off from the specified [59:52] beam
