@@ -139,3 +139,7 @@ their five fault copies, and the loop unit bench with its reversed copy::
 
 The ECO's layout stage stays out of CI, for the reason above; in release run
 1.1 the ECO's sources, synthesis and layout took about 3 minutes on 8 threads.
+
+The same command in a fresh clone of f3925a1, which adds the loop unit
+bench's deeper-queue cases and its second fault copy, passed in 16 minutes
+59 seconds on the idle machine (``ci-bench`` 693 s, ``ci-layout`` 195 s).
