@@ -11,9 +11,26 @@ if {$sdc_mode ni {flow func shift}} {
   error "unknown mode $sdc_mode"
 }
 
-set fast_period    5.555
-set half_period    11.11
-set quarter_period 22.22
+# Clock figures
+# A speed grade passes its clk_fast period in CLK_FAST_PERIOD (the flow's environment, sign-off's mode
+# variables). The divided clocks are then two and four fast periods, and each setup uncertainty is 3%
+# of its period, rounded up to the picosecond. Without it the figures are the 180 MHz release's. The
+# ring and scan clocks are the same in every grade.
+if {[info exists ::env(CLK_FAST_PERIOD)]} {
+  set fast_period    $::env(CLK_FAST_PERIOD)
+  set half_period    [expr {2 * $fast_period}]
+  set quarter_period [expr {4 * $fast_period}]
+  set fast_setup     [expr {ceil(30.0 * $fast_period - 1e-6) / 1000.0}]
+  set half_setup     [expr {ceil(30.0 * $half_period - 1e-6) / 1000.0}]
+  set quarter_setup  [expr {ceil(30.0 * $quarter_period - 1e-6) / 1000.0}]
+} else {
+  set fast_period    5.555
+  set half_period    11.11
+  set quarter_period 22.22
+  set fast_setup     0.167
+  set half_setup     0.334
+  set quarter_setup  0.667
+}
 set ring_period    40.0
 set scan_period    40.0
 
@@ -47,9 +64,9 @@ if {$sdc_mode ne "shift"} {
   create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
   # Setup uncertainty is 3% of each period, rounded up to the picosecond
-  set_clock_uncertainty -setup 0.167 [get_clocks clk_fast]
-  set_clock_uncertainty -setup 0.334 [get_clocks clk_half]
-  set_clock_uncertainty -setup 0.667 [get_clocks {clk_quarter clk_quarter_out}]
+  set_clock_uncertainty -setup $fast_setup [get_clocks clk_fast]
+  set_clock_uncertainty -setup $half_setup [get_clocks clk_half]
+  set_clock_uncertainty -setup $quarter_setup [get_clocks {clk_quarter clk_quarter_out}]
   set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
   set_clock_uncertainty -hold 0.05 [get_clocks {clk_fast clk_half clk_quarter clk_quarter_out clk_ring}]
 

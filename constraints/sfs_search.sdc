@@ -1,11 +1,28 @@
 # sfs_search timing constraints, flow and functional mode
 
+# Clock figures
+# A speed grade passes its clk_fast period in CLK_FAST_PERIOD (the flow's environment, sign-off's mode
+# variables). The divided clocks are then two and four fast periods, and each setup uncertainty is 3%
+# of its period, rounded up to the picosecond. Without it the figures are the 180 MHz release's.
+if {[info exists ::env(CLK_FAST_PERIOD)]} {
+  set fast_period    $::env(CLK_FAST_PERIOD)
+  set half_period    [expr {2 * $fast_period}]
+  set quarter_period [expr {4 * $fast_period}]
+  set fast_setup     [expr {ceil(30.0 * $fast_period - 1e-6) / 1000.0}]
+  set half_setup     [expr {ceil(30.0 * $half_period - 1e-6) / 1000.0}]
+  set quarter_setup  [expr {ceil(30.0 * $quarter_period - 1e-6) / 1000.0}]
+} else {
+  set fast_period    5.555
+  set half_period    11.11
+  set quarter_period 22.22
+  set fast_setup     0.167
+  set half_setup     0.334
+  set quarter_setup  0.667
+}
+
 # Clocks
 # The divided clocks are pulses from clock gates on the clk_fast trunk at the top. Their rising edges
 # coincide with clk_fast edges and they are high for half a fast period.
-set fast_period    5.555
-set half_period    11.11
-set quarter_period 22.22
 set pulse_width    [expr {$fast_period / 2}]
 
 create_clock -name clk_fast    -period $fast_period    -waveform [list 0 $pulse_width] [get_ports clk_fast]
@@ -13,9 +30,6 @@ create_clock -name clk_half    -period $half_period    -waveform [list 0 $pulse_
 create_clock -name clk_quarter -period $quarter_period -waveform [list 0 $pulse_width] [get_ports clk_quarter]
 
 # Setup uncertainty is 3% of each period, rounded up to the picosecond
-set fast_setup    0.167
-set half_setup    0.334
-set quarter_setup 0.667
 set_clock_uncertainty -setup $fast_setup    [get_clocks clk_fast]
 set_clock_uncertainty -setup $half_setup    [get_clocks clk_half]
 set_clock_uncertainty -setup $quarter_setup [get_clocks clk_quarter]
@@ -68,7 +82,8 @@ set_input_delay {*}[at_mean_arrival clk_fast] -min [expr {-$sample_hold}] $sampl
 
 # Quarter-rate interface
 # Registered at both ends. The top keeps 15 ns of the period for its register and the repeated wire
-# across the band, so the partition has 22.22 - 0.667 - 15 = 6.55 ns from its register to the pin.
+# across the band, so the partition has 22.22 - 0.667 - 15 = 6.55 ns from its register to the pin
+# (20.0 - 0.6 - 15 = 4.4 ns at 200 MHz).
 set quarter_inputs [get_ports {window_valid window_bank window_freq[*] window_step[*] ref_chips[*]}]
 set quarter_outputs [get_ports {dwell_start dwell_cancel dwell_bank window_ready ref_pass[*] peak_* sffi_* status[*]}]
 set_input_delay  {*}[at_mean_arrival clk_quarter] -max 15.0 $quarter_inputs

@@ -41,7 +41,13 @@ set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 [all_outputs]
 # Reset
 # As in functional mode, the delay of 0 only anchors rst_n to the clock.
 set_input_delay {*}[at_mean_arrival clk_scan] 0.0 [get_ports rst_n]
-# rst_n stays asynchronous in shift mode, with the bound of functional mode.
-set_max_delay 5.555 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n stays asynchronous in shift mode, with the bound of functional mode: one clk_fast period, which
+# a speed grade passes in CLK_FAST_PERIOD.
+if {[info exists ::env(CLK_FAST_PERIOD)]} {
+  set reset_bound $::env(CLK_FAST_PERIOD)
+} else {
+  set reset_bound 5.555
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizers make the release safe, so rst_n has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
