@@ -14,7 +14,7 @@ export PLATFORM_DIR
 # so make sees a new date only then. The tool versions are part of every key.
 define content_key
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$(1))); echo '$(TOOL_VERSIONS)'; } > $@.new
+	@{ sha256sum $(sort $(filter-out FORCE,$(1))); echo '$(TOOL_VERSIONS)$(if $(CLK_FAST_PERIOD), clk_fast $(CLK_FAST_PERIOD))'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -31,13 +31,20 @@ $(PLATFORM_STAMP): $(BUILD)/platform/copy.key
 	touch $@
 
 # Search partition
+# A speed grade (flow/grade.mk) builds the same stages in its own folder, with its clock period in
+# CLK_FAST_PERIOD, its settings file in SEARCH_GRADE, the func mode's constraints for synthesis and the
+# layout stages, and a hold repair in shift after the tree.
 SEARCH         := $(BUILD)/sfs_search
 SEARCH_RTL     ?= rtl/sfs_pkg.sv $(filter-out rtl/sfs_pkg.sv,$(wildcard rtl/*.v))
 SEARCH_SDC     := constraints/sfs_search.sdc
+SEARCH_FLOW_SDC    ?= $(SEARCH_SDC)
+SEARCH_SHIFT_SDC   := constraints/sfs_search_shift.sdc
+SEARCH_GRADE       ?=
+SEARCH_GROUTE_FROM ?= 6_cts
 SEARCH_MACROS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SEARCH_FLOW    := flow/sfs_search
-SEARCH_COMMON  := $(SEARCH_FLOW)/config.tcl flow/common/load.tcl flow/common/save.tcl $(SEARCH_SDC) tools/layout_hooks.tcl \
-                  $(PLATFORM_STAMP)
+SEARCH_COMMON  := $(SEARCH_FLOW)/config.tcl flow/common/load.tcl flow/common/save.tcl $(SEARCH_SDC) $(SEARCH_FLOW_SDC) \
+                  tools/layout_hooks.tcl $(SEARCH_GRADE) $(PLATFORM_STAMP)
 
 search-synth: $(SEARCH)/synth.v
 search-floorplan: $(SEARCH)/1_floorplan.odb
@@ -46,13 +53,13 @@ search-pdn: $(SEARCH)/3_pdn.odb
 search-gplace: $(SEARCH)/4_gplace.odb
 search-place: $(SEARCH)/5_place.odb
 
-$(SEARCH)/synth.key: $(SEARCH_RTL) $(SEARCH_SDC) tools/synth.tcl tools/synchronizers.tcl $(PLATFORM_STAMP) FORCE
+$(SEARCH)/synth.key: $(SEARCH_RTL) $(SEARCH_SDC) $(SEARCH_FLOW_SDC) tools/synth.tcl tools/synchronizers.tcl $(PLATFORM_STAMP) FORCE
 	$(call content_key,$^)
 
 $(SEARCH)/synth.v: $(SEARCH)/synth.key
-	$(call synthesize,sfs_search,$(SEARCH_RTL),$(SEARCH_SDC),$(SEARCH),$(SEARCH_MACROS))
+	$(call synthesize,sfs_search,$(SEARCH_RTL),$(SEARCH_FLOW_SDC),$(SEARCH),$(SEARCH_MACROS))
 
-SEARCH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=$(SEARCH_SDC)
+SEARCH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=$(SEARCH_FLOW_SDC) $(if $(SEARCH_GRADE),FLOW_GRADE=$(SEARCH_GRADE))
 
 $(SEARCH)/1_floorplan.key: $(SEARCH)/synth.v $(SEARCH_COMMON) $(SEARCH_FLOW)/floorplan.tcl flow/common/tracks.tcl FORCE
 	$(call content_key,$^)
@@ -99,12 +106,21 @@ $(SEARCH)/6_cts.odb: $(SEARCH)/6_cts.key
 	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/5_place.odb \
 	  $(call layout_stage,$(SEARCH_FLOW)/cts.tcl,$(SEARCH)/6_cts.log)
 
-$(SEARCH)/7_groute.key: $(SEARCH)/6_cts.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/global_route.tcl flow/common/clocks.tcl \
+# Hold repair in shift, for a flow that times func with the test ports held
+$(SEARCH)/6_shift.key: $(SEARCH)/6_cts.odb $(SEARCH_COMMON) $(SEARCH_SHIFT_SDC) $(SEARCH_FLOW)/shift_hold.tcl \
+                       flow/common/reports.tcl flow/common/checks.tcl FORCE
+	$(call content_key,$^)
+
+$(SEARCH)/6_shift.odb: $(SEARCH)/6_shift.key
+	$(SEARCH_ENV) SDC=$(SEARCH_SHIFT_SDC) INPUT_DB=$(SEARCH)/6_cts.odb \
+	  $(call layout_stage,$(SEARCH_FLOW)/shift_hold.tcl,$(SEARCH)/6_shift.log)
+
+$(SEARCH)/7_groute.key: $(SEARCH)/$(SEARCH_GROUTE_FROM).odb $(SEARCH_COMMON) $(SEARCH_FLOW)/global_route.tcl flow/common/clocks.tcl \
                         flow/common/reports.tcl flow/common/checks.tcl FORCE
 	$(call content_key,$^)
 
 $(SEARCH)/7_groute.odb: $(SEARCH)/7_groute.key
-	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/6_cts.odb \
+	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/$(SEARCH_GROUTE_FROM).odb \
 	  $(call layout_stage,$(SEARCH_FLOW)/global_route.tcl,$(SEARCH)/7_groute.log)
 
 $(SEARCH)/8_route.key: $(SEARCH)/7_groute.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/route.tcl flow/common/reports.tcl \
@@ -158,8 +174,9 @@ SEARCH_VIEW_DB := $(SEARCH)/final.odb
 $(SEARCH)/views.key: $(SEARCH_VIEW_DB) $(SEARCH_COMMON) $(SEARCH_FLOW)/views.tcl flow/common/clocks.tcl FORCE
 	$(call content_key,$^)
 
+# The views keep the test ports free, timed on clk_fast, so that the top can time its chains through them
 $(SEARCH_VIEWS)/sfs_search_%.lib: $(SEARCH)/views.key
-	$(SEARCH_ENV) INPUT_DB=$(SEARCH_VIEW_DB) VIEW_CORNER=$* VIEW_DIR=$(SEARCH_VIEWS) \
+	$(SEARCH_ENV) SDC=$(SEARCH_SDC) INPUT_DB=$(SEARCH_VIEW_DB) VIEW_CORNER=$* VIEW_DIR=$(SEARCH_VIEWS) \
 	  $(call layout_stage,$(SEARCH_FLOW)/views.tcl,$(SEARCH)/views_$*.log)
 
 # The slow corner's session also writes the abstract
@@ -172,8 +189,10 @@ $(SEARCH)/%.def $(SEARCH)/%.v $(SEARCH)/%.equivalence.v: $(SEARCH)/%.odb ;
 search-equivalence: $(SEARCH)/4_gplace.odb
 	$(call equivalence,sfs_search,$(SEARCH_RTL),$(SEARCH)/4_gplace.equivalence.v,$(SEARCH)/stages,$(SEARCH)/equivalence,$(SEARCH_MACROS))
 
+SEARCH_SIGNOFF ?= sfs_search
+
 search-early: $(SEARCH)/5_place.odb
-	signoff run signoff/sfs_search.toml --early $(SEARCH)/5_place.def --out $(BUILD)/signoff/sfs_search.early
+	signoff run signoff/$(SEARCH_SIGNOFF).toml --early $(SEARCH)/5_place.def --out $(BUILD)/signoff/$(SEARCH_SIGNOFF).early
 
 CHECK_FLOORPLAN = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
@@ -196,6 +215,7 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 # Top level
 include flow/top/top.mk
 include flow/top/eco.mk
+include flow/grade.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef

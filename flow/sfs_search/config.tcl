@@ -64,6 +64,9 @@ set tree_buffer       sg13g2_buf_8
 # Timing repair
 # The memories' input hold needs this margin over the estimate to survive extraction
 set hold_margin 0.1
+# A flow that repairs shift hold in a stage of its own (a speed grade) gives the shift paths less, since
+# they reach no memory and the shift mode's hold uncertainty already holds the 0.1 ns stub margin
+set shift_hold_margin 0.03
 
 # Routing repair and fill
 set antenna_diode  sg13g2_antennanp
@@ -73,3 +76,10 @@ set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Reports
 set corner_names    {slow fast}
 set crossing_clocks {clk_fast clk_half clk_half clk_fast clk_fast clk_quarter clk_quarter clk_fast}
+
+# Speed grade
+# A grade names its settings file in FLOW_GRADE. It follows these settings and changes only what the
+# grade sets differently, so that without it the release is built as it was.
+if {[info exists ::env(FLOW_GRADE)]} {
+  source $::env(FLOW_GRADE)
+}

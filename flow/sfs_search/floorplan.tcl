@@ -26,6 +26,11 @@ set final_area [expr {($cell_area + $flops * $scan_area_per_flop) * (1.0 + $layo
 set core_height [expr {floor(($die_height - 2 * $core_margin_y) / 3.78) * 3.78}]
 set core_width [expr {($macro_area + $final_area / $target_util) / $core_height}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+# A speed grade keeps the release's outline and takes its core width as given
+if {[info exists given_core_width]} {
+  puts [format "outline: the sized core width %.2f um gives way to the given %.2f um" $core_width $given_core_width]
+  set core_width $given_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 puts [format "outline: %d flops, cells %.0f um2, expected final %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
   $flops $cell_area $final_area $macro_area $die_width $die_height]

@@ -26,10 +26,13 @@ proc save_top_stage {name} {
   write_verilog $::env(RESULTS)/$name.v
 }
 
-# Mean latency inside the routed partition, from its final clock report (ns)
-set partition_latency {
-  slow {clk_fast 0.793 clk_half 0.844 clk_quarter 0.597}
-  fast {clk_fast 0.347 clk_half 0.383 clk_quarter 0.258}
+# Mean latency inside the routed partition, from its final clock report (ns). A speed grade's settings
+# give its own partition's.
+if {![info exists partition_latency]} {
+  set partition_latency {
+    slow {clk_fast 0.793 clk_half 0.844 clk_quarter 0.597}
+    fast {clk_fast 0.347 clk_half 0.383 clk_quarter 0.258}
+  }
 }
 
 # Arrival at each partition's clock pins, to which the views add the partition's own latency

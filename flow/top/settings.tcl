@@ -76,3 +76,10 @@ set scan_band 20.0
 set lockup_latch sg13g2_dllrq_1
 set tie_high sg13g2_tiehi
 set scan_buffer sg13g2_buf_2
+
+# Speed grade
+# A grade names its settings file in TOP_GRADE. It follows these settings and changes only what the
+# grade sets differently, so that without it the release is built as it was.
+if {[info exists ::env(TOP_GRADE)]} {
+  source $::env(TOP_GRADE)
+}

@@ -15,11 +15,14 @@ PARTITION_LIBS := $(SEARCH_VIEWS)/sfs_search_slow_1p08V_125C.lib
 
 TOP_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(PLATFORM_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(PARTITION_LIBS)
-TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl tools/layout_hooks.tcl $(PARTITION_LEF) $(PARTITION_LIBS) $(PLATFORM_STAMP)
+# A speed grade (flow/grade.mk) names its settings file in TOP_GRADE, which settings.tcl sources last
+TOP_GRADE      ?=
+TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl tools/layout_hooks.tcl $(PARTITION_LEF) $(PARTITION_LIBS) $(PLATFORM_STAMP) \
+                  $(TOP_GRADE)
 
 TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_LIBS="$(TOP_LIBS)" \
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
-          MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef
+          MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(if $(TOP_GRADE),TOP_GRADE=$(TOP_GRADE))
 
 .PHONY: top-synth top-floorplan top-grid top-place top-budget check-top-floorplan check-top-floorplan-fault top-early top-cts top-shift top-groute top-route top-gds \
         top-final top-clean
@@ -92,8 +95,10 @@ check-top-floorplan-fault: $(TOP_BUILD)/floorplan.odb
 	  || { cat $(TOP_BUILD)/check_floorplan_fault.log; exit 1; }
 	@echo "check_top_floorplan failed the 40.84 um channel, as it must"
 
+TOP_SIGNOFF ?= firenzo_sfs
+
 top-early: $(TOP_BUILD)/placed.odb
-	signoff run signoff/firenzo_sfs.toml --early $(TOP_BUILD)/placed.def --out $(BUILD)/signoff/firenzo_sfs.early
+	signoff run signoff/$(TOP_SIGNOFF).toml --early $(TOP_BUILD)/placed.def --out $(BUILD)/signoff/$(TOP_SIGNOFF).early
 
 # Stages after placement, at the slow and the fast corner
 TOP_FAST_LIBS  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \

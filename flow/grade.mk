@@ -1,0 +1,57 @@
+# 200 MHz speed grade (Specification, Speed grade 200): release 1.1's sources, constraint files and flow
+# scripts with the grade's clock period and settings passed in, in build folders of their own. Each
+# grade-search-STAGE and grade-top-STAGE target runs the released target of that name on the grade.
+
+GRADE_PERIOD      := 5.0
+GRADE_SEARCH      := $(BUILD)/sfs_search_200
+GRADE_TOP         := $(BUILD)/firenzo_sfs_200
+GRADE_SEARCH_VARS := SEARCH=$(GRADE_SEARCH) SEARCH_FLOW_SDC=constraints/sfs_search_func.sdc SEARCH_SIGNOFF=sfs_search_200 \
+                     SEARCH_GRADE=flow/grade_200/sfs_search.tcl SEARCH_GROUTE_FROM=6_shift
+
+grade_make = CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_SEARCH_VARS) $(1)
+
+grade-search-%: FORCE
+	$(call grade_make,search-$*)
+
+# Design files of the grade, generated from the released ones; the top's from the overrun ECO's patched copy
+GRADE_DESIGNS := $(BUILD)/grade_200/designs
+
+.PHONY: grade-designs
+grade-designs: $(GRADE_DESIGNS)/sfs_search_200.json $(GRADE_DESIGNS)/firenzo_sfs_200.json
+
+$(GRADE_DESIGNS)/sfs_search_200.json: designs/sfs_search.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $< --period $(GRADE_PERIOD) --output $@
+
+$(GRADE_DESIGNS)/firenzo_sfs_200.json: $(ECO_SRC)/stamp scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --design $(ECO_SRC)/designs/firenzo_sfs.json --period $(GRADE_PERIOD) --output $@
+
+# The top, from the overrun ECO's patched sources. Its flow times func as sign-off does, with test_mode
+# and scan_en held at 0 (SIGNOFF_MODE=func); the shift stage times shift on clk_scan.
+GRADE_TOP_VARS := $(GRADE_SEARCH_VARS) TOP_BUILD=$(GRADE_TOP) TOP_RTL='$$(ECO_RTL)' \
+                  TOP_GRADE=flow/grade_200/firenzo_sfs.tcl TOP_SIGNOFF=firenzo_sfs_200
+
+grade-top-%: $(ECO_SRC)/stamp FORCE
+	SIGNOFF_MODE=func CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-$*
+
+# Design checks on the grade's layouts: flat timing in both modes at both corners, the clock checks and
+# the crossing arrival report, utilization, then the scan shift through every chain of both levels and
+# the four-state reset check on the grade's RTL (the ECO's patched copy)
+GRADE_WORK := $(BUILD)/grade_200
+
+.PHONY: grade-checks grade-scan-shift grade-reset-x
+
+grade-checks: $(ECO_SRC)/stamp
+	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) CHECKS=$(GRADE_WORK)/checks checks
+
+grade-scan-shift: $(ECO_SRC)/stamp
+	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) SHIFT=$(GRADE_WORK)/scan_shift scan-shift
+
+grade-reset-x: $(ECO_SRC)/stamp
+	@mkdir -p $(GRADE_WORK)/reset_x
+	for seed in 1 2 3 4; do \
+	  tools/reset_x.sh $(GRADE_WORK)/reset_x/seed$$seed $$seed $(ECO_SRC)/rtl $(GRADE_PERIOD) > $(GRADE_WORK)/reset_x/seed$$seed.log 2>&1 \
+	    || { tail -5 $(GRADE_WORK)/reset_x/seed$$seed.log; exit 1; }; \
+	  tail -1 $(GRADE_WORK)/reset_x/seed$$seed.log; \
+	done
