@@ -1,6 +1,6 @@
 # Overrun ECO on the released top (Overrun ECO). The frozen table comes from the ECO stage, which
 # lists the cells it added and removed (make eco-final fails while the committed copy differs).
-include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_eco.frozen.toml"]
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_eco.frozen.toml", "signoff/firenzo_sfs.common.toml"]
 name = "firenzo_sfs-eco"
 design = "build/eco/src/designs/firenzo_sfs.json"
 
@@ -8,9 +8,6 @@ design = "build/eco/src/designs/firenzo_sfs.json"
 # undecided at its time-out. Eight times every time-out is meant to give that analysis and the other checks
 # room at this size; in run mutants-patience the proofs' own CPU limit stayed at 20 s (runs/mutants_third.rst).
 patience = 8
-
-# clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
-related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
 
 # A copy of an ECO layout can be judged with -D layout=FOLDER
 [vars]
@@ -31,115 +28,7 @@ name = "shift"
 sdc = ["constraints/firenzo_sfs.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-[[macro]]
 name = "sfs_search"
 lef = "build/sfs_search/views/sfs_search.lef"
 gds = "build/sfs_search/final.gds"
 lib = { slow = "build/sfs_search/views/sfs_search_slow_1p08V_125C.lib", typical = "build/sfs_search/views/sfs_search_typ_1p20V_25C.lib", fast = "build/sfs_search/views/sfs_search_fast_1p32V_m40C.lib" }
-
-[[inserted]]
-ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan chains stitched in layout"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "clk_scan"
-modes = ["func"]
-input_ns = [0.0, 1.0]
-driver = "sg13g2_buf_4"
-
-[[timing.port]]
-name = "clk_quarter_out"
-modes = ["func"]
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "hop_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "report_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "clk_quarter_out"
-modes = ["shift"]
-output_ns = [0.0, 10.0]
-load_ff = 20
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_search*"]
-modes = ["func"]
-reason = "each partition takes rst_n into reset synchronizers of its own, three stages a domain, whose structure the partition's own run checks"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous and reaches only the reset synchronizers"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_reset_ring.chain"]
-modes = ["func"]
-reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.publish_toggle"]
-reason = "the ring's load toggle, taken into clk_quarter by two stages"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.ring_settings"]
-to = ["u_ring.settings"]
-reason = "ring settings held between loads, copied into clk_quarter when the synchronized toggle changes"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to the next"
-
-[[allow]]
-what = "unread_input"
-names = ["hop_data[8]", "hop_data[9]", "hop_data[10]", "hop_data[11]", "hop_data[12]", "hop_data[13]"]
-reason = "bits 13 to 8 of a hop schedule entry are specified as zero and ignored"
