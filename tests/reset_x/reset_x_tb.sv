@@ -19,7 +19,11 @@ module reset_x_tb;
   wire  [19:0] scan_out;
   int          errors = 0;
 
-  always #2.7775 clk_fast = ~clk_fast;
+  // A speed grade passes its clk_fast period in +period_ns
+  real         half_period = 2.7775;
+  real         period_ns;
+  initial if ($value$plusargs("period_ns=%f", period_ns)) half_period = period_ns / 2.0;
+  always #(half_period) clk_fast = ~clk_fast;
   always #20.0 clk_ring = ~clk_ring;
 
   firenzo_sfs dut (
@@ -100,7 +104,8 @@ module reset_x_tb;
     end
 
     if (errors == 0)
-      $display("reset_x: no control output unknown over 2,000 cycles after reset, beam table clear included");
+      $display("reset_x: no control output unknown over 2,000 cycles after reset, beam table clear included, clk_fast period %.3f ns",
+               2.0 * half_period);
     else
       $error("reset_x: %0d cycles with an unknown control output", errors);
     $finish;
