@@ -35,11 +35,13 @@ eco-bench: $(ECO_SRC)/stamp
 	signoff run signoff/firenzo_sfs_eco.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/firenzo_sfs_eco.bench
 
 # The loop's unit bench on the patched RTL, then on a copy with the event order within a queue entry
-# reversed, on which it must fail its order checks, and on a copy whose beam queues wrap at four places,
-# on which the eight-beam case must return wrong beams
+# reversed, on which it must fail its order checks, on a copy whose beam queues wrap at four places,
+# on which the eight-beam case must return wrong beams, and on a copy whose event queue is written as if
+# it wrapped at 16 entries, on which the 32-entry case must return wrong records
 ECO_LOOP := $(ECO_BUILD)/loop_bench
 REVERSED := $(ECO_LOOP)/reversed_rtl
 WRAPPED  := $(ECO_LOOP)/wrapped_rtl
+SHALLOW  := $(ECO_LOOP)/shallow_rtl
 
 .PHONY: eco-loop-bench
 
@@ -62,6 +64,15 @@ eco-loop-bench: $(ECO_SRC)/stamp
 	  if ! grep -q "^ERROR eight beams: record " $(ECO_LOOP)/wrapped/sfs_loop_tb.log; then \
 	    echo "eco-loop-bench: the wrapped copy fails, but not on the eight-beam case's records"; exit 1; fi; \
 	  echo "eco-loop-bench: the copy whose beam queues wrap at four places fails the eight-beam case, as it must"
+	rm -rf $(SHALLOW) && mkdir -p $(SHALLOW) && cp $(ECO_SRC)/rtl/*.v $(SHALLOW)/
+	sed -i 's/queue\[queue_tail\] <= arriving;/queue[queue_tail[3:0]] <= arriving;/' $(SHALLOW)/sfs_loop.v
+	@if cmp -s $(ECO_SRC)/rtl/sfs_loop.v $(SHALLOW)/sfs_loop.v; then \
+	  echo "eco-loop-bench: the event queue write of sfs_loop.v was not found, so it could not be made to wrap"; exit 1; fi
+	@tools/loop_bench.sh $(SHALLOW) $(ECO_SRC)/tb/sfs_loop_tb.sv $(ECO_LOOP)/shallow; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco-loop-bench: no failure on the shallow copy (status $$status)"; exit 1; fi; \
+	  if ! grep -q "^ERROR full event queue: " $(ECO_LOOP)/shallow/sfs_loop_tb.log; then \
+	    echo "eco-loop-bench: the shallow copy fails, but not on the 32-entry case"; exit 1; fi; \
+	  echo "eco-loop-bench: the copy whose event queue wraps at 16 entries fails the 32-entry case, as it must"
 
 # Synthesis of the patched RTL with the released top's script and constraints
 eco-synth: $(ECO_BUILD)/synth/synth.v
