@@ -6,3 +6,11 @@ set partition_latency {
   slow {clk_fast 0.798 clk_half 0.897 clk_quarter 0.578}
   fast {clk_fast 0.356 clk_half 0.396 clk_quarter 0.246}
 }
+
+# Shift hold
+# Shift mode times the scan and port paths against the mean clk_scan arrival. The flow takes that mean
+# over the top's registers, while sign-off and the flat check take it over the partitions' flops too,
+# which arrive earlier. With the release's 0.05 ns margin an input into a late hop register missed hold
+# by 23 ps in flat timing at the fast corner, and with 0.12 ns it held by 7 ps, so the flow sees these
+# paths about 0.11 ns kinder than flat timing does. The margin leaves about 0.09 ns in flat timing.
+set shift_hold_margin 0.2

@@ -98,7 +98,7 @@ foreach corner {slow fast} {
 # The flow's own repairs time the functional clocks. What shift alone still misses is repaired here,
 # and the later stages keep the buffers.
 report_stage shift_balance
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement
