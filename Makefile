@@ -356,10 +356,10 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches and the ECO's patched bench run side by side, then the rules inside the design
-# and the ECO's loop unit bench
+# The released benches, the ECO's patched bench and the 200 MHz grade's checks run side by side, then
+# the rules inside the design and the ECO's loop unit bench
 ci-bench:
-	$(MAKE) --no-print-directory -j 3 search-bench top-bench eco-bench
+	$(MAKE) --no-print-directory -j 4 search-bench top-bench eco-bench ci-grade
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory eco-loop-bench
 

@@ -55,3 +55,15 @@ grade-reset-x: $(ECO_SRC)/stamp
 	    || { tail -5 $(GRADE_WORK)/reset_x/seed$$seed.log; exit 1; }; \
 	  tail -1 $(GRADE_WORK)/reset_x/seed$$seed.log; \
 	done
+
+# Landing checks of the grade: lock, design and bench at 5.0 ns on both levels, the partition's flow
+# through placement with its early sign-off, then its routed views and the top's placement with the
+# top's early sign-off
+.PHONY: ci-grade
+
+ci-grade: $(ECO_SRC)/stamp grade-designs
+	signoff run signoff/sfs_search_200.toml --only lock,design,bench --out $(BUILD)/signoff/sfs_search_200.bench
+	signoff run signoff/firenzo_sfs_200.toml --only lock,design,bench --out $(BUILD)/signoff/firenzo_sfs_200.bench
+	$(MAKE) --no-print-directory grade-search-early
+	$(MAKE) --no-print-directory grade-search-views
+	$(MAKE) --no-print-directory grade-top-early
