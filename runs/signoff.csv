@@ -43,3 +43,17 @@ sfs_search,setup_slack_ns,0.662707
 sfs_search,synth_cells,16462
 sfs_search,timed_endpoints,13073
 sfs_search,wire_length_um,1.26213e+06
+sfs_search_200,bench_search_cycles,33333
+sfs_search_200,cell_area_um2,362711
+sfs_search_200,core_area_um2,1.16158e+06
+sfs_search_200,die_area_um2,1.17976e+06
+sfs_search_200,excepted_endpoints,12
+sfs_search_200,exceptions,8
+sfs_search_200,hold_slack_ns,0.016614
+sfs_search_200,max_delays_ns,5
+sfs_search_200,period_ns,5
+sfs_search_200,power_mw,66.2914
+sfs_search_200,setup_slack_ns,0.305204
+sfs_search_200,synth_cells,16470
+sfs_search_200,timed_endpoints,13073
+sfs_search_200,wire_length_um,1.21953e+06
