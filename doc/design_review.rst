@@ -537,3 +537,81 @@ Rows marked open are not fixed in the ECO yet.
      - low
      - Updated with the ECO's round 12.
      - review of the documents
+
+Cases found in the review of the 200 MHz grade
+----------------------------------------------
+
+These are the findings on the plan of the 200 MHz grade. The fixes are in
+Design plan, Speed grade 200, and the runs that cover them are recorded in
+``runs/grade_200.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - ``scan_en`` into the partitions fails the flow's func timing. At 5.0 ns
+       the top's worst flow path, from the ``scan_en`` port into
+       ``u_search3``, arrives at 3.998 ns against 3.868 ns required
+       (-0.130 ns), because the partition budgets ``scan_en`` 1.0 ns after its
+       mean clock while the top delivers it 1.56 ns after, and neither level
+       shortens it. Sign-off holds ``scan_en`` at 0 in func, so only the flow
+       sees the path.
+     - medium
+     - In func the flow and synthesis hold ``test_mode`` and ``scan_en`` at 0,
+       as sign-off does, and the scan ports are timed in shift on clk_scan,
+       with a hold repair stage in shift at both levels.
+     - grade placed and final timing reports in func (no ``scan_en``
+       endpoint), shift-mode timing of ``scan_en`` and ``scan_in`` at both
+       levels, scan shift simulation on the grade's layouts
+       (``runs/grade_200.rst``)
+   * - G2
+     - The same outline leaves 533 um2 of growth. The core less the memories
+       is 700,839 um2, so 52% is 364,436 um2 against release 1.1's
+       363,903 um2, and about 60 repair buffers fail the utilization check.
+       The floorplan script sizes the width from synthesis, so 97 um2 more
+       steps it by one site and takes both dies past their goals. Letting the
+       utilization follow the outline dropped a checked target.
+     - medium
+     - The grade takes release 1.1's core width as given, keeps 51.5% to 52%
+       and both die-area goals, and pays for upsizing by area recovery. A
+       build over the window is a miss.
+     - utilization check and floorplan check on the grade's final layouts,
+       sign-off's ``die_area_um2`` goals (``runs/grade_200.rst``, release run
+       1.2)
+   * - G3
+     - The sample budget counted the clock insertion twice. Port budgets count
+       from the mean clock arrival, so at the slow corner the top has 2.04 ns
+       from the port to the packer's D and the partition 1.54 ns from its
+       north pin, not 2.35 ns plus the insertion. A path with 0.6 ns of
+       fast-corner hold padding (about 1.3 ns at the slow corner) and 0.7 ns
+       of buffer and wire misses by 0.46 ns.
+     - low
+     - Budget of 2.35 ns from the mean arrival, 1.54 ns of it for the
+       partition, and at most about 0.4 ns of fast-corner padding.
+     - sign-off's port budgets on ``sample*`` at both corners, flat timing of
+       the sample paths (``runs/grade_200.rst``)
+   * - G4
+     - The clk_fast to clk_quarter crossing had no budget. It is the tightest,
+       5.0 - 0.600 - 0.5 - 0.3 = 3.6 ns (the partition's own inter-clock
+       uncertainty there is 0.700 ns), and a 3.8 ns path passed the 3.9 ns of
+       clk_fast to clk_half. C10 is the same case at 180 MHz.
+     - low
+     - A budget for every pair of clocks.
+     - flat timing of every crossing in the design checks, the crossing
+       arrival report on the grade's layouts (``runs/grade_200.rst``)
+   * - G5
+     - The memory output budget was 0.7 ns too generous. It took 6.6 ns of
+       clock-to-output at the smallest slew without the 5% derate. At the
+       table's largest, 6.86 ns derated to 7.20 ns, a 10 ns clk_half period
+       leaves about 2.16 ns, not 2.9 ns.
+     - low
+     - Budget of 2.16 ns, with every memory output registered, no logic in
+       front and a short wire.
+     - sign-off's func slack at the slow corner on every memory output path of
+       the grade (``runs/grade_200.rst``)

@@ -700,3 +700,192 @@ top or of a partition is unknown in the 2,000 clk_fast cycles after release.
 Note that it cannot tell an unknown divider: a 0-to-X step of a gated clock
 counts as a rising edge in simulation, so registers still clock and the
 outputs settle. The divider is therefore drawn in two states.
+
+Speed grade 200
+---------------
+
+The 200 MHz grade is Firenzo-SFS for a channelizer that runs at 200 MHz. It
+has release 1.1's function (the frozen RTL with the overrun ECO's patches at
+the top, the partition's RTL unpatched), implemented afresh from synthesis as
+a drop-in for the same slot. The two levels are
+``sfs_search_200`` (module ``sfs_search``, instances ``u_search0`` to
+``u_search3``) and ``firenzo_sfs_200`` (module ``firenzo_sfs``). Clocks,
+modes, ports, instances, memories and units keep release 1.1's names. Release
+1.1 itself stays buildable and unchanged.
+
+Clock figures
+~~~~~~~~~~~~~
+
+============================== ========= ==================
+clock                          period    setup uncertainty
+============================== ========= ==================
+clk_fast                       5.000 ns  0.150 ns
+clk_half                       10.0 ns   0.300 ns
+clk_quarter, clk_quarter_out   20.0 ns   0.600 ns
+clk_ring, clk_scan             40 ns     1.2 ns
+============================== ========= ==================
+
+The divided clocks stay two and four fast periods, and each setup uncertainty
+is 3% of the period rounded up to the picosecond. clk_ring and clk_scan are
+unchanged, and the hold uncertainty stays 50 ps for every clock.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Figures in nanoseconds stay as released, because neither the neighbours'
+launch and wire delays nor the chip's clock plan scale with the sample clock.
+These are the sample input delay of 2.5 ns, the hop and report budgets of
+11 ns each way, the ring's 16 ns each way, a skew of at most 0.6 ns within a
+domain and 0.5 ns between clk_fast and a divided clock at every crossing
+register, and an insertion delay of at most 5.0 ns from the clk_fast port,
+which is now one fast period. The static IR drop shares of 2.0% and 1.0% and
+the layers of Sign-off are kept too.
+
+Figures in cycles stay as released, because the RTL does not change. A search
+ends within 34,000 clk_fast cycles (now 170 us, ``FIGURE search_cycles``), a
+segment sum enters the accumulator within one fast period, and a peak reaches
+the top within 12 clk_half cycles of its hypothesis's last sample.
+
+The floorplan is release 1.1's: the outlines, the macro places and
+orientations and the pin sides of Floorplan, with die areas within
+1,180,000 um2 and 6,470,000 um2 and channels of at most 40 um. The routed
+partition must still fill 51.5% to 52% of its core less the memories. The
+partition's floorplan script sizes the core width from the synthesized area,
+but the grade takes release 1.1's width as given, 1,396.80 um of core in a die
+1,404.48 um wide. Sized afresh, 97 um2 more synthesized area would step the
+width by one site and take both dies past their goals. The fixed outline
+leaves this much room for growth:
+
+============================================== ==============
+item                                           area
+============================================== ==============
+core, 1,396.80 x 831.6 um                      1,161,579 um2
+core less the four memories (460,740 um2)      700,839 um2
+52% of that, the top of the window             364,436 um2
+release 1.1's final cells (release run 1.1)    363,903 um2
+room per partition                             533 um2
+============================================== ==============
+
+The grade's upsizing and buffering must therefore be paid for by area recovery
+in synthesis and repair. A partition over the window is a miss.
+
+Budgets at 200 MHz
+~~~~~~~~~~~~~~~~~~
+
+The budgets are taken at the slow corner with the 5% OCV derate, by the
+method of Crossing budgets and Memory timing.
+
+========================================== ============================== ========================
+path                                       arithmetic (ns)                budget
+========================================== ============================== ========================
+clk_fast register to register              5.0 - 0.150 - 0.334            4.52 ns, clock pin to D
+memory output to its register              10.0 - 0.300 - 7.20 - 0.334    2.16 ns
+samples at the top                         5.0 - 0.150 - 2.5              2.35 ns
+samples in the partition                   5.0 - 0.150 - 3.0 - 0.31       1.54 ns, north pin to D
+hop and report ports                       20.0 - 11.0 - 0.600            8.4 ns
+partition's quarter-rate interface         20.0 - 0.600 - 15.0            4.4 ns, register to pin
+========================================== ============================== ========================
+
+A clk_fast path loses the setup uncertainty and the capturing flop's setup.
+Release 1.1's worst clk_fast path is the correlator adder from ``stage3_i``
+into ``odd_i``, 21 gates and 4.30 ns from clock pin to D with a setup of
+0.334 ns (the partition's final timing report, release run 1.1), so it keeps
+about 0.2 ns at 5.0 ns in the flow and less in sign-off. We allow about
+0.1 ns for that difference, so any clk_fast path with more than about 4.4 ns
+of logic and wire must shrink.
+
+A memory output has one clk_half period less its uncertainty, the
+clock-to-output and the register's setup. We take the two-port macro's
+6.86 ns at the table's largest slew and load (Memory timing) with the 5%
+derate, 6.86 x 1.05 = 7.20 ns. The remaining 2.16 ns must cover the wire and
+the skew, so every memory output stays registered on the memory's clock with
+no logic in front and a short wire.
+
+The sample budgets count from the mean clock arrival at the port registers,
+so the insertion delay is already inside them and must not be added again.
+The top has 2.35 ns from the mean arrival, or 2.04 ns from the port to the
+packer's D after the flop's setup of about 0.31 ns. The partition's
+constraints give 0.25 ns of that to the edge wire and the top's port buffer
+and 0.25 ns to the gap between the two levels' mean arrivals, so they set an
+input delay of 3.0 ns. The 1.54 ns left from the north pin to the packer's D
+must hold the pin buffer, the wire and the hold padding. A delay cell is
+about 2.2 times slower at the slow corner, so about 0.4 ns of padding at the
+fast corner (about 0.9 ns at the slow corner) is the most the path can carry.
+
+The processor keeps 11.0 ns of every clk_quarter_out period at the hop and
+report ports, which leaves the block 8.4 ns inside, against
+22.22 - 11.0 - 0.667 = 10.55 ns at 180 MHz. The top keeps 15 ns of the
+partition interface's period for its register and the repeated wire across
+the band, so the partition has 4.4 ns from its register to the pin, against
+6.55 ns.
+
+The crossings follow Crossing budgets. Every crossing from or into clk_fast
+has one fast period, and a crossing between the divided clocks has one
+clk_half period, from which we take the capturing clock's uncertainty, the
+skew and 0.3 ns of non-common OCV.
+
+======================== ========= ======================= ======= ======= ===========
+crossing                 period    capturing uncertainty   skew    OCV     budget
+======================== ========= ======================= ======= ======= ===========
+clk_fast to clk_half     5.0 ns    0.300 ns                0.5 ns  0.3 ns  3.900 ns
+clk_fast to clk_quarter  5.0 ns    0.600 ns                0.5 ns  0.3 ns  3.600 ns
+clk_half to clk_fast     5.0 ns    0.150 ns                0.5 ns  0.3 ns  4.050 ns
+clk_quarter to clk_fast  5.0 ns    0.150 ns                0.5 ns  0.3 ns  4.050 ns
+clk_half to clk_quarter  10.0 ns   0.600 ns                0.6 ns  0.3 ns  8.500 ns
+clk_quarter to clk_half  10.0 ns   0.300 ns                0.6 ns  0.3 ns  8.800 ns
+======================== ========= ======================= ======= ======= ===========
+
+clk_fast to clk_quarter is again the tightest. The partition's constraints add
+the 0.1 ns stub margin to every crossing, so they time this one with
+0.600 + 0.1 = 0.700 ns of inter-clock uncertainty. Between the divided clocks
+the binding edges are one clk_half period apart. A clk_half edge that falls
+between two clk_quarter edges is captured on the next clk_quarter edge, and a
+clk_quarter edge, which is also a clk_half edge, is captured on the next
+clk_half edge.
+
+Hold at the fast corner on every crossing needs, beyond the capturing pin's
+own hold, the 50 ps of hold uncertainty, the skew and the non-common OCV, as
+released, since none of them scales with the period.
+
+Dynamic power scales with the clock rate and rises by about 11%
+(5.555 / 5.0 = 1.11), to about 67 mW a partition from release run 1.1's
+60.2 mW. The partition's static drop rises in step, from 0.084% (release run
+1.0) to about 0.09%, against its 2.0%.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade is built from the same sources, constraint files and flow scripts
+as release 1.1, in build folders of its own. The constraints take the fast
+period from ``CLK_FAST_PERIOD``, which the flow passes in its environment and
+sign-off in its mode variables, and derive the divided periods and the
+uncertainties from it. Without it they give the 180 MHz figures. A settings
+file per level, read after the level's own settings, holds what the grade
+sets differently. ``flow/grade_200/sfs_search.tcl`` gives the core width, and
+``flow/grade_200/firenzo_sfs.tcl`` gives the clock latency inside the grade's
+routed partition, which the top's views add at the partition's clock pins.
+
+In func the flow and synthesis hold ``test_mode`` and ``scan_en`` at 0, as
+sign-off does, and the scan ports are timed in shift on clk_scan. The release
+flow timed ``scan_en`` into the partitions on clk_fast, and at 5.0 ns that
+path fails by 0.13 ns although it never carries data, because the partition
+budgets its arrival 1.0 ns after its mean clock and the top delivers it
+1.56 ns after (Design review, G1). With the shift paths no longer timed in
+func, the partition gets a hold repair stage in shift after the clock tree.
+Its margin is 0.03 ns, because the shift constraints already hold the 0.1 ns
+stub margin in their 0.15 ns hold uncertainty. The top's shift stage repairs
+shift hold with 0.2 ns of margin in the grade (0.05 ns as released). Shift
+mode times the ports against the mean clk_scan arrival, which the flow takes
+over the top's registers alone, while sign-off and the flat check also count
+the partitions' flops, which arrive earlier. The flow therefore saw the hop
+inputs into ``u_hop`` about 0.11 ns kinder than flat timing does.
+
+Synthesis with the func constraints also recovers area. Held at 0, test_mode
+no longer makes a critical path into the reset synchronizers, and the
+partition synthesized at 5.0 ns came out 1,035 um2 smaller than release 1.1's
+at 5.555 ns (``runs/grade_200.rst``).
+
+No RTL change is planned. The grade is closed by placement, sizing, buffering
+and the clock tree. A path whose logic alone cannot meet 5.0 ns would get a
+patch for the grade alone, applied after the overrun ECO's patches and keeping
+the fixed latencies, with a row in Design review.
