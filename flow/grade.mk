@@ -67,3 +67,13 @@ ci-grade: $(ECO_SRC)/stamp grade-designs
 	$(MAKE) --no-print-directory grade-search-early
 	$(MAKE) --no-print-directory grade-search-views
 	$(MAKE) --no-print-directory grade-top-early
+
+# Hand-off views of the grade in a folder of their own
+GRADE_HANDOFF := $(BUILD)/handoff_200
+
+.PHONY: grade-handoff
+
+grade-handoff: $(ECO_SRC)/stamp
+	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) HANDOFF=$(GRADE_HANDOFF) \
+	  HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHECKS=$(GRADE_WORK)/checks HANDOFF_CHECK_VARS=CHECKS=$(GRADE_WORK)/checks \
+	  search-final search-views top-final handoff-files

@@ -44,9 +44,18 @@ $(HANDOFF)/firenzo_sfs/firenzo_sfs_%.sdc: $(HANDOFF_TOP)/final.odb $(TOP_SDC) $(
 	  $(call layout_stage,$(TOP_DIR)/mode_sdc.tcl,$(HANDOFF_TOP)/mode_sdc_$*.log)
 
 # Everything an integrator takes, with a list of checksums: the partition as released, the top as
-# the overrun ECO's database with its own SPEF and crossing arrival report
-handoff: search-final search-views eco-final eco-views handoff-sdc $(SEARCH_SPEF) $(HANDOFF_TOP)/spef/firenzo_sfs.spef
-	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) $(HANDOFF_CHECKS)/clock_checks_func_slow.rpt \
+# the overrun ECO's database with its own SPEF and crossing arrival report. A speed grade runs
+# handoff-files with its own folders (flow/grade.mk).
+HANDOFF_CHECK_VARS ?= $(ECO_CHECK_VARS)
+
+.PHONY: handoff-files
+
+handoff: search-final search-views eco-final eco-views
+	$(MAKE) --no-print-directory handoff-files
+
+handoff-files: handoff-sdc $(SEARCH_SPEF) $(HANDOFF_TOP)/spef/firenzo_sfs.spef $(call top_libs,$(HANDOFF_TOP)) \
+               $(HANDOFF_TOP)/views/firenzo_sfs.lef
+	$(MAKE) --no-print-directory $(HANDOFF_CHECK_VARS) $(HANDOFF_CHECKS)/clock_checks_func_slow.rpt \
 	  $(HANDOFF_CHECKS)/clock_checks_func_fast.rpt
 	@mkdir -p $(HANDOFF)/sfs_search $(HANDOFF)/firenzo_sfs
 	cp $(SEARCH)/final.gds $(HANDOFF)/sfs_search/sfs_search.gds
