@@ -8,9 +8,9 @@ set partition_latency {
 }
 
 # Shift hold
-# Shift mode times the scan and port paths against the mean clk_scan arrival. The flow takes that mean
-# over the top's registers, while sign-off and the flat check take it over the partitions' flops too,
-# which arrive earlier. With the release's 0.05 ns margin an input into a late hop register missed hold
-# by 23 ps in flat timing at the fast corner, and with 0.12 ns it held by 7 ps, so the flow sees these
-# paths about 0.11 ns kinder than flat timing does. The margin leaves about 0.09 ns in flat timing.
-set shift_hold_margin 0.2
+# Shift mode times the inputs against the mean clk_scan arrival. The flow takes that mean over the top's
+# registers, while sign-off and the flat check take it over the partitions' flops too, which arrive
+# earlier. With no lead, hop_data into a late u_hop.slot register missed hold by 23 ps in flat timing at
+# the fast corner, and a 0.12 ns margin on every shift path left it 7 ps, so the flow sees the inputs
+# about 0.11 ns kinder than flat timing does. The lead asks that of the inputs alone.
+set shift_input_lead 0.12

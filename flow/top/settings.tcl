@@ -67,8 +67,9 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 s
                     sg13g2_fill_* sg13g2_decap_*}
 
 # Scan
-# Hold margin of the repair in shift
+# Hold margin of the repair in shift, and the extra hold asked of the inputs there
 set shift_hold_margin 0.05
+set shift_input_lead 0.0
 # The top's flops form chains 16 to 19. Their clocks start at the centre trio and the ring mux.
 set scan_chains 4
 set scan_first_port 16

@@ -98,6 +98,13 @@ foreach corner {slow fast} {
 # The flow's own repairs time the functional clocks. What shift alone still misses is repaired here,
 # and the later stages keep the buffers.
 report_stage shift_balance
+# The inputs count from the mean clk_scan arrival, which the flow takes over the top's registers alone,
+# while sign-off and flat timing also count the partitions' flops, which arrive earlier. A lead makes
+# the inputs hold that much longer in this repair only.
+if {$shift_input_lead > 0} {
+  set lead_inputs [get_ports {scan_in[*] sample* hop_valid hop_data[*] report_ready ring_in_data ring_in_load}]
+  set_input_delay {*}[at_mean_arrival clk_scan] -min [expr {-$shift_input_lead}] $lead_inputs
+}
 repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement
