@@ -5,10 +5,21 @@
 GRADE_PERIOD      := 5.0
 GRADE_SEARCH      := $(BUILD)/sfs_search_200
 GRADE_TOP         := $(BUILD)/firenzo_sfs_200
+GRADE_WORK        := $(BUILD)/grade_200
 GRADE_SEARCH_VARS := SEARCH=$(GRADE_SEARCH) SEARCH_FLOW_SDC=constraints/sfs_search_func.sdc SEARCH_SIGNOFF=sfs_search_200 \
                      SEARCH_GRADE=flow/grade_200/sfs_search.tcl SEARCH_GROUTE_FROM=6_shift
 
 grade_make = CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_SEARCH_VARS) $(1)
+
+# The grade drops into release 1.1's slot, so the top takes its pins from the released floorplan. The
+# partition's pins, inside the top, are placed afresh: with the release's, the repair left the partition
+# at 52.0% and 70 ps short in sign-off (runs/grade_200.rst). The released top's folder is named here,
+# since the grade's own runs of make name another folder TOP_BUILD.
+RELEASE_TOP := $(BUILD)/firenzo_sfs
+
+$(GRADE_WORK)/firenzo_sfs_pins.tcl: $(RELEASE_TOP)/floorplan.odb scripts/pins_from_def.py
+	@mkdir -p $(@D)
+	python3 scripts/pins_from_def.py --def $(RELEASE_TOP)/floorplan.def --output $@
 
 grade-search-%: FORCE
 	$(call grade_make,search-$*)
@@ -30,22 +41,22 @@ $(GRADE_DESIGNS)/firenzo_sfs_200.json: $(ECO_SRC)/stamp scripts/grade_design.py
 # The top, from the overrun ECO's patched sources. Its flow times func as sign-off does, with test_mode
 # and scan_en held at 0 (SIGNOFF_MODE=func); the shift stage times shift on clk_scan.
 GRADE_TOP_VARS := $(GRADE_SEARCH_VARS) TOP_BUILD=$(GRADE_TOP) TOP_RTL='$$(ECO_RTL)' \
-                  TOP_GRADE=flow/grade_200/firenzo_sfs.tcl TOP_SIGNOFF=firenzo_sfs_200
+                  TOP_GRADE=flow/grade_200/firenzo_sfs.tcl TOP_SIGNOFF=firenzo_sfs_200 \
+                  TOP_PINS=$(GRADE_WORK)/firenzo_sfs_pins.tcl
 
-grade-top-%: $(ECO_SRC)/stamp FORCE
+grade-top-%: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl FORCE
 	SIGNOFF_MODE=func CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-$*
 
 # Design checks on the grade's layouts: flat timing in both modes at both corners, the clock checks and
 # the crossing arrival report, utilization, then the scan shift through every chain of both levels and
 # the four-state reset check on the grade's RTL (the ECO's patched copy)
-GRADE_WORK := $(BUILD)/grade_200
 
 .PHONY: grade-checks grade-scan-shift grade-reset-x
 
-grade-checks: $(ECO_SRC)/stamp
+grade-checks: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) CHECKS=$(GRADE_WORK)/checks checks
 
-grade-scan-shift: $(ECO_SRC)/stamp
+grade-scan-shift: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) SHIFT=$(GRADE_WORK)/scan_shift scan-shift
 
 grade-reset-x: $(ECO_SRC)/stamp
@@ -61,7 +72,7 @@ grade-reset-x: $(ECO_SRC)/stamp
 # top's early sign-off
 .PHONY: ci-grade
 
-ci-grade: $(ECO_SRC)/stamp grade-designs
+ci-grade: $(ECO_SRC)/stamp grade-designs $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	signoff run signoff/sfs_search_200.toml --only lock,design,bench --out $(BUILD)/signoff/sfs_search_200.bench
 	signoff run signoff/firenzo_sfs_200.toml --only lock,design,bench --out $(BUILD)/signoff/firenzo_sfs_200.bench
 	$(MAKE) --no-print-directory grade-search-early
@@ -73,7 +84,13 @@ GRADE_HANDOFF := $(BUILD)/handoff_200
 
 .PHONY: grade-handoff
 
-grade-handoff: $(ECO_SRC)/stamp
+grade-handoff: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) HANDOFF=$(GRADE_HANDOFF) \
 	  HANDOFF_TOP=$(GRADE_TOP) HANDOFF_CHECKS=$(GRADE_WORK)/checks HANDOFF_CHECK_VARS=CHECKS=$(GRADE_WORK)/checks \
 	  search-final search-views top-final handoff-files
+
+# Both levels of the grade routed to GDS with the partition's views, and the design files, for make signoff
+.PHONY: grade-layouts
+
+grade-layouts: grade-designs
+	$(MAKE) --no-print-directory grade-search-final grade-search-views grade-top-final

@@ -157,6 +157,11 @@ set_io_pin_constraint -pin_names [ports_matching {ring_out_*}] \
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 \
   -min_distance_in_tracks
 
+# A speed grade moves every pin to where the release has it
+if {[info exists ::env(GIVEN_PINS)]} {
+  source $::env(GIVEN_PINS)
+}
+
 # Clock gate trios beside each partition's clock pins, one more at the centre
 place_clock_structure $partitions $band_top $centre
 

@@ -15,14 +15,17 @@ PARTITION_LIBS := $(SEARCH_VIEWS)/sfs_search_slow_1p08V_125C.lib
 
 TOP_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(PLATFORM_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(PARTITION_LIBS)
-# A speed grade (flow/grade.mk) names its settings file in TOP_GRADE, which settings.tcl sources last
+# A speed grade (flow/grade.mk) names its settings file in TOP_GRADE, which settings.tcl sources last,
+# and the release's pins in TOP_PINS
 TOP_GRADE      ?=
+TOP_PINS       ?=
 TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl tools/layout_hooks.tcl $(PARTITION_LEF) $(PARTITION_LIBS) $(PLATFORM_STAMP) \
                   $(TOP_GRADE)
 
 TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_LIBS="$(TOP_LIBS)" \
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
-          MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(if $(TOP_GRADE),TOP_GRADE=$(TOP_GRADE))
+          MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(if $(TOP_GRADE),TOP_GRADE=$(TOP_GRADE)) \
+          $(if $(TOP_PINS),GIVEN_PINS=$(TOP_PINS))
 
 .PHONY: top-synth top-floorplan top-grid top-place top-budget check-top-floorplan check-top-floorplan-fault top-early top-cts top-shift top-groute top-route top-gds \
         top-final top-clean
@@ -45,7 +48,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.key
 
 $(TOP_BUILD)/synchronizers.txt: $(TOP_NETLIST)
 
-$(TOP_BUILD)/floorplan.key: $(TOP_NETLIST) $(TOP_COMMON) $(TOP_DIR)/floorplan.tcl flow/common/scan.tcl FORCE
+$(TOP_BUILD)/floorplan.key: $(TOP_NETLIST) $(TOP_COMMON) $(TOP_DIR)/floorplan.tcl flow/common/scan.tcl $(TOP_PINS) FORCE
 	$(call content_key,$^)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.key
