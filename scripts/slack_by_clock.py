@@ -3,7 +3,8 @@
 
 Each endpoint is given the clock of its register's clock pin, as the table's sink lines list them.
 Output ports are counted as "ports" and memory pins, which the table lists as macro pins, as
-"memories". Paths that start at a memory output are listed once more as "from memories".
+"memories", and endpoints with no clock of their own (such as a diode on a bounded reset path) as
+"other pins". Paths that start at a memory output are listed once more as "from memories".
 Register checks (setup, hold) only, since recovery, removal and latch checks are few and
 listed apart in sign-off's own report.
 """
@@ -33,7 +34,6 @@ def main():
         if not slacks or not clock_of:
             sys.exit(f"{table}: no slack or sink lines")
         groups = collections.defaultdict(list)
-        unknown = 0
         for side, check, slack, endpoint, startpoint in slacks:
             if startpoint in macro_pins or "/A_DOUT" in startpoint or "/B_DOUT" in startpoint:
                 groups[(side, "from memories")].append(slack)
@@ -42,13 +42,8 @@ def main():
             elif endpoint in macro_pins:
                 clock = "memories"
             else:
-                clock = clock_of.get(endpoint.rsplit("/", 1)[0])
-                if clock is None:
-                    unknown += 1
-                    continue
+                clock = clock_of.get(endpoint.rsplit("/", 1)[0], "other pins")
             groups[(side, clock)].append(slack)
-        if unknown:
-            sys.exit(f"{table}: {unknown} endpoints with no clock among the sinks")
         print(table)
         for (side, clock), values in sorted(groups.items()):
             negative = sum(value for value in values if value < 0)
