@@ -1,15 +1,17 @@
 # firenzo_sfs timing constraints for the flow and the modes func and shift
 
 # The flow leaves scan_en free and times it on clk_fast, so that shift paths get hold repair.
-# test_mode is static and low outside shift. Sign-off names the mode in SIGNOFF_MODE.
+# test_mode is static and low outside shift. Sign-off names the mode in SIGNOFF_MODE. The design
+# checks also time mode enable, which is shift with scan_en free, timed on clk_scan like scan_in.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {![info exists sdc_mode]} {
   set sdc_mode flow
 }
-if {$sdc_mode ni {flow func shift}} {
+if {$sdc_mode ni {flow func shift enable}} {
   error "unknown mode $sdc_mode"
 }
+set shifting [expr {$sdc_mode in {shift enable}}]
 
 # Clock figures
 # A speed grade passes its clk_fast period in CLK_FAST_PERIOD (the flow's environment, sign-off's mode
@@ -48,7 +50,7 @@ set half_gates [gate_outputs *half*]
 set quarter_gates [gate_outputs *quarter*]
 set forwarded_source [gate_outputs {*gen_trio\[4\].u_quarter*}]
 
-if {$sdc_mode ne "shift"} {
+if {!$shifting} {
 
   # clk_fast and its gated copies
   # The divided clocks are pulses of half a fast period whose rising edges are clk_fast edges.
@@ -89,11 +91,13 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "flow"} {
   # The flow times the functional clocks, and leaves scan_en free so that shift paths get repaired
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$sdc_mode eq "shift"} {
+} else {
   # Shift mode holds test_mode high, which selects clk_scan at both muxes and holds the resets off
   set_case_analysis 1 [get_ports test_mode]
   # Shift mode holds scan_en high, so every flop loads its scan input
-  set_case_analysis 1 [get_ports scan_en]
+  if {$sdc_mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  }
   # The tester holds both resets released while the chains shift. test_mode holds the synchronized
   # resets off, but the synchronizers' own flops still take rst_n and ring_rst_n directly.
   set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
@@ -117,7 +121,7 @@ set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
 
-if {$sdc_mode ne "shift"} {
+if {!$shifting} {
 
   # Samples
   # They go straight from the north edge into the partition below it.
@@ -196,6 +200,10 @@ if {$sdc_mode ne "shift"} {
   # Scan ports
   set_input_delay  {*}[at_mean_arrival clk_scan] -max 10.0 [get_ports {scan_in[*]}]
   set_input_delay  {*}[at_mean_arrival clk_scan] -min 0.0  [get_ports {scan_in[*]}]
+  if {$sdc_mode eq "enable"} {
+    set_input_delay  {*}[at_mean_arrival clk_scan] -max 10.0 [get_ports scan_en]
+    set_input_delay  {*}[at_mean_arrival clk_scan] -min 0.0  [get_ports scan_en]
+  }
   set_output_delay {*}[at_mean_arrival clk_scan] -max 10.0 [get_ports {scan_out[*]}]
   set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0  [get_ports {scan_out[*]}]
 

@@ -47,14 +47,15 @@ GRADE_TOP_VARS := $(GRADE_SEARCH_VARS) TOP_BUILD=$(GRADE_TOP) TOP_RTL='$$(ECO_RT
 grade-top-%: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl FORCE
 	SIGNOFF_MODE=func CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) top-$*
 
-# Design checks on the grade's layouts: flat timing in both modes at both corners, the clock checks and
-# the crossing arrival report, utilization, then the scan shift through every chain of both levels and
+# Design checks on the grade's layouts: flat timing in both modes at both corners and in mode enable
+# (shift with scan_en timed on clk_scan), the clock checks and the crossing arrival report, utilization, then the scan shift through every chain of both levels and
 # the four-state reset check on the grade's RTL (the ECO's patched copy)
 
 .PHONY: grade-checks grade-scan-shift grade-reset-x
 
 grade-checks: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
-	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) CHECKS=$(GRADE_WORK)/checks checks
+	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) CHECKS=$(GRADE_WORK)/checks \
+	  CHECK_MODES="func shift enable" checks
 
 grade-scan-shift: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	CLK_FAST_PERIOD=$(GRADE_PERIOD) $(MAKE) --no-print-directory $(GRADE_TOP_VARS) SHIFT=$(GRADE_WORK)/scan_shift scan-shift

@@ -9,7 +9,7 @@ proc input_file {path} {
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-if {$mode ni {func shift}} {
+if {$mode ni {func shift enable}} {
   error "unknown mode $mode"
 }
 file mkdir $::env(CHECK_DIR)

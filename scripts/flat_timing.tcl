@@ -97,6 +97,20 @@ foreach class $classes {
   }
   puts $out [format "%-24s %9s %10s %10s %9s %10s %10s" {*}$row]
 }
+# The scan enable, which only mode enable times
+if {$mode eq "enable"} {
+  set enable_rows {}
+  foreach {side check} $sides {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 10000000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      error "scan_en reaches no timed $check endpoint in $session"
+    }
+    set worst [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+    lappend enable_rows [format "scan_en %-6s %9d endpoints, WNS %s ns" $check [llength $paths] [ns $worst]]
+  }
+  puts $out ""
+  puts $out [join $enable_rows "\n"]
+}
 close $out
 
 # Worst paths in full
