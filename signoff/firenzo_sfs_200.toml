@@ -28,3 +28,5 @@ name = "sfs_search"
 lef = "build/sfs_search_200/views/sfs_search.lef"
 gds = "build/sfs_search_200/final.gds"
 lib = { slow = "build/sfs_search_200/views/sfs_search_slow_1p08V_125C.lib", typical = "build/sfs_search_200/views/sfs_search_typ_1p20V_25C.lib", fast = "build/sfs_search_200/views/sfs_search_fast_1p32V_m40C.lib" }
+# The partition's own run is the grade's, which is not named after the module
+report = "build/signoff/sfs_search_200/report.json"
