@@ -58,6 +58,16 @@ fast), each in a session of its own with one corner's libraries loaded. With
 two corners in one session the divided clocks take the slow corner's latency
 up to the gate trio at the fast corner as well.
 
+The 200 MHz grade's layouts get the same checks (``make grade-checks``, with
+``make grade-scan-shift`` and ``make grade-reset-x``) and one more mode,
+enable. It is shift with ``scan_en`` left free and timed on clk_scan like
+``scan_in``, so that the enable's paths into every scan flop are timed, which
+sign-off cannot do because its shift mode holds ``scan_en`` at 1. Its report
+adds the worst setup and hold of the paths from ``scan_en`` and stops if
+``scan_en`` reaches no timed endpoint. A copy of the constraints that held
+``scan_en`` in mode enable stopped it, in a run by hand
+(``runs/grade_200.rst``).
+
 Parasitics
 ----------
 
