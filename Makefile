@@ -229,7 +229,7 @@ define layout_image
 endef
 
 images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png \
-        doc/images/firenzo_sfs_routed.png doc/images/firenzo_sfs_eco_routed.png
+        doc/images/firenzo_sfs_routed.png doc/images/firenzo_sfs_eco_routed.png doc/images/firenzo_sfs_200_routed.png
 
 doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)

@@ -95,3 +95,8 @@ grade-handoff: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 
 grade-layouts: grade-designs
 	$(MAKE) --no-print-directory grade-search-final grade-search-views grade-top-final
+
+# Layout picture of the grade's routed top
+doc/images/firenzo_sfs_200_routed.png: export IMAGE_NETS := 1
+doc/images/firenzo_sfs_200_routed.png: $(GRADE_TOP)/final.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(GRADE_SEARCH)/views/sfs_search.lef,$(GRADE_TOP)/final.def,$@,1600)
