@@ -143,3 +143,28 @@ The ECO's layout stage stays out of CI, for the reason above; in release run
 The same command in a fresh clone of f3925a1, which adds the loop unit
 bench's deeper-queue cases and its second fault copy, passed in 16 minutes
 59 seconds on the idle machine (``ci-bench`` 693 s, ``ci-layout`` 195 s).
+
+With the 200 MHz grade
+----------------------
+
+``ci-bench`` now also runs ``make ci-grade`` beside the three bench runs: the
+grade's lock, design and bench checks at 5.0 ns on both levels, the grade's
+partition through routing to its views with ``signoff run --early`` on its
+placed layout, and the grade's top to placement with its own early run.
+``env -i PATH=$PATH HOME= bash .ci/run`` in a fresh clone of 5ac8073 passed
+in 17 minutes 29 seconds with the machine otherwise idle::
+
+    ci: ci-model passed in 3 s
+    ci: reset-x passed in 1 s
+    ci: ci-flow passed in 20 s
+    ci: ci-top passed in 65 s
+    ci: ci-layout passed in 201 s
+    ci: ci-early passed in 42 s
+    ci: ci-bench passed in 717 s
+
+The grade's work fits inside the bench runs, whose mutant analysis of the
+top sets the part's length. A first trial of the same commit, with a
+sign-off DRC of the grade's top running beside it on the same machine, took
+21 minutes 11 seconds (``ci-bench`` 826 s, ``ci-layout`` 262 s), so on a
+loaded machine CI goes past its 20 minute aim. The grade's routing of the top
+is not in CI.
