@@ -264,6 +264,46 @@ metal joins (a stricter reading than the kit's), was run flat on the top's
 merged release GDS, partitions included, and found no violation
 (``runs/density_antenna.rst``).
 
+Speed grade 200
+---------------
+
+The 200 MHz grade is the same block for a 200 MHz channelizer: release 1.1's
+function, synthesized and laid out afresh at a clk_fast period of 5.0 ns
+(Design plan, Speed grade 200). It drops into the same slot. Its outline,
+memories, partition places and every signal pin of ``firenzo_sfs`` are release
+1.1's to the nanometre, since the grade's floorplan takes them from the
+released one, and its ports, modes and clocks have the same names. Its views
+are built by ``make grade-handoff`` into ``build/handoff_200/``, in the same
+files as the release's. Its figures come
+from release run 1.2 (``runs/release_1_2.rst``) and the grade's record
+(``runs/grade_200.rst``).
+
+What differs at the pins and in timing:
+
+* ``clk_fast`` runs at 200 MHz, and ``clk_quarter_out`` and the hop and
+  report ports at 50 MHz. The port budgets stay in nanoseconds (2.5 ns for the
+  samples, 11 ns each way at the hop and report ports, 16 ns at the ring, 10 ns
+  for scan), so the block keeps 8.4 ns of each 20 ns ``clk_quarter_out``
+  period inside, against 10.55 ns at 180 MHz.
+* ``clk_quarter_out`` leaves its port 3.257 ns (slow) and 1.440 ns (fast)
+  after the ``clk_fast`` edge at the ``clk_fast`` port, 0.453 ns and 0.191 ns
+  after the mean arrival at the clk_quarter registers (the grade's final
+  clock report). The insertion delay is 2.846 ns at the slow corner, within
+  the 5.0 ns that is now one fast period.
+* The Liberty views and the constraints of each mode are the grade's: the
+  views are timed at 5.0 ns, and the func constraints hold ``test_mode`` and
+  ``scan_en`` at 0, as release 1.1's do.
+* The partition's pins are placed afresh inside the top and differ from
+  release 1.1's. Only a flow that reuses the released partition's views
+  needs to know it.
+
+Power at the typical corner over the bench's workload rises with the clock
+rate: 66.3 mW for each partition (60.2 mW in release 1.1) and 283.7 mW for
+the top (258.0 mW). The static drop stays far inside its budget: 0.106% in the
+partition and 0.065% at the top, against 2.0% and 1.0%. The hand-off
+conditions above hold for the grade unchanged, the processor rule on hop
+entries included, since they count in clk_quarter cycles.
+
 Thin margins
 ------------
 

@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 200 MHz grade beside release 1.1, which it leaves
+exactly as it was: ``make`` still rebuilds release 1.1's partition, top and
+ECO byte for byte. The grade is release 1.1's function (the frozen RTL with
+the overrun ECO's patches at the top) synthesized and laid out afresh at a
+clk_fast period of 5.0 ns, as the levels ``sfs_search_200`` and
+``firenzo_sfs_200`` (Design plan, Speed grade 200). Its figures come from
+release run 1.2 (``runs/release_1_2.rst``) and its record
+(``runs/grade_200.rst``).
+
+What the grade adds:
+
+* The outline, memories, partition places and every signal pin of the top
+  are release 1.1's, so the grade drops into the same slot (Integration notes,
+  Speed grade 200). The partition keeps release 1.1's core width and
+  reaches 51.75% of it less the memories, inside 51.5% to 52%.
+* Both levels are timed at 5.0, 10.0 and 20.0 ns with the same constraint
+  files, which take the period from ``CLK_FAST_PERIOD``. In func the flow and
+  synthesis hold ``test_mode`` and ``scan_en`` at 0 as sign-off does, and
+  shift hold is repaired in shift (review case G1). The budgets at 200 MHz
+  and review cases G1 to G5 are in Design plan and Design review.
+* Hand-off views of the grade (``make grade-handoff``), and the design checks,
+  scan shift and reset check on its layouts and RTL (``make grade-checks
+  grade-scan-shift grade-reset-x``). The design checks gain mode enable, which
+  times ``scan_en`` into every scan flop on clk_scan.
+* ``make signoff`` builds and judges release 1.1 and the grade, every level
+  and every check. CI adds the grade's lock, design and bench checks at
+  5.0 ns and its layout through placement with the early sign-off of both
+  levels.
+* The loop unit bench's fault copy whose event queue wraps at 16 entries is
+  in ``make eco-loop-bench``.
+
+The RTL, testbench and reference model are unchanged. Release run 1.2 (commit 5ac8073) gave
+``sfs_search`` and ``sfs_search_200`` SIGNOFF PASS, and ``firenzo_sfs``, the
+ECO and ``firenzo_sfs_200`` SIGNOFF OPEN on the mutant bar alone (25 of 30,
+the same five survivors, ``signoff/pending``), with every design check, the
+scan shifts and the reset check passed. No ``--release`` run was made, since
+not every level is SIGNOFF PASS.
+
 Release 1.1
 -----------
 

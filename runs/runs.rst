@@ -232,6 +232,60 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,903, 644,858 and 688,922
+   * - grade-200-synthesis
+     - 3215186 + tree
+     - 200 MHz grade, partition synthesis at 5.0 ns with the flow constraints, then with the func constraints
+     - estimate -0.13 (test_mode into a reset synchronizer), then +0.02
+     - --
+     - --
+     - --
+     - --
+     - 747,432.5, then 744,549.8 synthesized with the memories (release 1.1 745,584.6)
+   * - grade-200-partition
+     - 51beff9
+     - 200 MHz grade, partition placed, shift hold stage, routed, GDS; whole sign-off SIGNOFF PASS
+     - fast +0.534, half +1.467, quarter +1.898 in the flow; +0.305 sign-off
+     - 0
+     - +0.017 (shift, fast)
+     - none
+     - 0
+     - 362,711 (51.75%)
+   * - grade-200-top-shift
+     - 8a334fb + tree
+     - 200 MHz grade, top routed; flat shift hold with margin 0.05, 0.12 and 0.2 ns, then margin 0.05 ns with a 0.12 ns input lead
+     - +0.351 to +0.367 in the flow
+     - 0
+     - -0.023, +0.007, +0.085, then +0.043 flat (shift, fast)
+     - none
+     - 0
+     - 698,170, 686,582, 713,384, then 700,161
+   * - grade-200-partition-pins
+     - 51481f1 + tree
+     - 200 MHz grade, partition with release 1.1's pins, routed; sign-off slack only
+     - fast +0.191 in the flow, -0.070 sign-off (u_replay.elem_i[5])
+     - -0.070
+     - +0.011
+     - none
+     - 0
+     - 364,419 (52.0%); not kept
+   * - grade-200-top
+     - 048daff
+     - 200 MHz grade, top with release 1.1's pins, routed, GDS; design checks, scan shift and whole sign-off
+     - fast +0.690, half +1.193, quarter +1.546 in the flow; +0.546 flat; +0.516 sign-off
+     - 0
+     - +0.093 flat, +0.033 sign-off (shift, fast)
+     - none
+     - 0
+     - 701,884
+   * - release-1.2
+     - 5ac8073
+     - clean clone, make signoff with --record: both partitions SIGNOFF PASS, the three tops SIGNOFF OPEN (mutants), every check passed
+     - +0.663 and +0.305 partitions, +0.904 top, +0.758 ECO, +0.516 grade top
+     - 0
+     - +0.017 partitions, +0.047 top, +0.052 ECO, +0.033 grade top (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,903, 644,858, 688,922, 362,711 and 701,884
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -245,5 +299,6 @@ layouts of the earlier whole runs), ``refloorplan.rst`` (the outlines at 52%
 and 40 um channels), ``release.rst`` (release run 1.0), ``mutants_third.rst``
 (the top's mutant bar, third attempt), ``eco.rst`` (the overrun ECO's
 rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
-``eco_engine_wait.rst`` (the ECO bench runs for review cases E1, E3 and E7)
-and ``release_1_1.rst`` (release run 1.1).
+``eco_engine_wait.rst`` (the ECO bench runs for review cases E1, E3 and E7),
+``release_1_1.rst`` (release run 1.1), ``grade_200.rst`` (the 200 MHz grade's
+runs) and ``release_1_2.rst`` (release run 1.2).

@@ -29,6 +29,21 @@ firenzo_sfs-eco,setup_slack_ns,0.757971
 firenzo_sfs-eco,synth_cells,28351
 firenzo_sfs-eco,timed_endpoints,27057
 firenzo_sfs-eco,wire_length_um,3.20971e+06
+firenzo_sfs_200,bench_dwell_cycles,33717
+firenzo_sfs_200,bench_search_cycles,33577
+firenzo_sfs_200,cell_area_um2,701884
+firenzo_sfs_200,core_area_um2,6.40814e+06
+firenzo_sfs_200,die_area_um2,6.46894e+06
+firenzo_sfs_200,excepted_endpoints,612
+firenzo_sfs_200,exceptions,13
+firenzo_sfs_200,hold_slack_ns,0.033232
+firenzo_sfs_200,max_delays_ns,24.4
+firenzo_sfs_200,period_ns,5
+firenzo_sfs_200,power_mw,283.749
+firenzo_sfs_200,setup_slack_ns,0.516277
+firenzo_sfs_200,synth_cells,28423
+firenzo_sfs_200,timed_endpoints,27057
+firenzo_sfs_200,wire_length_um,3.67319e+06
 sfs_search,bench_search_cycles,33333
 sfs_search,cell_area_um2,363903
 sfs_search,core_area_um2,1.16158e+06
