@@ -23,10 +23,14 @@ proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
 
-# Hold repair after detailed routing, with laypnr's own extraction, refill and routing rounds
+# Hold repair after detailed routing, with laypnr's own extraction, refill and routing rounds. A level
+# that sets routed_area_recovery (ns) also gives back area in the first round on paths whose setup
+# slack exceeds it.
 proc repair_routed_hold {rules hold_margin route_args} {
   set_extraction_rules_file $rules
-  repair_routed_timing -hold_margin $hold_margin -route_args $route_args
+  set options [list -hold_margin $hold_margin -route_args $route_args]
+  if {[info exists ::routed_area_recovery]} { lappend options -recover -setup_margin $::routed_area_recovery }
+  repair_routed_timing {*}$options
 }
 
 # The router's own check of the routed design into a report, and the number of wiring faults
