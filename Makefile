@@ -59,7 +59,8 @@ $(SEARCH)/synth.key: $(SEARCH_RTL) $(SEARCH_SDC) $(SEARCH_FLOW_SDC) tools/synth.
 $(SEARCH)/synth.v: $(SEARCH)/synth.key
 	$(call synthesize,sfs_search,$(SEARCH_RTL),$(SEARCH_FLOW_SDC),$(SEARCH),$(SEARCH_MACROS))
 
-SEARCH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=$(SEARCH_FLOW_SDC) $(if $(SEARCH_GRADE),FLOW_GRADE=$(SEARCH_GRADE))
+SEARCH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(SEARCH) SDC=$(SEARCH_FLOW_SDC) $(if $(SEARCH_GRADE),FLOW_GRADE=$(SEARCH_GRADE)) \
+             $(if $(SEARCH_SPARES),SPARES=1)
 
 $(SEARCH)/1_floorplan.key: $(SEARCH)/synth.v $(SEARCH_COMMON) $(SEARCH_FLOW)/floorplan.tcl flow/common/tracks.tcl FORCE
 	$(call content_key,$^)
@@ -83,7 +84,7 @@ $(SEARCH)/3_pdn.odb: $(SEARCH)/3_pdn.key
 	  $(call layout_stage,$(SEARCH_FLOW)/pdn.tcl,$(SEARCH)/3_pdn.log)
 
 $(SEARCH)/4_gplace.key: $(SEARCH)/3_pdn.odb $(SEARCH)/synchronizers.txt $(SEARCH_COMMON) $(SEARCH_FLOW)/global_place.tcl \
-                        flow/common/scan.tcl flow/common/checks.tcl FORCE
+                        flow/common/scan.tcl flow/common/checks.tcl $(if $(SEARCH_SPARES),flow/common/spares.tcl) FORCE
 	$(call content_key,$^)
 
 $(SEARCH)/4_gplace.odb: $(SEARCH)/4_gplace.key
@@ -124,7 +125,7 @@ $(SEARCH)/7_groute.odb: $(SEARCH)/7_groute.key
 	  $(call layout_stage,$(SEARCH_FLOW)/global_route.tcl,$(SEARCH)/7_groute.log)
 
 $(SEARCH)/8_route.key: $(SEARCH)/7_groute.odb $(SEARCH_COMMON) $(SEARCH_FLOW)/route.tcl flow/common/reports.tcl \
-                       flow/common/checks.tcl FORCE
+                       flow/common/checks.tcl $(if $(SEARCH_SPARES),flow/common/spares.tcl) FORCE
 	$(call content_key,$^)
 
 $(SEARCH)/8_route.odb: $(SEARCH)/8_route.key
@@ -139,7 +140,10 @@ $(SEARCH)/final.odb: $(SEARCH)/final.key
 	$(SEARCH_ENV) INPUT_DB=$(SEARCH)/8_route.odb \
 	  $(call layout_stage,$(SEARCH_FLOW)/final.tcl,$(SEARCH)/9_final.log)
 
-# GDS: the routed DEF with the kit's cell and memory layouts
+# GDS: the routed DEF with the kit's cell and memory layouts. GDS_STAMPS=0 writes no time stamp, so
+# that a rebuild is the same file byte for byte.
+GDS_STAMPS ?= 1
+GDS_FLAGS   = $(if $(filter 0,$(GDS_STAMPS)),-rd stamps=0)
 SEARCH_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                   $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 SEARCH_LAYOUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
@@ -149,7 +153,7 @@ $(SEARCH)/gds.key: $(SEARCH)/final.odb flow/common/merge_gds.py $(PLATFORM_STAMP
 
 $(SEARCH)/final.gds: $(SEARCH)/gds.key
 	klayout -zz -r flow/common/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(SEARCH_LEFS)" -rd layouts="$(SEARCH_LAYOUTS)" -rd input=$(SEARCH)/final.def -rd top=sfs_search \
+	  -rd lefs="$(SEARCH_LEFS)" -rd layouts="$(SEARCH_LAYOUTS)" -rd input=$(SEARCH)/final.def -rd top=sfs_search $(GDS_FLAGS) \
 	  -rd out=$@.tmp > $(SEARCH)/gds.log 2>&1 || { cat $(SEARCH)/gds.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@cat $(SEARCH)/gds.log
@@ -216,6 +220,7 @@ check-floorplan-fault: $(SEARCH)/5_place.odb
 include flow/top/top.mk
 include flow/top/eco.mk
 include flow/grade.mk
+include flow/base.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -229,7 +234,8 @@ define layout_image
 endef
 
 images: doc/images/sfs_search_placed.png doc/images/firenzo_sfs_placed.png doc/images/sfs_search_routed.png \
-        doc/images/firenzo_sfs_routed.png doc/images/firenzo_sfs_eco_routed.png doc/images/firenzo_sfs_200_routed.png
+        doc/images/firenzo_sfs_routed.png doc/images/firenzo_sfs_eco_routed.png doc/images/firenzo_sfs_200_routed.png \
+        doc/images/firenzo_sfs_base_routed.png
 
 doc/images/sfs_search_placed.png: $(SEARCH)/5_place.odb scripts/layout_image.tcl
 	$(call layout_image,$(KIT_LEF) $(foreach macro,$(SEARCH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef),$(SEARCH)/5_place.def,$@,700)
@@ -356,10 +362,10 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches, the ECO's patched bench and the 200 MHz grade's checks run side by side, then
-# the rules inside the design and the ECO's loop unit bench
+# The released benches, the ECO's patched bench and the checks of the 200 MHz grade and the base run
+# side by side, then the rules inside the design and the ECO's loop unit bench
 ci-bench:
-	$(MAKE) --no-print-directory -j 4 search-bench top-bench eco-bench ci-grade
+	$(MAKE) --no-print-directory -j 4 search-bench top-bench eco-bench ci-grade ci-base
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory eco-loop-bench
 

@@ -1,6 +1,6 @@
 # Stream a routed DEF to GDS with the kit's cell and memory layouts
 # klayout -zz -r merge_gds.py -rd lyt=TECH.lyt -rd map=LAYERS.map -rd lefs="A.lef B.lef"
-#         -rd layouts="A.gds B.gds" -rd input=IN.def -rd top=NAME -rd out=OUT.gds
+#         -rd layouts="A.gds B.gds" -rd input=IN.def -rd top=NAME -rd out=OUT.gds [-rd stamps=0]
 import os
 import pya
 
@@ -40,6 +40,9 @@ if empty:
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
 save.gds2_max_cellname_length = 255
+# Without time stamps a rebuild of the same layout is the same file
+if globals().get("stamps", "1") == "0":
+    save.gds2_write_timestamps = False
 save.select_cell(design.cell_index())
 layout.write(out, save)
 print(f"merge_gds: wrote {out} with {sum(1 for _ in design.each_child_cell())} child cells")

@@ -21,7 +21,11 @@ report_stage 7_groute_start
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# A base repairs setup here only where it fails. Before detailed routing the repair otherwise resizes
+# cells on paths that met as well, which took about 1,700 um2 of the partition's utilization window.
+if {![info exists setup_repair_failing_only] || [worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/7_groute.congestion.rpt

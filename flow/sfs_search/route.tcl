@@ -8,8 +8,13 @@ source flow/common/reports.tcl
 source flow/common/checks.tcl
 
 # Fill
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
+# The release places plain fill cells only. A base lists decap cells first, and keeps plain fill
+# beside its spares.
 filler_placement $fill_cells
+if {[info exists decap_fill]} {
+  source flow/common/spares.tcl
+  plain_fill_beside_spares $decap_fill
+}
 global_connect
 check_placement -verbose
 
@@ -21,6 +26,10 @@ detailed_route {*}$route_args
 # Scan inputs into crossing registers lose most of their hold margin between the global and the
 # extracted routes. The routed repair pads them again, refills the rows and routes what it changed.
 repair_routed_hold $::env(PLATFORM_DIR)/rcx_patterns.rules $hold_margin $route_args
+if {[info exists decap_fill]} {
+  plain_fill_beside_spares $decap_fill
+  global_connect
+}
 
 # Checks
 set wiring_faults [check_routed $::env(BUILD_DIR)/8_route.drc.rpt]

@@ -71,7 +71,11 @@ report_stage groute_start
 set hold_margin 0.1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# A base repairs setup here only where it fails, since before detailed routing the repair otherwise
+# resizes cells on paths that met as well
+if {![info exists setup_repair_failing_only] || [worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD_DIR)/groute.congestion.rpt

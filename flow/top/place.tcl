@@ -21,6 +21,23 @@ set handle [open $::env(SYNCHRONIZERS)]
 set synchronizers [split [string trim [read $handle]] "\n"]
 close $handle
 set scan_clock_sources $scan_clock_order
+
+# Spare groups
+# A base puts its groups on a grid over the band, clear of the partitions' pin strip
+if {[info exists ::env(SPARES)]} {
+  source flow/common/spares.tcl
+  set core [[ord::get_db_block] getCoreArea]
+  set band_top [tcl::mathfunc::min {*}[lmap inst [instances_of $partition_master] { [$inst getBBox] yMin }]]
+  set region [list [expr {[um [$core xMin]] + $spare_keep_out}] [expr {[um [$core yMin]] + $spare_keep_out}] \
+    [expr {[um [$core xMax]] - $spare_keep_out}] [expr {[um $band_top] - $partition_halo - $spare_keep_out}]]
+  set spare_groups [place_spare_groups $region $spare_columns $spare_rows $scan_clock_order {}]
+
+  # The strip north of the partition row holds registers too, so it gets a row of groups of its own
+  set row_top [tcl::mathfunc::max {*}[lmap inst [instances_of $partition_master] { [$inst getBBox] yMax }]]
+  set north [list [lindex $region 0] [um $row_top] [lindex $region 2] [um [$core yMax]]]
+  lappend spare_groups {*}[place_spare_groups $north $spare_columns 1 $scan_clock_order {} $spare_rows]
+  write_spare_list $spare_groups $::env(RESULTS)/spares.txt $spare_clock_names
+}
 scan_stitch $scan_chains $scan_clock_order "scan_in\[%d\]" "scan_out\[%d\]" $synchronizers \
   $scan_band $lockup_latch $tie_high $scan_buffer $scan_first_port
 global_connect

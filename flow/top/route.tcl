@@ -6,9 +6,16 @@ source flow/common/reports.tcl
 source flow/common/checks.tcl
 
 # Fill
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some neighbours.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The release places plain fill cells only. A base lists decap cells first, and keeps plain fill
+# beside its spares.
+if {![info exists fill_cells]} {
+  set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
 filler_placement $fill_cells
+if {[info exists decap_fill]} {
+  source flow/common/spares.tcl
+  plain_fill_beside_spares $decap_fill
+}
 global_connect
 check_placement
 
@@ -19,6 +26,10 @@ detailed_route {*}$route_args
 # Hold after extraction
 set hold_margin 0.1
 repair_routed_hold [platform_file rcx_patterns.rules] $hold_margin $route_args
+if {[info exists decap_fill]} {
+  plain_fill_beside_spares $decap_fill
+  global_connect
+}
 
 # Checks
 set wiring_faults [check_routed $::env(BUILD_DIR)/route.drc.rpt]

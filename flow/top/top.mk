@@ -25,7 +25,7 @@ TOP_COMMON     := $(TOP_SETTINGS) $(TOP_DIR)/common.tcl tools/layout_hooks.tcl $
 TOP_ENV = TOP_SETTINGS=$(TOP_SETTINGS) TOP_SDC=$(TOP_SDC) TOP_NETLIST=$(TOP_NETLIST) TOP_LIBS="$(TOP_LIBS)" \
           PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(PARTITION_LEF) RESULTS=$(TOP_BUILD) \
           MEMORY_LEF=$(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(if $(TOP_GRADE),TOP_GRADE=$(TOP_GRADE)) \
-          $(if $(TOP_PINS),GIVEN_PINS=$(TOP_PINS))
+          $(if $(TOP_PINS),GIVEN_PINS=$(TOP_PINS)) $(if $(TOP_SPARES),SPARES=1)
 
 .PHONY: top-synth top-floorplan top-grid top-place top-budget check-top-floorplan check-top-floorplan-fault top-early top-cts top-shift top-groute top-route top-gds \
         top-final top-clean
@@ -62,7 +62,7 @@ $(TOP_BUILD)/grid.odb: $(TOP_BUILD)/grid.key
 	$(TOP_ENV) $(call layout_stage,$(TOP_DIR)/pdn.tcl,$(TOP_BUILD)/grid.log)
 
 $(TOP_BUILD)/place.key: $(TOP_BUILD)/grid.odb $(TOP_BUILD)/synchronizers.txt $(TOP_COMMON) $(TOP_SDC) \
-                        $(TOP_DIR)/place.tcl flow/common/scan.tcl FORCE
+                        $(TOP_DIR)/place.tcl flow/common/scan.tcl $(if $(TOP_SPARES),flow/common/spares.tcl) FORCE
 	$(call content_key,$^)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.key
@@ -139,7 +139,8 @@ $(TOP_BUILD)/groute.odb: $(TOP_BUILD)/groute.key
 	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/shift.odb \
 	  $(call layout_stage,$(TOP_DIR)/global_route.tcl,$(TOP_BUILD)/groute.log)
 
-$(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb $(TOP_LATE) $(TOP_DIR)/route.tcl flow/common/checks.tcl FORCE
+$(TOP_BUILD)/route.key: $(TOP_BUILD)/groute.odb $(TOP_LATE) $(TOP_DIR)/route.tcl flow/common/checks.tcl \
+                        $(if $(TOP_SPARES),flow/common/spares.tcl) FORCE
 	$(call content_key,$^)
 
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
@@ -164,7 +165,7 @@ $(TOP_BUILD)/gds.key: $(TOP_BUILD)/final.odb $(SEARCH)/final.gds flow/common/mer
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.key
 	klayout -zz -r flow/common/merge_gds.py -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map=$(PLATFORM_DIR)/sg13g2.map \
-	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd input=$(TOP_BUILD)/final.def -rd top=firenzo_sfs \
+	  -rd lefs="$(TOP_LEFS)" -rd layouts="$(TOP_LAYOUTS)" -rd input=$(TOP_BUILD)/final.def -rd top=firenzo_sfs $(GDS_FLAGS) \
 	  -rd out=$@.tmp > $(TOP_BUILD)/gds.log 2>&1 || { cat $(TOP_BUILD)/gds.log; rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
 	@cat $(TOP_BUILD)/gds.log
