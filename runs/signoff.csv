@@ -72,3 +72,17 @@ sfs_search_200,setup_slack_ns,0.305204
 sfs_search_200,synth_cells,16470
 sfs_search_200,timed_endpoints,13073
 sfs_search_200,wire_length_um,1.21953e+06
+sfs_search_base,bench_search_cycles,33333
+sfs_search_base,cell_area_um2,363036
+sfs_search_base,core_area_um2,1.16158e+06
+sfs_search_base,die_area_um2,1.17976e+06
+sfs_search_base,excepted_endpoints,12
+sfs_search_base,exceptions,8
+sfs_search_base,hold_slack_ns,0.029385
+sfs_search_base,max_delays_ns,5.555
+sfs_search_base,period_ns,5.555
+sfs_search_base,power_mw,59.8109
+sfs_search_base,setup_slack_ns,0.398997
+sfs_search_base,synth_cells,16451
+sfs_search_base,timed_endpoints,13097
+sfs_search_base,wire_length_um,1.27556e+06
