@@ -615,3 +615,64 @@ Design plan, Speed grade 200, and the runs that cover them are recorded in
        front and a short wire.
      - sign-off's func slack at the slow corner on every memory output path of
        the grade (``runs/grade_200.rst``)
+
+Cases found in the review of the ECO-ready base
+-----------------------------------------------
+
+These are the findings on the plan of the ECO-ready base. The fixes are in
+Design plan, ECO-ready base, and the runs that cover them are recorded in
+``runs/base.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Decap cells placed after detailed routing can break Metal1 spacing
+       (M1.b, 0.18 um). The supply shapes of ``sg13g2_decap_4`` start 0.13 um
+       from its edge, and a via that the router puts on a neighbour's pin
+       afterwards may land too close. Sign-off's routing check and the kit's
+       DRC allow no marker, so neither base level could pass. The routed hold
+       repair also refills rows after routing.
+     - high
+     - Decap cells ahead of plain fill before detailed routing, so that the
+       router routes around their shapes. The routed repair refills with the
+       kit's spacer cells, which are the same list. Free sites beside a spare
+       get plain fill, since a later change puts vias on the spare's pins.
+     - sign-off's routing and DRC checks on both base levels, the spare check
+       (no decap cell beside a spare), and the decap count and capacitance per
+       level (``runs/base.rst``)
+   * - B2
+     - No clk_quarter spare flop in the partition. The partition's whole
+       interface with the top (``u_ctl``, 471 clk_quarter sinks, beside the
+       south pins) runs on clk_quarter. A fix that adds a register there would
+       have to move a spare's clock pin to a clk_quarter leaf in metal, a ninth
+       load on a leaf of 8, which fails sign-off's fanout check.
+     - medium
+     - The groups nearest ``u_ctl`` and both ends of the south pin span take
+       clk_quarter, the others the clock that their neighbourhood uses most.
+       Each spare flop is a sink of the tree from the start.
+     - spare report per level (each group's cells, clock, leaf and chain), the
+       scan shift through every chain with the spares in (``runs/base.rst``)
+   * - B3
+     - The four-state reset check cannot cover spares. It simulates the RTL,
+       and spares exist only in the layout.
+     - low
+     - The claim is dropped. Spare flops are covered by the scan shift on the
+       routed netlist, and the plan states what each spare's reset pin is
+       tied to.
+     - scan shift on both base layouts, spare report (``runs/base.rst``)
+   * - B4
+     - The area window's top was misstated as about 364,460 um2. 52% of
+       700,839 um2 (1,396.8 by 831.6 um less 460,740 um2 of memories) is
+       364,436 um2. At about 240 um2 a group, 6 or 7 groups fit in the 1,568 to
+       1,725 um2 that the fresh layout was expected to save.
+     - low
+     - Window top of 364,436 um2, and the spare budget derived from it.
+     - utilization check on the base partition with the spares in
+       (``runs/base.rst``)

@@ -889,3 +889,186 @@ No RTL change is planned. The grade is closed by placement, sizing, buffering
 and the clock tree. A path whose logic alone cannot meet 5.0 ns would get a
 patch for the grade alone, applied after the overrun ECO's patches and keeping
 the fixed latencies, with a row in Design review.
+
+ECO-ready base
+--------------
+
+Release 1.1 hands off the top as release 1.0's layout with a functional ECO
+in it, and neither level has a spare cell or a decoupling cell, so a logic
+fix after tape-out would need every mask. The base is the 180 MHz block to
+tape out: release 1.1's function (the frozen RTL with the overrun ECO's
+patches at the top, the partition's RTL unpatched) laid out afresh with spare
+cells and decap cells designed in, so that a later change of a few gates and
+registers can be made in the metal and via layers alone. The levels are
+``sfs_search_base`` (module ``sfs_search``, instances ``u_search0`` to
+``u_search3``) and ``firenzo_sfs_base`` (module ``firenzo_sfs``). Release 1.1
+and the 200 MHz grade stay buildable and unchanged.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+The base has release 1.1's function, clocks, modes, periods, uncertainties,
+port budgets, skew and insertion limits, crossing difference, IR drop shares
+and layers, and it is judged against release 1.1's locked limits. The chip
+sees a drop-in: the outlines, the partition's core width of 1,396.80 um, the
+memory places and orientations, the partitions' places and every signal pin
+of the top (its LEF footprint and pin shapes) are release 1.1's. The top takes
+its pins from release 1.1's floorplan, and ``make base-floorplan`` compares
+both levels with release 1.1's layouts. The partition's pins lie inside the
+top and are placed afresh, as the grade's are.
+
+The flow is the grade's at 180 MHz. Synthesis and layout hold ``test_mode``
+and ``scan_en`` at 0 in func (Design review, G1), the partition repairs shift
+hold in a stage of its own, and the top gives its inputs the grade's lead of
+0.12 ns in shift. Two settings are new. Before detailed routing the repair
+otherwise resizes cells on paths that already meet setup, which cost the
+partition about 1,700 um2 in one run, so at global routing setup is repaired
+only where it fails. The partition's routed repair also gives area back on
+paths with setup slack, which pays for the spares (below).
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds the cells that a small fix needs. The kinds follow the
+cells that the control logic uses most. Counted over the fan-in cones of the
+control registers in the base's synthesized netlists (``u_ctl`` in the
+partition, ``u_hop``, ``u_report``, ``u_loop`` and ``u_ring`` at the top, by
+``scripts/control_cells.py``), a22oi_1, o21ai_1, inv_1, nand2_1, buf_2,
+xnor2_1 and nor2_1 are the partition's first seven and make 71% of its
+cones. The same seven make 82% of the top's, where a21oi_1 (3.5%) alone
+ranks among them.
+
+============== =============== ===== ========= =================================
+cell           master          count width     share of the control cones
+============== =============== ===== ========= =================================
+``flop0/1``    sdfrbpq_1       2     16.80 um  the design's own scan flop
+``nand2``      nand2_1         1     1.92 um   10.0% partition, 7.5% top
+``nor2``       nor2_1          1     1.92 um   6.1% partition, 3.1% top
+``inv0/1``     inv_1           2     1.44 um   12.1% partition, 24.8% top
+``buf``        buf_2           1     2.40 um   6.6% partition, 7.9% top
+``mux2``       mux2_1          1     4.80 um   few; a changed select needs one
+``xnor2``      xnor2_1         1     3.84 um   6.4% partition, 3.9% top
+``aoi22``      a22oi_1         1     2.88 um   15.5% partition, 26.7% top
+``oai21``      o21ai_1         1     2.40 um   14.8% partition, 8.5% top
+``tielo0..2``  tielo           3     1.92 um   ties for the inputs
+``tiehi``      tiehi           1     1.92 um   tie for the reset pins
+============== =============== ===== ========= =================================
+
+XNOR is taken as the group's XOR gate, since the cones use xnor2_1 about 1.4
+times as often as xor2_1 and an inverter turns one into the other. The AND-OR
+invert is a22oi_1 rather than a21oi_1 for the same reason. A group is two rows
+of cells, 64.32 um of cell width or 243.1 um2.
+
+Every gate input and each flop's D pin is tied low, with one tie cell for each
+seven loads so that no tie net passes the kit's fanout limit of 8. Each flop's
+``RESET_B`` is tied high, so a spare flop is never in reset. A change that
+takes a spare flop as a register with reset moves that pin in metal from the
+tie to the reset net of its domain. Outputs are left open. Gates and ties are
+dont_touch, and spare instances are named ``spare_<group>_<cell>``, with groups
+named ``r<row>c<column>`` by their place in the grid. The flops are left free,
+because a dont_touch flop stops the tree builder. Each flop's clock pin is
+joined to the root of its clock before the tree is built, so the tree gives it
+a leaf like any other sink, and the chain stitch puts it on the chain of its
+clock and place. A metal-only change that uses a spare flop is then clocked
+and scanned already and adds no load to a full leaf.
+
+Groups are placed after global placement by ``flow/common/spares.tcl``. For
+each point of a regular grid it looks up the rows and finds the nearest
+two-row window that lies wholly in rows (so clear of the memories' halos),
+keeps 20 um from the core's edge (the pin strips) and touches no fixed cell,
+blockage or other group. The cells are placed there and fixed, and the
+incremental placement then spreads the logic round them. A group's clock is
+the one that its 32 nearest registers use most. In the partition the groups
+nearest the centre of ``u_ctl``'s registers and nearest both ends of the south
+pin span take clk_quarter whatever their neighbours use, because the whole
+interface with the top runs on it (Design review, B2). At the top most groups
+take clk_quarter by that vote.
+
+================================= ========================= ===========================
+figure                            sfs_search_base           firenzo_sfs_base
+================================= ========================= ===========================
+grid                              3 columns by 2 rows       12 by 2 in the band, 12 in
+                                                            the strip north of the row
+pitch                             452.1 by 393.9 um         477.2 by 105.7 um
+groups, cells                     6, 90                     36, 540
+spare area                        1,459 um2                 8,752 um2
+clocks                            2 clk_fast, 2 clk_half,   31 clk_quarter, 2 clk_half,
+                                  2 clk_quarter             3 clk_ring
+planned reach                     520 um                    420 um
+================================= ========================= ===========================
+
+The reach is the Manhattan distance within which every register and every
+memory pin of the level has a spare of each kind. Half of each pitch and the
+20 um keep-out on both axes give 463 um to the farthest corner of the
+partition's core, and a window lies up to 30 um from its grid point, so 520 um
+is planned. In the band half of each pitch and the keep-out give 331 um, and
+a window beside a memory moved up to 64 um, so 420 um is planned. The fresh
+top places about a thousand cells, 108 registers among them, in the 16 um
+strip between the partition row and the die's north edge, as the grade's top
+does, so that strip has a row of groups of its own. The spare check measures
+the reach on the routed layouts.
+
+Area
+~~~~
+
+The spares count as standard cells, so the partition must stay within 51.5%
+to 52% of its core less the memories with its spares in. 52% of 700,839 um2
+is 364,436 um2 (Design review, B4). Release 1.1's partition is 363,903 um2,
+and the fresh layout without spares came to 362,318 um2 (51.70%), 1,585 um2
+less, which is the room for about six groups. The repair after the tree and
+after routing moves the final area by several hundred um2 from one layout to
+the next, so a count that fits with no margin is not a count that fits.
+
+=================================================== ============ ===========
+layout                                              cells        utilization
+=================================================== ============ ===========
+release 1.1                                         363,903 um2  51.92%
+base, no spares, the grade's flow                   362,318 um2  51.70%
+base, 8 groups, the grade's flow                    364,970 um2  52.08%
+base, 6 groups, the grade's flow                    365,892 um2  52.21%
+base, 6 groups, setup repair only where it fails    364,422 um2  52.00%
+base, 8 groups, that and area recovery              365,300 um2  52.12%
+base, 6 groups, that and area recovery              363,036 um2  51.80%
+=================================================== ============ ===========
+
+Most of the spread comes from resizing before detailed routing on paths that
+met (546 cells upsized in one run) and from the hold repair. Eight groups did
+not fit in any run, and six fit only with both settings. The recovery takes the flow's worst clk_fast slack from 0.79 ns
+to 0.41 ns, against 0.74 ns in release 1.1's flow. The top has no utilization
+target, and its groups cost 8,752 um2.
+
+Decap cells
+~~~~~~~~~~~
+
+Decap cells fill the free sites at both levels ahead of plain fill
+(``sg13g2_decap_8``, ``sg13g2_decap_4``, then the four fill cells), after the
+tree and global routing and before detailed routing, so the router sees
+their Metal1 supply shapes and keeps its vias on neighbouring pins clear of
+them (Design review, B1). The routed hold repair refills the rows it opens
+with the kit's spacer cells, which are the same six cells. After each fill a
+decap cell that abuts a spare is replaced by plain fill of the same width,
+because a later change puts vias on the spare's pins. Decap and fill cells
+count as fill, not as utilization.
+
+The capacitance of each cell comes from an AC simulation of the kit's cell
+netlist with the kit's transistor models (``scripts/decap_capacitance.py``):
+17.9 fF for ``sg13g2_decap_4`` and 35.5 fF for ``sg13g2_decap_8`` at the
+typical corner (17.1 and 33.8 fF slow, 18.6 and 36.9 fF fast).
+
+======================== ====================== ======================
+level                    decap cells            capacitance, typical
+======================== ====================== ======================
+sfs_search_base          2,794 of 4, 763 of 8   77.1 pF
+firenzo_sfs_base         7,689 of 4, 2,237 of 8 217.2 pF
+whole block              --                     525.6 pF
+======================== ====================== ======================
+
+A partition draws 59.8 mW at 1.2 V, about 0.28 nC in one clk_fast period, so
+its decap cells hold about a third of that charge at the supply.
+
+GDS
+~~~
+
+Every level of the base writes its GDS without time stamps, so a rebuild is
+the same file byte for byte and a partition rebuilt after its own sign-off run
+still matches the top's.
