@@ -168,3 +168,26 @@ sign-off DRC of the grade's top running beside it on the same machine, took
 21 minutes 11 seconds (``ci-bench`` 826 s, ``ci-layout`` 262 s), so on a
 loaded machine CI goes past its 20 minute aim. The grade's routing of the top
 is not in CI.
+
+The ECO-ready base in CI
+------------------------
+
+``ci-bench`` also runs ``make ci-base`` beside the benches and the grade: the
+base partition's flow with its spare groups through placement and
+``signoff run --early`` on it, then through routing to its views, and the
+base top to placement with its own early run. ``env -i PATH=$PATH HOME= bash
+.ci/run`` in a fresh clone of d756a4e passed in 17 minutes 53 seconds with the
+machine otherwise idle::
+
+    ci: ci-model passed in 4 s
+    ci: reset-x passed in 0 s
+    ci: ci-flow passed in 20 s
+    ci: ci-top passed in 67 s
+    ci: ci-layout passed in 205 s
+    ci: ci-early passed in 38 s
+    ci: ci-bench passed in 739 s
+
+The base's work fits inside the bench runs, as the grade's does, and added
+22 s to ``ci-bench``. Nothing left CI. The routing of the base's top, its
+spare check and the base's design checks are not in CI; ``make signoff`` runs
+them.
