@@ -49,9 +49,9 @@ Running
 runs every check, two sessions at a time, and lists the verdicts. It takes
 about a minute. ``make checks-fault`` feeds each check a bad input and passes
 only when every check fails as it must (see Bad inputs). ``make signoff`` runs
-the whole sign-off of the partition, then of the top, then ``make checks``.
-It takes about an hour. A sign-off that fails stops it there, and an OPEN
-verdict lets it go on.
+the whole sign-off of every level, then the design checks of every layout,
+and fails unless each level ends SIGNOFF PASS and each check passes. A level
+that fails does not stop the levels after it.
 
 The timing checks run once for each mode (func and shift) and corner (slow and
 fast), each in a session of its own with one corner's libraries loaded. With
@@ -116,9 +116,11 @@ the sign-off helper it sources sets one, so every limit comes from Liberty:
 0.38 ns (fast) on the memories' clock pins. The report names the source of the
 limit in each run.
 
-Utilization counts every standard cell except the fill cells, so antenna
-diodes and tie cells are included. The kit has no tap cells and the flow
-places no decap cells. The core is the outline of the rows, and the memories'
+Utilization counts every standard cell except the kit's spacer cells (fill
+and decap cells), so antenna diodes, tie cells and the base's spare groups are
+included. The kit has no tap cells. Release 1.1's routed hold repair refilled
+its partition's rows with 95 decap cells, and the base fills with decap
+cells ahead of plain fill. The core is the outline of the rows, and the memories'
 own area is taken off it, halos excluded. The figure is read from the routed
 ``final.def``. It must lie in a window, because a partition below 51.5% is
 larger than its cells need, and the outline goal of 1,180,000 um2 leaves no
@@ -165,6 +167,46 @@ check             bad input                                              must fa
 ``utilization``   partition DEF without its rows above 700 um            utilization above 52%
 ``utilization``   partition DEF with every row again 840 um higher       utilization below 51.5%
 ================= ====================================================== =====================================
+
+Checks of the base
+------------------
+
+The ECO-ready base's layouts get the same checks in modes func, shift and
+enable (``make base-checks``, with ``make base-scan-shift`` and ``make
+base-reset-x``), and two more, which write into ``build/base/checks/``.
+
+``scripts/check_spares.tcl`` reads a level's routed database with its spare
+list and its settings. It fails unless every planned cell of every listed
+group is there as ``spare_<group>_<cell>``, of the planned master and placed;
+every gate input is driven by a low tie and every gate output drives nothing;
+gates and ties are dont_touch; each flop's ``D`` is on a low tie, ``RESET_B``
+on a high tie and ``SCE`` behind ``scan_en``; each flop's clock pin hangs on a
+clock buffer whose tree starts at the group's listed clock, with at most
+eight sinks on that leaf; each flop lies on a chain traced from a
+``scan_in`` port to a ``scan_out`` port through flops, lockup latches and the
+buffers and inverters of repair; no decap cell abuts a spare; and every
+register and memory pin of the level has a spare of each master within the
+settings' ``spare_reach`` (Manhattan distance between cell centres and pin
+centres). Its report lists each spare flop's clock, leaf and chain and ends
+with the farthest point.
+
+``scripts/compare_floorplan.py`` compares a level's layout with release
+1.1's: the die, the rows' outline, every memory and partition instance's place
+and orientation, and at the top every signal pin's direction, layer, shape and
+place. It fails on a line of the DEF that it cannot read.
+
+================================ ====================================================== =====================================
+check                            bad input                                              must fail on
+================================ ====================================================== =====================================
+``check_spares``                 partition with ``spare_r0c0_nand2`` unplaced           the unplaced spare
+``check_spares``                 partition with input B of ``spare_r0c1_nor2`` open     the input that is not tied low
+``check_spares``                 partition without group r1c1, spare list kept          the missing spares
+``check_spares``                 the same, with r1c1 struck from the spare list         a register beyond the reach
+``compare_floorplan``            base top with ``clk_ring`` moved by one unit           the moved pin
+================================ ====================================================== =====================================
+
+``make base-spares-fault`` and ``make base-floorplan-fault`` build these
+inputs and pass only when each check fails as it must.
 
 Premise checks in simulation
 ----------------------------

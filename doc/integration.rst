@@ -3,7 +3,10 @@ Integration notes
 
 Firenzo-SFS is handed over as two hard blocks: the search partition
 ``sfs_search``, placed four times, and the top ``firenzo_sfs``, which contains
-them. The chip sees only ``firenzo_sfs``, a hard block of 5,775.84 by 1,120 um
+them. The 180 MHz block to tape out is the ECO-ready base (see ECO-ready
+base), with spare cells and decap cells and release 1.1's outline and pins.
+This page describes release 1.1 first, whose figures the base repeats where
+no other is given. The chip sees only ``firenzo_sfs``, a hard block of 5,775.84 by 1,120 um
 inside the repeater's digital processor. The top is handed off as the overrun
 ECO's database (Overrun ECO), release 1.1: release 1.0's routed top with the
 overrun and record-engine fixes brought in as a functional ECO, on the same
@@ -303,6 +306,73 @@ the top (258.0 mW). The static drop stays far inside its budget: 0.106% in the
 partition and 0.065% at the top, against 2.0% and 1.0%. The hand-off
 conditions above hold for the grade unchanged, the processor rule on hop
 entries included, since they count in clk_quarter cycles.
+
+ECO-ready base
+--------------
+
+The base is the 180 MHz block to tape out (Design plan, ECO-ready base). It
+is release 1.1's function laid out afresh with spare cells and decap cells,
+as the levels ``sfs_search_base`` and ``firenzo_sfs_base``. Its outline,
+memories, partition places and every signal pin of ``firenzo_sfs`` are
+release 1.1's, so the chip sees the same footprint and pin shapes, and its
+ports, modes, clocks and timing budgets are release 1.1's too. ``make
+base-floorplan`` holds the top's die, core, partition and memory places and
+all 208 signal pins to release 1.1's floorplan. The partition's pins lie
+inside the top and are placed afresh. Its views are built by ``make
+base-handoff`` into ``build/handoff_base/``, in the same files as the
+release's, with each level's spare list (``LEVEL/LEVEL_spares.txt``). Its
+figures come from the base's record (``runs/base.rst``) and release run 1.3
+(``runs/release_1_3.rst``).
+
+Differences at the pins and in timing:
+
+* ``clk_quarter_out`` leaves its port 2.881 ns (slow) and 1.268 ns (fast)
+  after the ``clk_fast`` edge at the ``clk_fast`` port, 0.417 ns and
+  0.160 ns after the mean arrival at the top's clk_quarter registers (the
+  base's final clock report).
+* The Liberty views and the constraints of each mode are the base's. The
+  func constraints hold ``test_mode`` and ``scan_en`` at 0.
+
+Spare cells
+~~~~~~~~~~~
+
+A spare group holds two scan flops with reset (``sdfrbpq_1``), a nand2, a
+nor2, two inverters, a buffer, a mux2, an xnor2, an aoi22 and an oai21, with
+three low ties and one high tie. The partition has six groups on a 3 by 2
+grid, so every partition in the chip holds six, and the top 36: 24 in the
+band below the partition row and 12 in the strip north of it. Every register
+and memory pin has a spare of each kind within 445 um in a partition and
+342 um at the top. The spare lists give each group's place, clock and cells. A partition's
+places are in its own coordinates, and ``u_search2`` and ``u_search3`` are
+mirrored in the top.
+A group is named ``r<row>c<column>`` and its cells ``spare_<group>_<cell>``,
+for example ``spare_r0c1_flop0``.
+
+A later change uses the spares in the metal and via layers alone:
+
+* A gate's inputs are tied low through the group's ``tielo`` cells and its
+  output is open. The change cuts the tie wire at the pin, wires the inputs to
+  their drivers and the output to its loads. Gates and ties are dont_touch in
+  the database.
+* Each spare flop is already a sink of its clock tree, on a leaf of at most
+  eight sinks, and on a scan chain, with ``SCE`` on ``scan_en``. Its ``D`` is
+  tied low and its ``RESET_B`` high. A register change wires ``D`` and ``Q``,
+  and moves ``RESET_B`` to the reset of its domain where the register needs
+  one. The flop's clock is the one its region uses most. In a partition the
+  two groups at the south pins and ``u_ctl`` run on clk_quarter, the two in the
+  west on clk_half and the two in the middle and east of the north half on
+  clk_fast. At the top 31 groups run on clk_quarter, 2 on clk_half and 3 on
+  clk_ring.
+* Plain fill lies beside every spare, so that vias on its pins meet no decap
+  cell's Metal1 supply shapes.
+
+Decap cells
+~~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
+of both levels ahead of plain fill: 77.1 pF in each partition and 217.2 pF
+at the top's own level, 525.6 pF in the whole block at the typical corner.
+They count as fill. The block still carries no metal or active density fill.
 
 Thin margins
 ------------

@@ -12,8 +12,8 @@ foreach macro $::env(CHECK_MACROS) {
 }
 read_def $::env(CHECK_DEF)
 
-# Fill cells have no function and are left out. Every other cell counts, antenna diodes and ties
-# among them. The kit has no tap cells and the flow places no decap.
+# Spacer cells (fill and decap) have no logic function and are left out. Every other cell counts,
+# antenna diodes, ties and spares among them. The kit has no tap cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set areas {memory 0.0 cell 0.0 fill 0.0}
