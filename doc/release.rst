@@ -6,7 +6,9 @@ Release 1.2
 
 Release 1.2 adds the 200 MHz grade beside release 1.1, which it leaves
 exactly as it was: ``make`` still rebuilds release 1.1's partition, top and
-ECO byte for byte. The grade is release 1.1's function (the frozen RTL with
+ECO ``final.def`` byte for byte. Their GDS files carry the time of each
+rebuild in their headers, so they can be compared only with the time stamps
+left out (corrected in release 1.3). The grade is release 1.1's function (the frozen RTL with
 the overrun ECO's patches at the top) synthesized and laid out afresh at a
 clk_fast period of 5.0 ns, as the levels ``sfs_search_200`` and
 ``firenzo_sfs_200`` (Design plan, Speed grade 200). Its figures come from

@@ -10,7 +10,8 @@ come from the layouts of commit 048daff (the design checks of commit
 67eb350, whose only change is the enable mode of the checks). The
 release's builds were rebuilt after each change to a shared file and compared
 with release run 1.1's: the partition's, the top's and the ECO's ``final.def``
-and GDS stayed byte for byte the same.
+stayed byte for byte the same. Their GDS files were not compared, and each
+rebuild writes a new time stamp into them (corrected in ``runs/base.rst``).
 
 Synthesis and placement
 -----------------------

@@ -286,6 +286,33 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,903, 644,858, 688,922, 362,711 and 701,884
+   * - base-partition-spares
+     - 1834e57 + tree
+     - base partition from global placement to GDS, six tries: no spares, 8 and 6 groups, setup repair at global routing only where it fails, area recovery after routing
+     - fast +0.893, +0.779, +0.826, +0.786, +0.282, then +0.418 in the flow
+     - 0
+     - +0.11 to +0.15 (func, fast, flow)
+     - none
+     - 0
+     - 362,318, 364,970, 365,892, 364,422, 365,300, then 363,036 (51.70% to 52.21%); six groups kept
+   * - base-partition
+     - 5e75af7
+     - base partition with six spare groups and decap cells, routed, GDS; whole sign-off with --record SIGNOFF PASS, spare check, design checks
+     - fast +0.399, half +0.903, quarter +1.747 sign-off
+     - 0
+     - +0.029 (shift, fast), +0.115 (func, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036 (51.80%), 1,459 of it spares
+   * - mutants-retry
+     - 5ac8073 layouts
+     - mutant bar of the ECO's top again, with sign-off 1.6d
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 25 of 30 caught, the same five survivors undecided
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -301,4 +328,5 @@ and 40 um channels), ``release.rst`` (release run 1.0), ``mutants_third.rst``
 rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
 ``eco_engine_wait.rst`` (the ECO bench runs for review cases E1, E3 and E7),
 ``release_1_1.rst`` (release run 1.1), ``grade_200.rst`` (the 200 MHz grade's
-runs) and ``release_1_2.rst`` (release run 1.2).
+runs), ``release_1_2.rst`` (release run 1.2), ``base.rst`` (the ECO-ready
+base's runs and the mutant retry) and ``release_1_3.rst`` (release run 1.3).
