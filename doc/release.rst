@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds the ECO-ready base, the 180 MHz block to tape out, beside
+release 1.1 and the 200 MHz grade, which it leaves as they were: release
+run 1.3 rebuilt their ``final.def`` byte for byte from a clean checkout, and
+their GDS equal release runs 1.1's and 1.2's with the time stamps left out
+(``scripts/compare_gds.py``). The base is release 1.1's function (the frozen
+RTL with the overrun ECO's patches at the top, the partition's RTL unpatched)
+laid out afresh at 180 MHz with spare cells and decap cells, as the levels
+``sfs_search_base`` and ``firenzo_sfs_base`` (Design plan, ECO-ready base).
+Its figures come from release run 1.3 (``runs/release_1_3.rst``) and its
+record (``runs/base.rst``).
+
+What the base adds:
+
+* Release 1.1's outline, core width, memory places, partition places and
+  every signal pin of the top, held to release 1.1's layouts by ``make
+  base-floorplan`` (Integration notes, ECO-ready base).
+* Spare groups of two scan flops, nand2, nor2, two inverters, a buffer, mux2,
+  xnor2, aoi22 and oai21 with their ties: six in each partition and 36 at the
+  top, within 445 um and 342 um of every register and memory pin. The spare
+  flops are sinks of their clock trees and lie on the scan chains. In the
+  partition the groups at ``u_ctl`` and the south pins run on clk_quarter
+  (review cases B2 and B3).
+* Decap cells ahead of plain fill before detailed routing, 77.1 pF in each
+  partition and 217.2 pF at the top, with plain fill beside every spare
+  (review case B1).
+* The partition at 51.80% of its core less the memories with its spares in,
+  against a window top of 364,436 um2 (review case B4). To make room, setup
+  is repaired at global routing only where it fails, and the partition's
+  routed repair gives back area on paths with setup slack.
+* GDS without time stamps at both base levels, so a rebuild is the same file.
+* A spare check (``scripts/check_spares.tcl``) and a floorplan comparison
+  (``scripts/compare_floorplan.py``) in the base's design checks, each seen
+  to fail on bad inputs, the hand-off views with each level's spare list
+  (``make base-handoff``), and the base in ``make signoff`` and in CI.
+
+The RTL, testbench and reference model are unchanged.
+
 Release 1.2
 -----------
 
@@ -43,6 +83,48 @@ ECO and ``firenzo_sfs_200`` SIGNOFF OPEN on the mutant bar alone (25 of 30,
 the same five survivors, ``signoff/pending``), with every design check, the
 scan shifts and the reset check passed. No ``--release`` run was made, since
 not every level is SIGNOFF PASS.
+
+Figures of release 1.1 and the grade, from release run 1.2 (commit 5ac8073):
+
+======================================== ============== =============================== ===============================
+target                                   limit          release 1.1, 180 MHz            200 MHz grade
+======================================== ============== =============================== ===============================
+search, 1,024th sample to eighth peak    34,000 cycles  33,333 (partition bench);       33,333 (partition bench);
+                                                        33,569 at the top, an upper     33,577 at the top
+                                                        bound
+setup slack, slow, OCV                   >= 0           +0.663 ns partition, +0.758 ns  +0.305 ns partition,
+                                                        ECO top, +0.739 ns flat         +0.516 ns top,
+                                                                                        +0.546 ns flat
+hold slack, every corner and mode        >= 0           +0.017 ns partition, +0.052 ns  +0.017 ns partition,
+                                                        ECO top, +0.026 ns flat         +0.033 ns top,
+                                                        (shift, fast)                   +0.093 ns flat
+partition outline                        1,180,000 um2  1,179,763 um2 (1,404.48 by      the same
+                                                        840 um)
+top outline                              6,470,000 um2  6,468,941 um2 (5,775.84 by      the same, pins equal
+                                                        1,120 um)
+partition utilization                    51.5% to 52%   51.92% of the core less the     51.75%
+                                                        memories
+channels between partitions              40 um          39.84 um                        39.84 um
+partition cells                          about 17,000   16,462 synthesized              16,470 synthesized
+skew within a domain                     0.6 ns         0.462 ns (clk_half, slow,       0.464 ns (clk_half, slow,
+                                                        flat)                           flat)
+clk_fast to divided clock at crossings   0.5 ns         -0.101 to +0.393 ns slow,       -0.108 to +0.129 ns slow,
+                                                        -0.068 to +0.169 ns fast        -0.035 to +0.056 ns fast
+insertion delay from clk_fast port       5.0 ns         2.645 ns (slow, flat)           2.846 ns (slow, flat)
+static IR drop                           2.0% / 1.0%    0.084% partition, 0.047% top    0.106% partition,
+                                                                                        0.065% top
+power, workload, typical corner          none           60.2 mW partition, 258.0 mW     66.3 mW partition,
+                                                        ECO top                         283.7 mW top
+DRC and LVS                              clean          clean at both levels and on     clean at both levels
+                                                        the ECO
+line and branch coverage                 90%            99.8% and 99.8% partition,      99.8% and 99.8% partition,
+                                                        99.9% and 99.1% ECO             99.9% and 99.1% top
+mutants caught, all modules              85%            93.3% partition; 83.3% (25 of   93.3% partition; 83.3%
+                                                        30) top and ECO, open           top, open
+======================================== ============== =============================== ===============================
+
+Release 1.1's top figures are the ECO's. Its flat figures are from the design
+checks on the ECO's layout.
 
 Release 1.1
 -----------
