@@ -3,7 +3,7 @@ Release run 1.3
 
 A clean clone of commit eea43c6 in a folder beside the work tree, with its
 own empty ``build/``, ran ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8
-SIGNOFF_CORES=12`` once, from 18:14 UTC: synthesis and layout of release
+SIGNOFF_CORES=12`` once, from 18:14:08 UTC: synthesis and layout of release
 1.1's partition, top and overrun ECO, of both levels of the 200 MHz grade and
 of both levels of the ECO-ready base, the whole sign-off of the seven levels
 (12 cores each, one after the other, the base first), then every design
@@ -12,7 +12,7 @@ check.
 Builds
 ------
 
-Every layout was built from committed files by 18:28. Release 1.1's
+Every layout was built from committed files by 18:25:32, eleven minutes in. Release 1.1's
 partition, top and ECO ``final.def`` are byte for byte release run 1.1's, and
 the grade's are byte for byte release run 1.2's. Their GDS files equal those
 runs' with the time stamps left out (``scripts/compare_gds.py``)::
