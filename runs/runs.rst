@@ -313,6 +313,24 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - --
      - --
      - 25 of 30 caught, the same five survivors undecided
+   * - base-top
+     - eea43c6
+     - base top with 36 spare groups and decap cells, routed, GDS; whole sign-off with --record in release run 1.3 SIGNOFF OPEN (mutants), spare check, design checks, scan shift
+     - fast +2.991, half +1.603, quarter +2.612 sign-off; +1.223 worst (sample inputs); +0.418 flat
+     - 0
+     - +0.062 (shift, fast), +0.123 (func, fast); +0.067 flat
+     - none
+     - 0 (sign-off DRC)
+     - 701,697, 8,752 of it spares
+   * - release-1.3
+     - eea43c6
+     - clean clone, make signoff with --record: the three partitions SIGNOFF PASS, the four tops SIGNOFF OPEN (mutants), every check passed
+     - +0.399, +0.663 and +0.305 partitions, +1.223 base top, +0.904 top, +0.758 ECO, +0.516 grade top
+     - 0
+     - +0.029, +0.017 and +0.017 partitions, +0.062 base top, +0.047 top, +0.052 ECO, +0.033 grade top (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036, 363,903, 362,711, 701,697, 644,858, 688,922 and 701,884
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``

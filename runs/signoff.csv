@@ -44,6 +44,21 @@ firenzo_sfs_200,setup_slack_ns,0.516277
 firenzo_sfs_200,synth_cells,28423
 firenzo_sfs_200,timed_endpoints,27057
 firenzo_sfs_200,wire_length_um,3.67319e+06
+firenzo_sfs_base,bench_dwell_cycles,33717
+firenzo_sfs_base,bench_search_cycles,33577
+firenzo_sfs_base,cell_area_um2,701697
+firenzo_sfs_base,core_area_um2,6.40814e+06
+firenzo_sfs_base,die_area_um2,6.46894e+06
+firenzo_sfs_base,excepted_endpoints,612
+firenzo_sfs_base,exceptions,13
+firenzo_sfs_base,hold_slack_ns,0.061817
+firenzo_sfs_base,max_delays_ns,27.1084
+firenzo_sfs_base,period_ns,5.555
+firenzo_sfs_base,power_mw,256.087
+firenzo_sfs_base,setup_slack_ns,1.2235
+firenzo_sfs_base,synth_cells,28351
+firenzo_sfs_base,timed_endpoints,27201
+firenzo_sfs_base,wire_length_um,3.56637e+06
 sfs_search,bench_search_cycles,33333
 sfs_search,cell_area_um2,363903
 sfs_search,core_area_um2,1.16158e+06
