@@ -39,7 +39,13 @@ What the base adds:
   to fail on bad inputs, the hand-off views with each level's spare list
   (``make base-handoff``), and the base in ``make signoff`` and in CI.
 
-The RTL, testbench and reference model are unchanged.
+The RTL, testbench and reference model are unchanged. Release run 1.3
+(commit eea43c6) gave ``sfs_search_base``, ``sfs_search`` and
+``sfs_search_200`` SIGNOFF PASS, and ``firenzo_sfs_base``, ``firenzo_sfs``,
+the ECO and ``firenzo_sfs_200`` SIGNOFF OPEN on the mutant bar alone (25 of
+30, the same five survivors, ``signoff/pending``), with every design check,
+the spare check, the scan shifts and the reset checks passed. No
+``--release`` run was made, since not every level is SIGNOFF PASS.
 
 Release 1.2
 -----------
