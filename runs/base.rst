@@ -230,11 +230,11 @@ Worst paths of the top
 === ============================================ ======== =================================================
 no. path                                         slack    what limits it
 === ============================================ ======== =================================================
-1   ``sample3_q[5]`` to ``u_search3/sample_q[5]``  +1.223   the sample input budget: 2.5 ns of input delay,
+1   ``sample3_q[5]`` to ``u_search3``             +1.223  the sample input budget: 2.5 ns of input delay,
                                                           the port buffer and the wire to the partition's
                                                           north pin, against the partition view's setup
-2   ``sample1_q[5]`` to ``u_search1``             +1.232   the same budget on the next partition
-3   ``sample2_q[5]`` to ``u_search2``             +1.234   the same
+2   ``sample1_q[5]`` to ``u_search1``             +1.232  the same budget on the next partition
+3   ``sample2_q[5]`` to ``u_search2``             +1.234  the same
 === ============================================ ======== =================================================
 
 Design checks

@@ -67,16 +67,16 @@ Figures
 Release 1.1's and the grade's figures equal release run 1.2's in every column
 below.
 
-======================= ========== ========== ========== ========== ========== ========== ==========
-figure                  sfs_search firenzo_sfs ECO (1.1) sfs_200    top_200    sfs_base   top_base
-======================= ========== ========== ========== ========== ========== ========== ==========
-clk_fast period (ns)    5.555      5.555      5.555      5.0        5.0        5.555      5.555
-setup slack, worst (ns) +0.663     +0.904     +0.758     +0.305     +0.516     +0.399     +1.223
-hold slack, worst (ns)  +0.017     +0.047     +0.052     +0.017     +0.033     +0.029     +0.062
-power, workload (mW)    60.2       256.8      258.0      66.3       283.7      59.8       256.1
-cell area (um2)         363,903    644,858    688,922    362,711    701,884    363,036    701,697
-static IR drop          0.084%     0.047%     0.047%     0.106%     0.065%     0.097%     0.045%
-search cycles, bench    33,333     33,569     33,577     33,333     33,577     33,333     33,577
-DRC, LVS                clean      clean      clean      clean      clean      clean      clean
-mutants caught          28 of 30   25 of 30   25 of 30   28 of 30   25 of 30   28 of 30   25 of 30
-======================= ========== ========== ========== ========== ========== ========== ==========
+======================= ========== =========== ========== ========== ========== ========== ==========
+figure                  sfs_search firenzo_sfs ECO (1.1)  sfs_200    top_200    sfs_base   top_base
+======================= ========== =========== ========== ========== ========== ========== ==========
+clk_fast period (ns)    5.555       5.555      5.555      5.0        5.0        5.555      5.555
+setup slack, worst (ns) +0.663      +0.904     +0.758     +0.305     +0.516     +0.399     +1.223
+hold slack, worst (ns)  +0.017      +0.047     +0.052     +0.017     +0.033     +0.029     +0.062
+power, workload (mW)    60.2        256.8      258.0      66.3       283.7      59.8       256.1
+cell area (um2)         363,903     644,858    688,922    362,711    701,884    363,036    701,697
+static IR drop          0.084%      0.047%     0.047%     0.106%     0.065%     0.097%     0.045%
+search cycles, bench    33,333      33,569     33,577     33,333     33,577     33,333     33,577
+DRC, LVS                clean       clean      clean      clean      clean      clean      clean
+mutants caught          28 of 30    25 of 30   25 of 30   28 of 30   25 of 30   28 of 30   25 of 30
+======================= ========== =========== ========== ========== ========== ========== ==========
