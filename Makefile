@@ -221,6 +221,7 @@ include flow/top/top.mk
 include flow/top/eco.mk
 include flow/grade.mk
 include flow/base.mk
+include flow/threshold.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
