@@ -222,6 +222,7 @@ include flow/top/eco.mk
 include flow/grade.mk
 include flow/base.mk
 include flow/threshold.mk
+include flow/threshold_checks.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -363,12 +364,13 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches, the ECO's patched bench and the checks of the 200 MHz grade and the base run
-# side by side, then the rules inside the design and the ECO's loop unit bench
+# The released benches, both ECOs' patched benches and the checks of the 200 MHz grade and the base run
+# side by side, then the rules inside the design and both ECOs' loop unit benches
 ci-bench:
-	$(MAKE) --no-print-directory -j 4 search-bench top-bench eco-bench ci-grade ci-base
+	$(MAKE) --no-print-directory -j 5 search-bench top-bench eco-bench threshold-bench ci-grade ci-base
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory eco-loop-bench
+	$(MAKE) --no-print-directory threshold-loop-bench
 
 # Both benches with the memory rules, the segment sum entry and the premises of the undecided mutants
 # bound inside the design. Then copies of the RTL that must each fail with their own message: an idle

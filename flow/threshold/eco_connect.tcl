@@ -141,6 +141,7 @@ if {[lsort $compare_outputs] ne $planned} {
 
 # Connections
 set changed {}
+set untouched {}
 proc mark_changed {net} {
   if {$net ne "NULL"} {
     dict set ::changed [$net getName] 1
@@ -195,16 +196,25 @@ foreach row $plan_rows {
       if {![$iterm isOutputSignal] && ![string match *_tie* [$old getName]] && ![string match spare_* [$old getName]]} {
         error "threshold ECO: input $inst_name/$pin_name is on [$old getName], not on a tie"
       }
-      $old setDoNotTouch 0
+      if {[$old isDoNotTouch]} {
+        dict set ::untouched [$old getName] 1
+        $old setDoNotTouch 0
+      }
       mark_changed $old
       $iterm disconnect
     }
     set net [plan_net $net_name]
-    $net setDoNotTouch 0
+    if {[$net isDoNotTouch]} {
+      dict set ::untouched [$net getName] 1
+      $net setDoNotTouch 0
+    }
     $iterm connect $net
     mark_changed $net
   }
   $inst setDoNotTouch 1
+}
+dict for {net_name flag} $untouched {
+  [$block findNet $net_name] setDoNotTouch 1
 }
 
 # Wires of the changed nets go; a net left with its driver alone keeps no wire
@@ -222,6 +232,20 @@ foreach net_name [lsort [dict keys $changed]] {
 }
 close $out
 puts "threshold ECO: [dict size $changed] nets change"
+
+# DEF carries no dont_touch, so the routed database takes the list of marked cells and nets from here
+set out [open $::env(RESULTS)/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $out "inst [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "net [$net getName]"
+  }
+}
+close $out
 
 write_db $::env(RESULTS)/eco_connect.odb
 write_def $::env(RESULTS)/eco_connect.def

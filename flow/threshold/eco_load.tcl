@@ -5,6 +5,23 @@ read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $::env(MEMORY_LEF)
 read_lef $::env(PARTITION_LEF)
 read_def $::env(INPUT_DEF)
+set block [ord::get_db_block]
+
+# The base's dont_touch marks on spare gates and ties, which DEF does not carry
+set handle [open $::env(DONT_TOUCH)]
+set marked 0
+foreach line [split [read $handle] "\n"] {
+  if {![llength $line]} continue
+  lassign $line kind name
+  set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} {
+    error "threshold ECO: the spliced layout has no $kind $name"
+  }
+  $object setDoNotTouch 1
+  incr marked
+}
+close $handle
+puts "threshold ECO: $marked cells and nets marked dont_touch again"
 
 # Rules over the whole layout: the router counts what it finds and routes nothing
 set report $::env(BUILD_DIR)/eco_route.drc.rpt
@@ -20,7 +37,6 @@ if {$violations || $antenna_nets} {
 }
 
 # Wire of each changed net
-set block [ord::get_db_block]
 set out [open $::env(BUILD_DIR)/eco_nets.rpt w]
 puts $out [format "%-34s %-24s %5s %9s" net driver loads wire_um]
 set handle [open $::env(CHANGED_NETS)]
