@@ -173,7 +173,7 @@ When a dwell's eight peaks and SFFI are in, the loop reads the beam's entry
 as it stands at that moment (state ``S``), and with ``freq_w`` the frequency
 that the dwell's window carried::
 
-    hit        = peak_i(best) >= lock_threshold          (signed)
+    hit        = lock_threshold > 0 and peak_i(best) >= lock_threshold     (signed)
     correction = f_est - freq_w                          (16 bits, wrapping, signed)
     if hit:
         shift  = loop_shift if S.locked else 0
@@ -186,3 +186,11 @@ that the dwell's window carried::
 
 Applying the correction to the state current at the update, not to the state
 read for the window, keeps an update from another carrier on the same beam.
+
+A threshold of 0 or below gives no hit, whatever the peak. A dwell whose
+largest in-phase peak is not positive has no correlation, so only a positive
+threshold is of use. Without the first term the zero settings before the first
+ring load and after ``ring_rst_n`` would lock every beam on whatever its
+dwells hold. An all-zero dwell (a blanked or absent carrier) has a zero best
+peak, whose angle is the sum of the CORDIC table, 18,181, and a hit on it
+would move the beam's frequency by that amount.

@@ -676,3 +676,67 @@ Design plan, ECO-ready base, and the runs that cover them are recorded in
      - Window top of 364,436 um2, and the spare budget derived from it.
      - utilization check on the base partition with the spares in
        (``runs/base.rst``)
+
+Cases found in the review of the threshold ECO
+----------------------------------------------
+
+These are the findings on the plan of the threshold ECO. The fixes are in
+Threshold ECO, and the runs that cover them are recorded in
+``runs/threshold_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The [frozen] table as first planned fails by construction. Every listed
+       layer is held on every net that ``except`` does not name, so one
+       settings bit wired to a spare nor2 gets new Metal2 and Via1 shapes, the
+       tie net of that spare's group loses a shape, and both nets fail the
+       check.
+     - high
+     - ``layers`` stays Metal1 to TopMetal1, and ``except`` names exactly the
+       rewired nets (the ``lock_threshold`` bits, the compare output and its
+       gated net, the new nets and the tie nets that lose pins), written by the
+       ECO stage from its own routing, with every neighbour that the router
+       moved and the reason. An ``except`` entry that matches no change fails
+       as well.
+     - the ECO's sign-off frozen check with the generated ``except`` list (51
+       nets, none without a change), and ``make threshold-layout``, which
+       fails while the committed table differs from the stage's
+   * - T2
+     - The top bench is at sign-off's limit of twelve runs (the nine released
+       runs and the overrun ECO's three), so a new run fails the design
+       check.
+     - medium
+     - Every new scenario is folded into an existing run.
+     - the ECO level's design and bench checks (``make threshold-bench``) in CI
+       and in release run 1.4, which has not been run yet
+   * - T3
+     - With the low ties kept, a spare aoi22 or oai21 is only a NAND, so the
+       detector (16 cells, 10 of them NOR) needed ten groups over about
+       2,400 um of band.
+     - medium
+     - Pin-paired forms (aoi22 as NOR2, mux2 as OR2, xnor2 as an inverter),
+       which fit the detector and the gate into three groups over two columns
+       (Threshold ECO, Cell plan).
+     - the cell plan against the built layout, the spare check holding the
+       used spares to the plan, timing and slew on the new nets
+       (``runs/threshold_eco.rst``)
+   * - T4
+     - The plan named the wrong bench cases. The ring run's -1234 threshold
+       belongs to the next block, so that run does not change. The directed
+       run (its last four dwells on zero settings after ``ring_rst_n``) and
+       the reset_ring run (its dwells on zero settings and its -100 load) do
+       change, and the coverage of a locked hit at ``loop_shift`` = 0, which
+       only the zero settings gave, is lost.
+     - low
+     - The list is corrected, and a positive threshold with ``loop_shift`` = 0
+       is added inside an existing run.
+     - the ECO's bench runs with the patched model's new records, and coverage
+       of the loop update on the patched RTL

@@ -13,7 +13,7 @@ The overrun ECO fixes this on the released top. An overrun now takes its
 carrier's next hop entry, as a cancelled dwell does, and its kind 2 record
 names that beam. The partitions and the port list stay as released. What
 changes at the ports is the kind 2 record and which dwell takes which entry.
-Where this page and Interface differ, this page describes the ECO and
+Where this section and Interface differ, this section describes the ECO and
 Interface describes release 1.0. The change is built as a functional ECO on the released top's routed
 database (see ECO stage), and the RTL, model and testbench changes are patches
 in ``eco/``.
@@ -80,21 +80,22 @@ in flight.
 Cases where events meet
 -----------------------
 
-================================================ ===========================================================
-events of one carrier                            outcome
-================================================ ===========================================================
-overrun while the schedule is empty              the overrun waits behind the started dwells and takes the
-                                                 entry after theirs
-two overruns before the next entry               both wait, in order, and take the next two entries
-overrun and an entry close together              entries go to the carrier's dwells in marker order, whatever
-                                                 their relative timing
-a search's end and a waiting dwell's take in     records of one cycle are written carrier 0 first, and within
-one cycle                                        a carrier as kind 0, kind 1, kind 2
-a cancel or a take 35 to 69 cycles after a      order against that search's kind 0 record free: it
-search's ``sffi_last`` (Record timing)           follows the angle unit's turns, which the ports do not show
-overrun with four dwells waiting                 no entry taken, kind 2 record at once with bit 51 set
-``rst_n`` while an overrun waits                 the overrun is lost without a record
-================================================ ===========================================================
+======================================================== ===========================================================
+events of one carrier                                    outcome
+======================================================== ===========================================================
+overrun while the schedule is empty                      the overrun waits behind the started dwells and takes the
+                                                         entry after theirs
+two overruns before the next entry                       both wait, in order, and take the next two entries
+overrun and an entry close together                      entries go to the carrier's dwells in marker order, whatever
+                                                         their relative timing
+a search's end and a waiting dwell's take in one cycle   records of one cycle are written carrier 0 first, and within
+                                                         a carrier as kind 0, kind 1, kind 2
+a cancel or a take 35 to 69 cycles after ``sffi_last``   order against that search's kind 0 record free: it
+                                                         follows the angle unit's turns, which the ports do not
+                                                         show (Record timing)
+overrun with four dwells waiting                         no entry taken, kind 2 record at once with bit 51 set
+``rst_n`` while an overrun waits                         the overrun is lost without a record
+======================================================== ===========================================================
 
 Record timing
 -------------
@@ -319,3 +320,282 @@ cells brought in                          1,546        1,558          3,230
 Most of the new cells build the loop's 32-entry event queue and the eight-place
 beam queues, and rebuild the event queue's write logic, whose push now also
 comes from an overrun's take.
+
+
+Threshold ECO
+=============
+
+Every ring setting resets to 0, and up to release 1.3 the loop compared
+``lock_threshold`` (settings[271:256]) with the best peak I as signed
+numbers, so at 0 every dwell whose best peak I is 0 or more was a hit. Before
+the host's first ring load, and after ``ring_rst_n`` alone (which leaves the
+searches running, see Interface, Resets), every dwell on every carrier was
+therefore a hit. Each beam locked, and its frequency moved by the angle of
+whatever peak the dwell gave. An all-zero dwell (a blanked or absent carrier)
+has a zero best peak, whose CORDIC angle is the sum of the angle table,
+18,181 (0x4705).
+
+Take the ring unloaded and carrier 0 on beam 7, with two dwells of 1,024
+samples of I = Q = 0. Worked through the RTL by hand, the two kind 0 records
+read as follows:
+
+============ ================================ ================================
+record       release 1.3                      threshold ECO
+============ ================================ ================================
+1            [32] locked = 1, [15:0] = 0x4705 [32] locked = 0, [15:0] = 0x0000
+2            [32] locked = 1, [15:0] = 0x8E0A [32] locked = 0, [15:0] = 0x0000
+============ ================================ ================================
+
+The first dwell is a hit on an unlocked beam, so it takes the whole
+correction of 0x4705. The second dwell's window carries 0x4705, its estimate
+lies 0x4705 further on, and ``loop_shift`` = 0 applies the whole correction
+again. With the ECO both dwells are misses, and the beam keeps the frequency
+of 0 that the cleared beam table gave it.
+
+The ECO turns hits off while the threshold is not positive::
+
+    hit = lock_threshold > 0 and peak_i(best) >= lock_threshold      (signed)
+
+A dwell whose largest in-phase peak is not positive has no correlation, so a
+threshold of 0 or below has no use in operation. With such a threshold the
+loop holds every beam's frequency and timing, counts misses and ends lock by
+the miss rule. A beam locked before ``ring_rst_n`` alone therefore unlocks at
+its next dwell, because ``miss_limit`` is then 0 as well, and keeps its
+frequency. Records, windows, the hop schedule and the search are otherwise
+unchanged. Interface and Search arithmetic state the rule, and the RTL change
+is the one term in the loop's compare (``eco/threshold/rtl.patch``).
+Release 1.4 makes the change in the metal and via layers alone, with the
+spares of the ECO-ready base's top (Design plan, ECO-ready base).
+
+Cell plan
+---------
+
+In the base's routed netlist the signed compare ends in one net,
+``_01776_``, the output of the a22oi cell ``_24019_``, which is low on a hit.
+It drives one inverter, ``rebuffer12174``, which fans the hit out. We insert
+an OR2 between the two, of ``_01776_`` and a detector that is high while the
+threshold is not positive. With ``tk`` for bit k of ``lock_threshold``
+(``u_ring.settings[256 + k]``) the detector is::
+
+    not_positive = t15 or not (t0 or t1 or ... or t14)
+
+A spare's inputs are tied low, and with the ties kept an aoi22 or an oai21
+is no more than a NAND (Design review, T3). The plan therefore wires the
+spares in pin-paired forms:
+
+=========== ============================ =====================================
+spare       pins                         function
+=========== ============================ =====================================
+aoi22       A1 = A2, B1 = B2             NOR2
+oai21       A1 = A2                      NAND2
+oai21       A1, A2, B1                   !((A1 | A2) & B1), once
+mux2        S = A1                       OR2 of A1 and A0
+xnor2       B left on its tie            inverter of A
+=========== ============================ =====================================
+
+The table below is ``flow/threshold/cell_plan.txt``. Nets named
+``threshold_*`` are new, and the table leaves out that prefix. The wire
+lengths are the routed nets' from ``eco_nets.rpt``.
+
+===== ======= ========================================== ===================== ======= ================================
+group spare   function (pins)                            drives                wire,   why there
+                                                                               um
+===== ======= ========================================== ===================== ======= ================================
+r1c7  nor2    NOR2 of t0, t1                             nor_0_1               2.3     first stage, beside its bits
+r1c7  aoi22   NOR2 of t2, t3 (A1 = A2, B1 = B2)          nor_2_3               21.9    first stage, beside its bits
+r1c7  nand2   OR of t0 to t3, from the two NORs          or_0_3                526.6   beside its inputs, wire west
+r1c7  inv0    inverter of t8                             not_8                 20.6    first stage, beside its bits
+r1c7  inv1    inverter of t9                             not_9                 20.9    first stage, beside its bits
+r1c7  oai21   NAND2 of not_8 (A1 = A2) and not_9         or_8_9                18.6    beside its inputs
+r1c7  buf     buf_2                                      or_8_9_buffered       521.2   drives the wire west
+r1c7  mux2    OR2 of ``_01776_`` (S = A1) and            hit_gated_n           209.0   nearest group to the compare
+              not_positive_buffered (A0)
+r0c7  nor2    NOR2 of t4, t5                             nor_4_5               4.9     first stage, beside its bits
+r0c7  aoi22   NOR2 of t6, t7 (A1 = A2, B1 = B2)          nor_6_7               34.8    first stage, beside its bits
+r0c7  nand2   OR of t4 to t7, from the two NORs          or_4_7                570.8   beside its inputs, wire west
+r0c7  inv0    inverter of t10                            not_10                31.9    first stage, beside its bits
+r0c7  inv1    inverter of t11                            not_11                39.3    first stage, beside its bits
+r0c7  oai21   NAND2 of not_10 (A1 = A2) and not_11       or_10_11              25.7    beside its inputs
+r0c7  buf     buf_2                                      or_10_11_buffered     620.7   drives the wire west
+r0c7  mux2    OR2 of t12 (S = A1) and t13 (A0)           or_12_13              575.2   first stage, beside its bits
+r1c6  nor2    NOR2 of or_0_3, or_4_7                     nor_0_7               2.3     last stage, room for the tree
+r1c6  aoi22   NOR2 of or_8_9_buffered (A1 = A2) and      nor_8_11              20.4    last stage, room for the tree
+              or_10_11_buffered (B1 = B2)
+r1c6  nand2   OR of t0 to t11, from the two NORs         or_0_11               23.1    last stage, room for the tree
+r1c6  mux2    OR2 of or_12_13 (S = A1) and t14 (A0)      or_12_14              9.3     last stage, room for the tree
+r1c6  xnor2   inverter of t15, B on its tie              not_15                5.9     beside the last gate
+r1c6  oai21   !((A1 | A2) & B1) of or_0_11, or_12_14     not_positive          14.6    last stage, room for the tree
+              and not_15
+r1c6  buf     buf_2                                      not_positive_buffered 526.0   drives the wire back east
+===== ======= ========================================== ===================== ======= ================================
+
+The compare output ``_01776_`` itself now runs 222.4 um, from ``_24019_`` to
+the mux2 in r1c7, and ``rebuffer12174`` takes ``threshold_hit_gated_n``
+instead. The change uses 23 spares, 8 in r1c7, 8 in r0c7 and 7 in r1c6.
+
+The groups r1c7 and r0c7 (x = 3585.6 um, y = 177.66 and 136.08 um) sit
+beside the settings registers ``u_ring.settings[256..271]``, which lie within
+x = 3470 to 3603 um and y = 174 to 216 um. They are also the two groups
+nearest the compare (``_24019_`` at 3409, 159 um), about 195 and 199 um away,
+so the gate goes into r1c7. A group gives at most five two-input gates (the
+nand2, the nor2, the aoi22, the oai21 and the mux2), and the detector and the
+gate need fifteen, so a third group holds the last stage. That is r1c6
+(x = 3108.48 um, y = 177.66 um), one band column west and the third nearest
+group to both the registers and the compare.
+
+Three groups in two columns cost six wires between the columns, each of 521
+to 621 um: three from _1 gates (``or_0_3``, ``or_4_7``, ``or_12_13``), two
+through the buf_2 spares of r1c7 and r0c7, and ``not_positive`` back east
+through the buf_2 of r1c6. Bits 14 and 15 run straight from their registers
+to r1c6, so their nets are 517.8 and 496.6 um long. The 49 changed nets
+hold 8,436.9 um of wire in all.
+
+No cell can be added, so the long nets keep the drive of their spares. Their
+slew reaches 1.23 ns at the slow corner, inside the kit's limit of 2.5074 ns
+(Design checks) but above the flow's repair target of 0.6 ns. These nets
+change only with the settings. The compare output ``_01776_`` reaches
+0.78 ns. The flow's final report lists them::
+
+    spare_r1c6_nor2/B                       0.60    1.23   -0.63 (VIOLATED)
+    spare_r0c7_nand2/Y                      0.60    1.23   -0.63 (VIOLATED)
+    spare_r1c6_nor2/A                       0.60    1.10   -0.50 (VIOLATED)
+    spare_r1c7_nand2/Y                      0.60    1.10   -0.50 (VIOLATED)
+    ...
+    _24019_/Y                               0.60    0.78   -0.18 (VIOLATED)
+
+The compare path through the gate keeps +5.309 ns of clk_quarter setup slack
+at the slow corner, with 0.722 ns in the spare mux2. Against the base, the
+flow's final setup slack of every clock moves by 1 ps at most, no hold slack
+falls by more than 1 ps, and the recovery slack falls by 3 ps.
+
+Frozen table
+------------
+
+Sign-off holds the ECO's layout to the base's routed top through a [frozen]
+table that the ECO stage writes from its own routing
+(``signoff/firenzo_sfs_threshold.frozen.toml``, included by
+``signoff/firenzo_sfs_threshold.toml``). ``make threshold-layout`` fails while
+the committed copy differs from the stage's.
+
+============ ==================================================================
+key          value
+============ ==================================================================
+start        ``build/firenzo_sfs_base/final.def``
+keep         ports, pins, pin order, outline, clock tree, base layers
+layers       Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5,
+             TopVia1, TopMetal1
+except       the 51 nets below
+reason       the nets that the cell plan rewires, and the two neighbours that
+             the router moved to reach a spare pin
+============ ==================================================================
+
+Every listed layer is held on every net that ``except`` does not name, so
+``except`` must name exactly the nets that the change alters, no fewer and
+no more (Design review, T1):
+
+=================================================================== =====
+nets in ``except``                                                  count
+=================================================================== =====
+``lock_threshold`` bits, ``u_ring.settings[256]`` to ``[271]``      16
+compare output ``_01776_``                                          1
+gated compare net ``threshold_hit_gated_n``                         1
+new nets between spares                                             22
+tie nets of r1c7, r0c7 and r1c6 that lose pins                      9
+neighbours moved by the router, ``net1879`` and ``net13204``        2
+total                                                               51
+=================================================================== =====
+
+The base routed its nets over the spares' open pins. Metal2 of ``net1879``
+(a ``scan_en`` branch) lay over ``spare_r1c7_aoi22/Y``, and Metal2 of
+``net13204`` (a hold buffer's wire to the report memory's ``A_DIN[4]``) over
+``spare_r0c7_mux2/X``. With them held the router found no access to either
+pin, so the stage released them, and the router moved each by a short jog to
+reach the pin. ``net1879`` takes a jog of about 2 um in Metal2 and Metal3
+with two more Via2, and ``net13204`` one of about 1 um in Metal2. The table
+names both with that reason.
+
+Sign-off's frozen check finds the changes below, every one on a net that
+``except`` names, no ``except`` entry without a change, and 51 nets
+rerouted:
+
+=========== ====================
+layer       nets changed
+=========== ====================
+Metal1      41
+Via1        41
+Metal2      51
+Via2        46
+Metal3      46
+Via3        30
+Metal4      30
+Via4        20
+Metal5      20
+TopVia1     0
+TopMetal1   0
+=========== ====================
+
+The ECO's configuration sets goals of 0 on cells added, removed, moved and
+resized, fill and decap cells included, and the check counts 0 of each, so
+no diode is added either.
+
+``scripts/mask_list.py`` compares the base top's GDS with the ECO's shape by
+shape (``build/threshold/checks/mask_list.txt``). Nine of the 39 layers and
+purposes in the files differ, each the drawing of a metal or via layer, and
+these are the masks that the change alters:
+
+=========== ========== ==========
+layer       base only  ECO only
+=========== ========== ==========
+Metal1      24         44
+Via1        24         44
+Metal2      237        537
+Via2        79         186
+Metal3      218        626
+Via3        26         146
+Metal4      50         473
+Via4        6          145
+Metal5      15         243
+=========== ========== ==========
+
+The figures count shapes of the top cell. The other 30 layers and purposes are
+the same in every cell, and so are all 603 cells below the top, the
+partitions among them.
+
+ECO stage
+---------
+
+``make threshold-src`` applies the overrun ECO's patches and then
+``eco/threshold/*.patch`` to a copy of the sources under
+``build/threshold/src``, and regenerates the bench cases from the patched
+model. ``make threshold-bench`` runs the patched bench, coverage and mutants
+through ``signoff/firenzo_sfs_threshold.toml``, and ``make
+threshold-loop-bench`` the loop's unit bench on the patched RTL (both in CI).
+``make threshold-synth`` synthesizes the patched RTL with the released top's
+script, for the equivalence check alone.
+
+``make threshold-layout`` then works on the base's routed top in these steps:
+
+#. ``flow/threshold/eco_connect.tcl`` reads the base's ``final.odb`` and
+   finds the compare output by query. It is the one net that every
+   ``lock_threshold`` bit reaches while no input of its driver is reached by
+   them all, and the step stops unless it is the net that the cell plan
+   names. The step moves the compare's loads to the gated net and connects
+   the spares as the plan says, where every input that it takes must come
+   off a tie. Every net whose pins change loses its wires, and the step
+   lists those 49 nets.
+#. ``flow/threshold/eco_route.tcl`` routes the changed nets alone, in a
+   scratch database in which every other net's wires are fixed shapes. A
+   probe run first lists the spare pins that the router cannot reach
+   (``spare_r0c7_mux2/X`` and ``spare_r1c7_aoi22/Y``). The real run releases
+   the nets whose Metal1 or Metal2 shapes, vias included, lie over such a
+   pin, and stops on a clock net. The router left 16 violations after its first
+   pass and none after its second.
+#. ``flow/threshold/splice_nets.py`` puts the routed nets into the base's
+   ``final.def`` and keeps every other line of it. A released net whose
+   wiring came back unchanged keeps the base's text and is not listed as
+   moved.
+#. ``flow/threshold/eco_load.tcl`` checks the routing rules over the whole
+   layout and the antennas (0 violations, 0 antenna nets), and writes
+   ``eco_nets.rpt``. ``flow/threshold/frozen_table.py`` writes the frozen
+   table from the changed and moved nets.
+#. The base's final step and the GDS merge follow.

@@ -157,7 +157,9 @@ bit of the nearest block's group. Loads must be at least
 four ``clk_ring`` cycles apart, so that the settings copied into the block's
 quarter-rate domain never change while they are being taken. Every setting is
 zero after ``ring_rst_n``, and a zero reference gives every tap a weight of +1,
-so the ring should be loaded before searches are relied on.
+so the ring should be loaded before searches are relied on. In the threshold
+revision a zero threshold also keeps every beam from locking (see Threshold
+revision).
 
 Hop schedule
 ------------
@@ -373,6 +375,48 @@ Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites
 of both levels ahead of plain fill: 77.1 pF in each partition and 217.2 pF
 at the top's own level, 525.6 pF in the whole block at the typical corner.
 They count as fill. The block still carries no metal or active density fill.
+
+Threshold revision
+------------------
+
+Release 1.4 is the ECO-ready base with the threshold ECO (Threshold ECO) made
+in the top's metal and via layers. The partitions are the base's, unchanged.
+The top keeps every cell of the base in its place and size, spares included,
+and sign-off's frozen check counts no cell added, removed, moved or resized.
+
+Only metal and via masks change, Metal1 to Metal5 and Via1 to Via4, from the
+comparison of the two tops' GDS (Threshold ECO, Frozen table). Every other
+layer, the base layers and TopVia1 to TopMetal2 among them, is the base's, so
+wafers of the base held before Metal1 can be finished as the revision. The LEF abstract, the pins and the pins of the timing views are
+the base's as well. The frozen check finds no change of ports, pins, pin
+order or outline.
+
+The host sees one difference. Hits are off while ``lock_threshold`` is not
+positive (Interface, Configuration ring), so before the first ring load and
+after ``ring_rst_n`` alone no beam locks and every beam's frequency holds.
+Kind 0 records then carry [32] = 0 and an unchanged frequency. A beam that was
+locked when ``ring_rst_n`` came unlocks at its next dwell and keeps its
+frequency. A threshold must be loaded positive for tracking. In the base a
+threshold of 0 or below made a hit of every dwell whose best peak I reached
+it.
+
+A later fix in the partition takes the spares of its six groups, which lie up
+to 445 um from the registers that they serve (Spare cells). The base
+partition's worst clk_fast setup slack is +0.399 ns (``runs/base.rst``), so a
+fix on a clk_fast path has little room for wire. This ECO's own wires show
+the cost. Its buf_2 spares drive 521 to 621 um, and its _1 gates (two nand2
+and a mux2) drive 527 to 575 um, with slews up to 1.23 ns at the slow corner.
+On the compare path the spare mux2 takes 0.722 ns to drive 209 um from an
+input slew of 0.78 ns (slow corner).
+
+A spare buf_2 driving 521 to 621 um takes 0.38 to 0.48 ns at the slow corner,
+and a _1 gate driving 527 to 575 um takes 0.88 to 1.10 ns with an output slew
+of up to 1.23 ns (the ECO's timing on its final database, paths through each
+long net).
+
+The one spare stage on this ECO's compare path took more than the
+partition's margin, so a clk_fast fix in the partition must take the nearest
+spares and keep each wire short.
 
 Thin margins
 ------------

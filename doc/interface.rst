@@ -243,18 +243,28 @@ therefore holds each block's 292 settings bits one after the other: bit 0 of
 Firenzo's settings is the first bit that the host sends of a 292-bit group,
 and the output register's bit belongs to the next block.
 
-============ =================== ===========================================
+============ =================== =============================================
 bits         setting             function
-============ =================== ===========================================
+============ =================== =============================================
 [255:0]      reference           tap signs ``r[n]`` at bit n
-[271:256]    lock_threshold      signed peak I of a hit
+[271:256]    lock_threshold      signed peak I of a hit, no hits at 0 or below
 [283:272]    window_step         hypothesis spacing, unsigned
 [287:284]    miss_limit          misses that end lock, unsigned
 [291:288]    loop_shift          correction shift while locked, unsigned
-============ =================== ===========================================
+============ =================== =============================================
 
-Every setting resets to zero. Two loads must be at least four ``clk_ring``
-cycles apart. The settings reach the clk_quarter domain
+A dwell is a hit when ``lock_threshold`` is positive and the dwell's best peak
+I is at least the threshold (Search arithmetic, Loop update). A threshold of 0
+or below turns hits off. Every dwell is then a miss, so the loop holds each
+beam's frequency and timing, counts its misses and ends its lock by the miss
+rule. A dwell whose largest in-phase peak is not positive has no correlation,
+so such a threshold has no use in operation. Releases up to 1.3 compared
+without the positivity term, and there a threshold of 0 made every dwell whose
+best peak I was 0 or more a hit.
+
+Every setting resets to zero, so hits are off until the first load with a
+positive threshold. Two loads must be at least four ``clk_ring`` cycles
+apart. The settings reach the clk_quarter domain
 within four ``clk_quarter`` cycles after a load, and after either reset is
 released. A load during a search changes the reference from the next pass
 whose chips are served after it, so that search's peaks mix two references;
@@ -287,7 +297,10 @@ reset.
 ``ring_rst_n`` alone, in mid-traffic:
    The segment, the output registers and the settings return to zero, in
    both domains, and searches go on with those settings from the next pass.
-   Nothing in the other domains is lost.
+   Every threshold bit is then 0, so hits are off until the next load. Each
+   beam's next dwell is a miss, and a locked beam unlocks at it by the miss
+   rule (``miss_limit`` is 0) with its frequency and timing kept. Nothing in
+   the other domains is lost.
 
 While a domain is in reset no port of it takes a transfer: ``hop_ready`` and
 ``window_ready`` are low and no sample is stored.
@@ -311,4 +324,7 @@ dwell overrun                                    the new dwell is dropped, ``sta
                                                  no hop entry taken
 marker while a bank fills                        the filling dwell is cancelled (kind 1 record)
 ring load during a search                        new chips from the next pass served after the load
+ring load or ``ring_rst_n`` at a loop update     the update takes ``lock_threshold``, ``miss_limit`` and
+                                                 ``loop_shift`` as clk_quarter holds them when it is written,
+                                                 and a threshold of 0 or below makes it a miss
 ================================================ ===========================================================
