@@ -93,7 +93,8 @@ $(THRESHOLD_LAYOUT)/eco_route.def: $(THRESHOLD_LAYOUT)/route.key
 	  --changed $(THRESHOLD_LAYOUT)/changed_nets.txt --released $(THRESHOLD_LAYOUT)/released_nets.txt \
 	  --out $@ --moved $(THRESHOLD_LAYOUT)/moved_nets.txt
 
-$(THRESHOLD_LAYOUT)/load.key: $(THRESHOLD_LAYOUT)/eco_route.def $(THRESHOLD_LAYOUT)/dont_touch.txt $(THRESHOLD_DIR)/eco_load.tcl FORCE
+$(THRESHOLD_LAYOUT)/load.key: $(THRESHOLD_LAYOUT)/eco_route.def $(THRESHOLD_LAYOUT)/dont_touch.txt $(THRESHOLD_DIR)/eco_load.tcl \
+                              tools/layout_hooks.tcl flow/common/checks.tcl FORCE
 	$(call content_key,$^)
 
 $(THRESHOLD_LAYOUT)/eco_route.odb: $(THRESHOLD_LAYOUT)/load.key

@@ -23,16 +23,15 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 puts "threshold ECO: $marked cells and nets marked dont_touch again"
 
-# Rules over the whole layout: the router counts what it finds and routes nothing
+# Rules, wiring and antennas over the whole layout
+source tools/layout_hooks.tcl
+source flow/common/checks.tcl
 set report $::env(BUILD_DIR)/eco_route.drc.rpt
-detailed_route -check_only -output_drc $report
-set handle [open $report]
-set violations [regexp -all -line {^violation type:} [read $handle]]
-close $handle
-
+set wiring_faults [check_routed $report]
+set violations [router_violations $report]
 set antenna_nets [check_antennas -report_file $::env(BUILD_DIR)/eco_route.antenna.rpt]
-puts "threshold ECO: $violations rule violations, $antenna_nets antenna nets"
-if {$violations || $antenna_nets} {
+puts "threshold ECO: $violations rule violations, $wiring_faults wiring faults, $antenna_nets antenna nets"
+if {$violations || $wiring_faults || $antenna_nets} {
   error "threshold ECO: the spliced layout is not clean"
 }
 
