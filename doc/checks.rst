@@ -208,6 +208,44 @@ check                            bad input                                      
 ``make base-spares-fault`` and ``make base-floorplan-fault`` build these
 inputs and pass only when each check fails as it must.
 
+Checks of the threshold ECO
+---------------------------
+
+The threshold ECO's layout gets the same design checks in func, shift and
+enable (``make threshold-checks``), the scan shift through all twenty chains
+with the base's partition (``make threshold-scan-shift``) and the reset
+check on its patched RTL (``make threshold-reset-x``), and three more, which
+write into ``build/threshold/checks/``.
+
+With ``CELL_PLAN`` set, ``scripts/check_spares.tcl`` holds every spare that
+the cell plan names to it: each named pin on exactly the named net, each
+other input still on a low tie, and the loads of the plan's compare net
+(from the base's DEF) moved to the gated net. Every other spare is held to
+the spare list as for the base. ``scripts/mask_list.py`` compares the base
+top's GDS with the ECO's, shape by shape on each layer and datatype and cell
+by cell, writes the layers that differ with the kit's names, and fails if one
+of them is not a metal or via layer or if any cell below the top differs.
+``scripts/compare_lef.py`` holds the ECO's abstract to the base's, pin by pin
+in any order, since the database that the ECO reads back from DEF lists the
+supply pins first.
+
+================================ ====================================================== =====================================
+check                            bad input                                              must fail on
+================================ ====================================================== =====================================
+``check_spares``                 ECO top with input B of ``spare_r1c7_nand2`` on        the pin off its planned net
+                                 ``threshold_nor_0_1``
+``check_spares``                 ECO top with ``rebuffer12174/A`` back on ``_01776_``   the load that was not moved
+``check_spares``                 ECO top with input B of ``spare_r1c6_xnor2`` open      the unplanned input not tied low
+``mask_list``                    ECO GDS with one contact added in the top cell         a base layer that differs
+``mask_list``                    ECO GDS with a Metal1 box added in ``sg13g2_inv_1``    a library cell that differs
+``compare_lef``                  ECO abstract with ``clk_fast`` 10 nm to the right      the moved pin
+================================ ====================================================== =====================================
+
+``make threshold-spares-fault``, ``make threshold-masks-fault`` and ``make
+threshold-lef-fault`` build these inputs and pass only when each check fails
+as it must. ``make threshold-loop-bench`` also runs the loop's unit bench on
+the base's RTL, where the worked case must fail.
+
 Premise checks in simulation
 ----------------------------
 

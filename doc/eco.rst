@@ -594,8 +594,10 @@ script, for the equivalence check alone.
    ``final.def`` and keeps every other line of it. A released net whose
    wiring came back unchanged keeps the base's text and is not listed as
    moved.
-#. ``flow/threshold/eco_load.tcl`` checks the routing rules over the whole
-   layout and the antennas (0 violations, 0 antenna nets), and writes
+#. ``flow/threshold/eco_load.tcl`` reads the spliced DEF, sets the base's
+   dont_touch marks on the spare gates and ties again (DEF carries none),
+   checks the routing rules, the wiring and the antennas over the whole
+   layout (0 violations, 0 wiring faults, 0 antenna nets), and writes
    ``eco_nets.rpt``. ``flow/threshold/frozen_table.py`` writes the frozen
    table from the changed and moved nets.
 #. The base's final step and the GDS merge follow.

@@ -191,3 +191,25 @@ The base's work fits inside the bench runs, as the grade's does, and added
 22 s to ``ci-bench``. Nothing left CI. The routing of the base's top, its
 spare check and the base's design checks are not in CI; ``make signoff`` runs
 them.
+
+The threshold ECO in CI
+-----------------------
+
+``ci-bench`` also runs ``make threshold-bench`` (lock, design, bench, coverage
+and mutants on the threshold ECO's patched RTL) beside the other bench runs,
+and ``make threshold-loop-bench`` after the overrun ECO's unit bench: the
+loop's unit bench on the patched RTL, then on the base's RTL, which must fail
+the worked case. ``env -i PATH=$PATH HOME= bash .ci/run`` in a fresh clone of
+8f6369e passed in 19 minutes 3 seconds with the machine otherwise idle::
+
+    ci: ci-model passed in 3 s
+    ci: reset-x passed in 1 s
+    ci: ci-flow passed in 22 s
+    ci: ci-top passed in 68 s
+    ci: ci-layout passed in 197 s
+    ci: ci-early passed in 34 s
+    ci: ci-bench passed in 817 s
+
+The ECO's bench added 78 s to ``ci-bench``, which leaves about a minute under
+the 20-minute aim. The ECO's layout stage, its design checks, spare check,
+mask list and hand-off are not in CI; ``make signoff`` runs them.
