@@ -716,7 +716,7 @@ Threshold ECO, and the runs that cover them are recorded in
      - medium
      - Every new scenario is folded into an existing run.
      - the ECO level's design and bench checks (``make threshold-bench``) in CI
-       and in release run 1.4, which has not been run yet
+       and in release run 1.4, both passed with twelve runs
    * - T3
      - With the low ties kept, a spare aoi22 or oai21 is only a NAND, so the
        detector (16 cells, 10 of them NOR) needed ten groups over about

@@ -1072,3 +1072,13 @@ GDS
 Every level of the base writes its GDS without time stamps, so a rebuild is
 the same file byte for byte and a partition rebuilt after its own sign-off run
 still matches the top's.
+
+Threshold ECO
+-------------
+
+Release 1.4 takes the base's top as made up to its base layers and changes
+only metal and vias, with the base's spares, so that a threshold of 0 or
+below turns hits off (Interface, Search arithmetic). The partitions stay the
+base's. The ECO page gives the fault, the cell plan, the frozen table and the
+mask list (``doc/eco.rst``, Threshold ECO), and the integration notes say what the host
+sees differently.

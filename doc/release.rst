@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the threshold ECO, the revision of the ECO-ready base to go
+to production: a metal-only change on the base's routed top, as the level
+``firenzo_sfs_threshold`` (Threshold ECO in ``doc/eco.rst``). The partition is
+the base's ``sfs_search_base``, unchanged. Release 1.1, the 200 MHz grade and
+the base stay as they were. Its figures come from release run 1.4
+(``runs/release_1_4.rst``) and its record (``runs/threshold_eco.rst``).
+
+What changes at the ports: a ``lock_threshold`` of 0 or below turns hits off
+(Interface, Search arithmetic). Before the host's first ring load and after
+``ring_rst_n`` alone no beam locks, and a locked beam unlocks at its next
+dwell with its frequency and timing kept. Up to release 1.3 the zero
+settings locked every beam on whatever its dwells held, so that an all-zero
+dwell moved a beam's frequency by 0x4705. With a positive threshold nothing
+changes.
+
+What the revision is:
+
+* 23 of the base top's 540 spare cells in three groups beside the settings
+  registers and the compare, wired as NOR2, NAND2, OR2 and inverters in
+  forms that leave no input tied, with three spare buffers on long wires
+  (review case T3). No cell is added, removed, moved or resized.
+* 51 nets rerouted: the 49 whose pins change and two neighbours that the
+  router moved by a short jog to reach a spare output, all named in the
+  ECO's frozen table (review case T1). Every other wire is the base's.
+* The masks that change are Metal1 to Metal5 and Via1 to Via4, from a layer
+  by layer comparison of the GDS (``make threshold-masks``). Every base layer
+  and every cell below the top is the base's.
+* The LEF, the pins and the partition are the base's. The hand-off of the
+  revision is ``make threshold-handoff``, with the list of spares used, the
+  nets changed and the mask list.
+* The RTL, model, bench and case changes are patches in ``eco/threshold/``,
+  applied after the overrun ECO's to a copy. The new cases are folded into
+  the runs reset_ring and directed, so the top bench keeps its twelve runs
+  (review cases T2 and T4).
+
+The partition's RTL and the base's layouts are unchanged. Release run 1.4
+(commit c5e317a) gave ``sfs_search_base``, ``sfs_search`` and
+``sfs_search_200`` SIGNOFF PASS, and ``firenzo_sfs_threshold`` SIGNOFF OPEN
+on the mutant bar alone, with the base's 30 mutants and verdicts (25 of 30,
+``signoff/pending``), every other check passed, the frozen table and the
+goals of no cell changed among them. Its own checks (spare check against the
+cell plan, mask list, design checks, scan shift, reset check, loop unit
+bench and hand-off) pass, each check seen to fail on a bad copy. The base's
+tops and release 1.1's end SIGNOFF OPEN on the mutant bar alone, as in
+release run 1.3. No ``--release`` run was made, since not every level is
+SIGNOFF PASS.
+
+Figures of release 1.4, from release run 1.4 and the threshold ECO's design
+checks (``runs/threshold_eco.rst``):
+
+======================================== ============== ===============================
+target                                   limit          release 1.4
+======================================== ============== ===============================
+setup slack, slow, OCV                   >= 0           +0.399 ns partition, +1.223 ns
+                                                        top, +0.418 ns flat
+hold slack, every corner and mode        >= 0           +0.029 ns partition, +0.059 ns
+                                                        top, +0.067 ns flat
+power, workload, typical corner          none           59.8 mW partition, 256.1 mW top
+cells added, removed, moved, resized     0              0, 0, 0, 0
+nets rerouted                            none           51
+masks changed                            metal and via  Metal1 to Metal5, Via1 to Via4
+                                         only
+DRC and LVS                              clean          clean at both levels
+mutants caught, all modules              85%            83.3% (25 of 30) top, open
+======================================== ============== ===============================
+
 Release 1.3
 -----------
 
@@ -46,6 +115,52 @@ the ECO and ``firenzo_sfs_200`` SIGNOFF OPEN on the mutant bar alone (25 of
 30, the same five survivors, ``signoff/pending``), with every design check,
 the spare check, the scan shifts and the reset checks passed. No
 ``--release`` run was made, since not every level is SIGNOFF PASS.
+
+Figures of the base and the grade, from release run 1.3 (commit eea43c6):
+
+======================================== ============== =============================== ===============================
+target                                   limit          ECO-ready base, 180 MHz         200 MHz grade
+                                                        (to tape out)
+======================================== ============== =============================== ===============================
+search, 1,024th sample to eighth peak    34,000 cycles  33,333 (partition bench);       33,333 (partition bench);
+                                                        33,577 at the top, an upper     33,577 at the top
+                                                        bound
+setup slack, slow, OCV                   >= 0           +0.399 ns partition, +1.223 ns  +0.305 ns partition,
+                                                        top, +0.418 ns flat             +0.516 ns top,
+                                                                                        +0.546 ns flat
+hold slack, every corner and mode        >= 0           +0.029 ns partition, +0.062 ns  +0.017 ns partition,
+                                                        top, +0.067 ns flat (shift,     +0.033 ns top,
+                                                        fast)                           +0.093 ns flat
+partition outline                        1,180,000 um2  1,179,763 um2 (1,404.48 by      the same
+                                                        840 um), release 1.1's
+top outline                              6,470,000 um2  6,468,941 um2 (5,775.84 by      the same, pins equal
+                                                        1,120 um), all 208 pins equal
+                                                        to release 1.1's
+partition utilization                    51.5% to 52%   51.80% with its spares          51.75%
+channels between partitions              40 um          39.84 um                        39.84 um
+partition cells                          about 17,000   16,451 synthesized              16,470 synthesized
+skew within a domain                     0.6 ns         0.376 ns (clk_half, slow,       0.464 ns (clk_half, slow,
+                                                        flat)                           flat)
+clk_fast to divided clock at crossings   0.5 ns         -0.216 to -0.058 ns slow,       -0.108 to +0.129 ns slow,
+                                                        -0.073 to -0.007 ns fast        -0.035 to +0.056 ns fast
+insertion delay from clk_fast port       5.0 ns         2.551 ns (slow, flat)           2.846 ns (slow, flat)
+static IR drop                           2.0% / 1.0%    0.097% partition, 0.045% top    0.106% partition,
+                                                                                        0.065% top
+power, workload, typical corner          none           59.8 mW partition, 256.1 mW     66.3 mW partition,
+                                                        top                             283.7 mW top
+DRC and LVS                              clean          clean at both levels            clean at both levels
+line and branch coverage                 90%            99.8% and 99.8% partition,      99.8% and 99.8% partition,
+                                                        99.9% and 99.1% top             99.9% and 99.1% top
+mutants caught, all modules              85%            93.3% partition; 83.3% (25 of   93.3% partition; 83.3%
+                                                        30) top, open                   top, open
+spare groups, reach to every register    520 / 420 um   6 a partition within 445 um,    none
+and memory pin                           planned        36 at the top within 342 um
+decap capacitance, typical               none           77.1 pF a partition, 217.2 pF   none
+                                                        at the top
+======================================== ============== =============================== ===============================
+
+The base's flat, clock and spare figures are from the design checks of that
+run. The grade's figures equal release run 1.2's.
 
 Release 1.2
 -----------

@@ -331,6 +331,24 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,036, 363,903, 362,711, 701,697, 644,858, 688,922 and 701,884
+   * - threshold-eco
+     - c5e317a + tree
+     - threshold ECO on the base top's routed database: 23 spares wired, 51 nets rerouted (two neighbours), 22 s to GDS; sign-off by groups (logic, timing, layout, decks), bench, coverage and mutants; own checks
+     - fast +2.991, half +1.603, quarter +2.612 sign-off; +1.223 worst (memory pins); +0.418 flat
+     - 0
+     - +0.059 (shift, fast), +0.123 (func, fast); +0.067 flat
+     - none
+     - 0 (sign-off DRC)
+     - 701,697, cells unchanged (23 of 540 spares used)
+   * - release-1.4
+     - c5e317a
+     - clean clone, make signoff with --record: every layout byte for byte as before; sfs_search_base, sfs_search and sfs_search_200 SIGNOFF PASS, firenzo_sfs_base, firenzo_sfs_threshold, firenzo_sfs and the ECO SIGNOFF OPEN (mutants); firenzo_sfs_200 and the design checks still running at 03:20
+     - +0.399, +0.663 and +0.305 partitions, +1.223 base top and threshold ECO, +0.904 top, +0.758 ECO
+     - 0
+     - +0.029, +0.017 and +0.017 partitions, +0.062 base top, +0.059 threshold ECO, +0.047 top, +0.052 ECO (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036, 701,697 (base and threshold ECO), 363,903, 644,858, 688,922 and 362,711
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -347,4 +365,6 @@ rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
 ``eco_engine_wait.rst`` (the ECO bench runs for review cases E1, E3 and E7),
 ``release_1_1.rst`` (release run 1.1), ``grade_200.rst`` (the 200 MHz grade's
 runs), ``release_1_2.rst`` (release run 1.2), ``base.rst`` (the ECO-ready
-base's runs and the mutant retry) and ``release_1_3.rst`` (release run 1.3).
+base's runs and the mutant retry), ``release_1_3.rst`` (release run 1.3),
+``threshold_eco.rst`` (the threshold ECO's stage, checks and tries) and
+``release_1_4.rst`` (release run 1.4).

@@ -59,6 +59,21 @@ firenzo_sfs_base,setup_slack_ns,1.2235
 firenzo_sfs_base,synth_cells,28351
 firenzo_sfs_base,timed_endpoints,27201
 firenzo_sfs_base,wire_length_um,3.56637e+06
+firenzo_sfs_threshold,bench_dwell_cycles,33717
+firenzo_sfs_threshold,bench_search_cycles,33577
+firenzo_sfs_threshold,cell_area_um2,701697
+firenzo_sfs_threshold,core_area_um2,6.40814e+06
+firenzo_sfs_threshold,die_area_um2,6.46894e+06
+firenzo_sfs_threshold,excepted_endpoints,612
+firenzo_sfs_threshold,exceptions,13
+firenzo_sfs_threshold,hold_slack_ns,0.059093
+firenzo_sfs_threshold,max_delays_ns,27.1084
+firenzo_sfs_threshold,period_ns,5.555
+firenzo_sfs_threshold,power_mw,256.09
+firenzo_sfs_threshold,setup_slack_ns,1.22348
+firenzo_sfs_threshold,synth_cells,28354
+firenzo_sfs_threshold,timed_endpoints,27201
+firenzo_sfs_threshold,wire_length_um,3.57215e+06
 sfs_search,bench_search_cycles,33333
 sfs_search,cell_area_um2,363903
 sfs_search,core_area_um2,1.16158e+06
