@@ -342,13 +342,13 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - 701,697, cells unchanged (23 of 540 spares used)
    * - release-1.4
      - c5e317a
-     - clean clone, make signoff with --record: every layout byte for byte as before; sfs_search_base, sfs_search and sfs_search_200 SIGNOFF PASS, firenzo_sfs_base, firenzo_sfs_threshold, firenzo_sfs and the ECO SIGNOFF OPEN (mutants); firenzo_sfs_200 and the design checks still running at 03:20
-     - +0.399, +0.663 and +0.305 partitions, +1.223 base top and threshold ECO, +0.904 top, +0.758 ECO
+     - clean clone, make signoff with --record: every layout byte for byte as before; sfs_search_base, sfs_search and sfs_search_200 SIGNOFF PASS, firenzo_sfs_base, firenzo_sfs_threshold, firenzo_sfs and the ECO firenzo_sfs_200 SIGNOFF OPEN (mutants); every design check passed, the threshold ECO's included
+     - +0.399, +0.663 and +0.305 partitions, +1.223 base top and threshold ECO, +0.904 top, +0.758 ECO, +0.516 grade top
      - 0
-     - +0.029, +0.017 and +0.017 partitions, +0.062 base top, +0.059 threshold ECO, +0.047 top, +0.052 ECO (shift, fast)
+     - +0.029, +0.017 and +0.017 partitions, +0.062 base top, +0.059 threshold ECO, +0.047 top, +0.052 ECO, +0.033 grade top (shift, fast)
      - none
      - 0 (sign-off DRC)
-     - 363,036, 701,697 (base and threshold ECO), 363,903, 644,858, 688,922 and 362,711
+     - 363,036, 701,697 (base and threshold ECO), 363,903, 644,858, 688,922, 362,711 and 701,884
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
