@@ -430,8 +430,9 @@ Rows marked open are not fixed in the ECO yet.
        they take an entry.
      - high
      - The no-room case is declared outside the interface: the entry for a
-       carrier's n-th marker is accepted before its (n+4)-th marker. Bit 51
-       only flags the fault, after which the processor resets the block.
+       carrier's n-th marker is accepted at least four clk_quarter cycles
+       before its (n+4)-th marker arrives at the sample port. Bit 51 only
+       flags the fault, after which the processor resets the block.
      - the ECO bench's ``entry_rule_break`` run, which breaks the rule on
        purpose (bit 51 and beam 0, the schedule one entry behind until
        ``rst_n``, normal traffic after it)
@@ -451,8 +452,8 @@ Rows marked open are not fixed in the ECO yet.
      - Interface and the integration notes still described release 1.0, and
        the change cited sections that did not exist.
      - medium
-     - Overrun ECO says which document describes which design; the
-       integration notes give the processor rule.
+     - Interface states the overrun as the ECO makes it, with the processor
+       rule, which the integration notes repeat as a hand-off condition.
      - review of the documents
    * - E7
      - The order of records that end in one cycle was not given.
@@ -481,10 +482,14 @@ Rows marked open are not fixed in the ECO yet.
      - the ECO bench's overrun run (an overrun that takes an entry while a
        search runs)
    * - E10
-     - A marker in the first 28 clk_fast cycles after ``rst_n`` is ignored and
-       takes no entry.
+     - A marker in the first 28 clk_fast cycles after ``rst_n`` is taken once
+       the partition's clk_fast domain leaves reset, about 22 cycles after
+       ``rst_n`` rises, and ignored before that, so the processor cannot tell
+       which of its early markers count.
      - low
-     - Unchanged, and counted out of the processor rule (Overrun ECO).
+     - The processor sends no marker in the first 28 clk_fast cycles after
+       ``rst_n`` rises (Interface, Resets), so every marker counts in the
+       processor rule (Overrun ECO).
      - reset_fast run
    * - E11
      - No run, review row or sign-off configuration existed for the ECO.

@@ -13,10 +13,9 @@ The overrun ECO fixes this on the released top. An overrun now takes its
 carrier's next hop entry, as a cancelled dwell does, and its kind 2 record
 names that beam. The partitions and the port list stay as released. What
 changes at the ports is the kind 2 record and which dwell takes which entry.
-Where this section and Interface differ, this section describes the ECO and
-Interface describes release 1.0. The change is built as a functional ECO on the released top's routed
-database (see ECO stage), and the RTL, model and testbench changes are patches
-in ``eco/``.
+The change is built as a functional ECO on the released top's routed database
+(see ECO stage), and the RTL, model and testbench changes are patches in
+``eco/``.
 
 Behaviour at the ports
 ----------------------
@@ -63,10 +62,10 @@ beam's state.
 
 At most four dwells of a carrier wait for entries, and the processor must keep
 each schedule within that: the entry for a carrier's n-th marker must be
-accepted at least four clk_quarter cycles before the carrier's (n+4)-th marker
-reaches the top, counting every marker that the partition takes after
-``rst_n`` (a marker in the first 28 clk_fast cycles after release is ignored,
-Interface, Resets). Under that rule an overrun always finds a place. An
+accepted at least four clk_quarter cycles before that carrier's (n+4)-th
+marker arrives at the sample port, counting every marker after ``rst_n`` (the
+processor sends no marker in the first 28 clk_fast cycles after ``rst_n``
+rises, Interface, Resets). Under that rule an overrun always finds a place. An
 overrun that finds four dwells of its carrier waiting breaks the rule: it
 takes no entry, and its record is written at once with bit 51 set and beam 0,
 so that the processor can see the fault. The schedule is then one entry behind

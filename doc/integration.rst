@@ -24,15 +24,15 @@ The block is handed over on these conditions, which the chip must meet:
 
 * Fill is not in the block. The chip's fill runs once over the merged chip GDS
   at finishing, and the block is open to it on every layer (see Fill).
-* The chip's TopMetal2 grid joins the block's TopMetal2 supply straps and keeps
-  its own static drop within 1% of the supply, the share left by the block's
-  budget (see Supply).
+* The chip's TopMetal2 grid joins the block's TopMetal2 supply straps and
+  delivers the supply to them with its own static drop outside the block's
+  3% per rail (see Supply).
 * The processor times the hop and report ports against ``clk_quarter_out``
   (see Clocks).
 * The processor accepts each carrier's hop entry for its n-th marker at
   least four clk_quarter cycles before that carrier's (n+4)-th marker
-  reaches the block, and resets the block with ``rst_n`` only after a kind 2
-  record with bit 51 set (see Hop schedule).
+  arrives at the sample port, and resets the block with ``rst_n`` only after
+  a kind 2 record with bit 51 set (see Hop schedule).
 
 Hand-off views
 --------------
@@ -176,14 +176,14 @@ entry for every marker that the partition takes, overrun or not, and needs no
 reset after a kind 2 record. A dwell that waits for its entry while other
 carriers' dwells end is recorded when it takes the entry, so its record
 follows theirs. The processor must accept the entry for a carrier's n-th
-marker at least four clk_quarter cycles before the carrier's (n+4)-th marker
-reaches the block. A kind 2 record with bit 51 set shows that this rule was
-broken (the overrun found no entry), and the processor must then reset the
-block. A searched dwell counts as ended when its loop update is ready, 35 to
-69 clk_quarter cycles after its ``sffi_last``, so a cancel or overrun record of
-the same carrier raised in that window can come before or after the search's
-record, and the processor must not rely on their order. Overrun ECO gives the
-cases where events meet.
+marker at least four clk_quarter cycles before that carrier's (n+4)-th marker
+arrives at the sample port. A kind 2 record with bit 51 set shows that this
+rule was broken (the overrun found no entry), and the processor must then
+reset the block. A searched dwell counts as ended when its loop update is
+ready, 35 to 69 clk_quarter cycles after its ``sffi_last``, so a cancel or
+overrun record of the same carrier raised in that window can come before or
+after the search's record, and the processor must not rely on their order.
+Overrun ECO gives the cases where events meet.
 
 In release 1.0's database an overrun takes no entry, and the processor must
 reset the block after every kind 2 record.

@@ -64,7 +64,11 @@ A carrier's samples arrive at any rate up to one per ``clk_fast`` cycle. The
 sample with ``sample{c}_dwell`` high (and ``valid``) starts a dwell. The
 dwell's first 1,024 samples are stored; later samples are ignored until the
 next marker. Markers must be at least 64 ``clk_fast`` cycles apart, and a
-valid sample before the first marker after reset is ignored. A dwell whose
+valid sample before the first marker after reset is ignored. The top
+registers a marker's dwell event, or its ``status[1]`` pulse for an overrun,
+6 to 9 ``clk_fast`` cycles after the marker arrives at the sample port. For a
+dwell cut short that event is the ``dwell_cancel``, and the new dwell's
+``dwell_start`` follows four ``clk_quarter`` cycles later. A dwell whose
 samples all arrive within 1,100 cycles of its marker can be repeated every
 35,000 ``clk_fast`` cycles on every carrier (the shortest dwell spacing).
 
@@ -167,31 +171,49 @@ Peaks and SFFI
 
 Latency
    A peak reaches the top at most 12 ``clk_half`` cycles after the
-   correlator takes the last sample of its hypothesis.
+   correlator takes the last sample of its hypothesis. The SFFI replay frees
+   the bank 200 ``clk_fast`` cycles after the top registers the eighth peak,
+   when the partition launches the last SFFI transfer and lowers
+   ``status[0]``, and the top registers that transfer four cycles later.
+   Without a replay the single transfer is launched 60 cycles after the top
+   registers the eighth peak.
 
 Hop schedule
 ------------
 
 ``hop_data`` names the next beam of one carrier. Each carrier has a
-schedule of up to four entries, taken one for each ``dwell_start`` of that
-carrier in order. An overrun takes no entry, so the host must account for the
-dropped dwell in the schedule it sends next. ``hop_ready`` is high when the top is out of reset, the
-beam table has been cleared, and every carrier's schedule has room after any
-transfer in the current cycle. A dwell whose carrier's schedule is empty waits
-for its entry; its bank can still fill and wait, so a long wait leads to
-overrun. ``hop_data[13:8]`` is ignored.
+schedule of up to four entries, taken in marker order, one for each
+``dwell_start`` and each overrun of that carrier. An overrun takes its
+carrier's next entry, as a cancelled dwell does. ``hop_ready`` is high when
+the top is out of reset, the beam table has been cleared, and every carrier's
+schedule has room after any transfer in the current cycle. A dwell whose
+carrier's schedule is empty waits for its entry. Its bank can still fill and
+wait, so a long wait leads to overrun. ``hop_data[13:8]`` is ignored.
+
+At most four dwells of a carrier wait for entries. The entry for a carrier's
+n-th marker must be accepted at least four ``clk_quarter`` cycles before that
+carrier's (n+4)-th marker arrives at the sample port, counting every marker
+after ``rst_n``. An overrun that finds four dwells of its carrier waiting
+breaks this rule. It takes no entry, and its kind 2 record is written at once
+with [51] = 1 and beam 0. The schedule then stays one entry behind until
+``rst_n``, so the processor must reset the block.
 
 Window and beam state
 ---------------------
 
 When a dwell has its entry (beam b), the top reads beam b's state and offers
-the window: ``window_freq`` is the state's frequency estimate,
-``window_step`` the ring setting and ``window_beam`` b.
+the window two ``clk_quarter`` cycles after the read: ``window_freq`` is the
+state's frequency estimate, ``window_step`` the ring setting and
+``window_beam`` b. The read is made one cycle after the dwell takes its entry
+when the beam-state memory is free, and at most 25 cycles after it when loop
+updates and other carriers' reads come first.
 
 The read is held while the same carrier has an earlier dwell on beam b whose
-update or cancel has not been written. It is not held for a dwell of another
-carrier: that dwell is searched from the last written state, and its update
-is applied as a correction to the state current at its own update
+update or cancel has not been written. A carrier's reads go in dwell order,
+so a read also waits behind a held read of its carrier, and the 25 cycles
+then count from the release of the hold. A read is not held for a dwell of
+another carrier: that dwell is searched from the last written state, and its
+update is applied as a correction to the state current at its own update
 (Search arithmetic, Loop update). A cancelled dwell leaves the state unchanged
 and releases its hold.
 
@@ -199,10 +221,16 @@ Reports
 -------
 
 Each ended dwell gives one record, in the order in which the dwells end. A
-cancelled dwell ends when it has its hop entry, so its record can follow
-records of dwells that ended later if its carrier's schedule was empty.
-Records wait in a 256-entry report memory and leave through the report port.
-While ``report_ready`` is high, records leave at least one every four
+searched dwell ends when its loop update is ready, 35 to 69 ``clk_quarter``
+cycles after its ``sffi_last`` transfer. A cancelled or overrun dwell ends
+once it has taken its hop entry, so its record follows the records of dwells
+that ended while it waited for the entry.
+
+Records wait in the report memory and leave through the report port. The
+report memory and the port hold 256 records together, because a record keeps
+its place until it leaves the port. A record in the report memory reaches
+``report_valid`` at most four ``clk_quarter`` cycles after the port is free,
+and while ``report_ready`` is high records leave at least one every four
 ``clk_quarter`` cycles.
 
 ================ ==================== ===========================================================
@@ -214,15 +242,16 @@ kind [63:62]     name                 fields
                                       [31:16] best peak I, [15:0] frequency estimate after the
                                       update
 1                dwell cancelled      [61:60] carrier, [59:52] beam, others zero
-2                dwell overrun        [61:60] carrier, others zero
+2                dwell overrun        [61:60] carrier, [59:52] beam, [51] no entry taken,
+                                      others zero
 3                records dropped      [15:0] records dropped (saturating at 65,535), others zero
 ================ ==================== ===========================================================
 
-A cancelled dwell that had not yet taken its hop entry takes it when the entry
-arrives, and its kind 1 record names that beam. When the report
-memory is full, a new record is dropped and counted. When room is free again
-a kind 3 record with the count is written ahead of the next record, and the
-count restarts from zero.
+A cancelled or overrun dwell that has not yet taken its hop entry takes it
+when the entry arrives, and its kind 1 or kind 2 record names that beam.
+When 256 records are held, a new record is dropped and counted. When room is
+free again a kind 3 record with the count is written ahead of the next
+record, and the count restarts from zero.
 
 Configuration ring
 ------------------
@@ -264,11 +293,13 @@ best peak I was 0 or more a hit.
 
 Every setting resets to zero, so hits are off until the first load with a
 positive threshold. Two loads must be at least four ``clk_ring`` cycles
-apart. The settings reach the clk_quarter domain
-within four ``clk_quarter`` cycles after a load, and after either reset is
-released. A load during a search changes the reference from the next pass
-whose chips are served after it, so that search's peaks mix two references;
-the dwell still ends normally.
+apart. ``clk_ring`` may stop once the edge after a load's edge has passed,
+and the settings hold while it is stopped. The settings reach the clk_quarter
+domain within four ``clk_quarter`` cycles after the ``clk_ring`` edge that
+samples ``ring_in_load`` high, and after either reset is released. A load
+during a search changes the reference from the next pass whose chips are
+served after it, so that search's peaks mix two references; the dwell still
+ends normally.
 
 Resets
 ------
@@ -283,10 +314,16 @@ synchronizer is held in reset until the slower domain's synchronizer has
 released, so a marker can never reach a bank whose dwell events are still in
 reset.
 
+The processor sends no marker in the first 28 ``clk_fast`` cycles after
+``rst_n`` rises. The ring takes data from the third ``clk_ring`` edge after
+``ring_rst_n`` rises, or the fourth when the release meets the first edge, so
+a host starts sending on the fourth.
+
 ``rst_n`` alone, in mid-traffic:
    Every dwell in flight is lost without a record, both banks become free
-   (the first dwell after release takes bank 0), every schedule and the report memory are emptied, and ``hop_ready`` and
-   ``report_valid`` fall at once. The divided clocks run on. After release
+   (the first dwell after release takes bank 0), every schedule, the report
+   memory and the count of dropped records are emptied, and ``hop_ready``
+   and ``report_valid`` fall at once. The divided clocks run on. After release
    the top clears the beam table (256 entries, under 12 us), with
    ``hop_ready`` low, and then sends windows again. A partition stores samples
    from at most 28 clk_fast cycles after ``rst_n`` rises, once its clk_fast
@@ -317,11 +354,11 @@ beam-state read against a pending update         held only behind an earlier dwe
                                                  that beam; otherwise the last written state is read
 two updates of one beam                          applied in the order in which the dwells end, each to the
                                                  state left by the other
-report memory full                               the record is dropped and counted (kind 3)
+256 records held                                 the record is dropped and counted (kind 3)
 hop schedule empty at a dwell                    the window waits for the entry
 hop schedule full                                ``hop_ready`` low
-dwell overrun                                    the new dwell is dropped, ``status[1]``, a kind 2 record,
-                                                 no hop entry taken
+dwell overrun                                    the new dwell is dropped, ``status[1]``, a kind 2 record
+                                                 when it takes its entry
 marker while a bank fills                        the filling dwell is cancelled (kind 1 record)
 ring load during a search                        new chips from the next pass served after the load
 ring load or ``ring_rst_n`` at a loop update     the update takes ``lock_threshold``, ``miss_limit`` and

@@ -355,11 +355,12 @@ derotator, product, tree and accumulator is paid once, inside E.
 
 The bench's figure ``FIGURE search_cycles N`` is the longest search of the
 workload run over all dwells and carriers. It is counted in clk_fast cycles
-from the cycle that writes a bank's 1,024th sample to the cycle in which the
-top registers that dwell's eighth peak, and the limit is 34,000. The workload
-run starts its dwells after ``hop_ready`` has risen after reset, because a
-window can wait for the beam table to be cleared, and that wait is not search
-time.
+from the cycle that writes a bank's 1,024th sample, or from the search's start
+(its window taken and the other bank not busy) when that is later, to the cycle
+in which the top registers that dwell's eighth peak, and the limit is 34,000.
+The workload run starts its dwells after ``hop_ready`` has risen after reset,
+because a window can wait for the beam table to be cleared, and that wait is
+not search time.
 
 At ``TAPS`` = 64 the streams alone take 8 · 4,160 = 33,280 cycles, so
 8·(F - 64) + E must stay within 720 cycles. The table takes F = ``TAPS`` + 36
@@ -402,19 +403,19 @@ Shortest dwell spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A bank is busy through its search and its SFFI replay, and the next dwell's
-search waits for it. The SFFI replay sends 32 symbols at one per clk_quarter
-cycle, so it takes at least 128 fast cycles and about 200 with the read and the
-derotation. A dwell whose samples arrive within 1,100 cycles of its marker is
-therefore done with its bank at most 1,100 + 34,000 + 200 = 35,300 cycles after
-the marker. The next dwell's bank can be full 1,024 cycles after its own
-marker, which at a spacing of 35,000 cycles is cycle 36,024. Markers 35,000
-cycles apart therefore leave no wait even when a search takes the full 34,000
-cycles, with about 700 cycles to spare. The same margin covers a beam on
-consecutive dwells of one carrier, whose next window waits for the loop update
-that follows the SFFI. This
-is the shortest dwell spacing given in Interface. At closer spacing the
-searches fall behind until a marker finds both banks taken, which is a dwell
-overrun.
+search waits for it. After the top registers the eighth peak, the angle takes
+60 fast cycles, the 32 SFFI reads at one per clk_quarter cycle take 128, and
+the memory, the derotator and the crossing back to clk_quarter take 12, so the
+bank is free 200 fast cycles later (Interface, Partition ports). A dwell whose
+samples arrive within 1,100 cycles of its marker is therefore done with its
+bank at most 1,100 + 34,000 + 200 = 35,300 cycles after the marker. The next
+dwell's bank can be full 1,024 cycles after its own marker, which at a spacing
+of 35,000 cycles is cycle 36,024. Markers 35,000 cycles apart therefore leave
+no wait even when a search takes the full 34,000 cycles, with about 700 cycles
+to spare. The same margin covers a beam on consecutive dwells of one carrier,
+whose next window waits for the loop update that follows the SFFI. This is the
+shortest dwell spacing given in Interface. At closer spacing the searches fall
+behind until a marker finds both banks taken, which is a dwell overrun.
 
 Accumulator revisit distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -478,22 +479,26 @@ compared 63 fast cycles before the last sample, and at 86 it is 83 cycles.
 Power
 -----
 
-There is one supply pair, VDD and VSS. Each partition has Metal1 rails,
-Metal5 and TopMetal1 straps, and macro grids of Metal5 stripes across the
-memories' Metal4 supply pins, with its own supply pins on TopMetal1. The top
-has the same grid in its band, and TopMetal2, the chip's power layer, reaches
-the partitions' TopMetal1 pins through a macro grid.
+There is one supply pair, VDD and VSS. A partition's core grid has Metal1
+rails and TopMetal1 straps, which are also its supply pins. Metal5 is used
+only in the macro grids, whose stripes cross the memories' Metal4 supply pins
+and join the TopMetal1 straps, so elsewhere in the partition it is left to
+signals. The top's band has Metal1 rails and Metal5 and TopMetal1 straps, with
+the same stripes over its memories, and TopMetal2, the chip's power layer,
+runs over the whole die and reaches the partitions' TopMetal1 pins through a
+macro grid.
 
-The static IR drop target of 3% per rail is shared between the levels,
-because a cell in a partition sees the drop of the top's grid down to the
-partition's pins plus the drop of the partition's own grid. We give 2.0% to the
-partition and 1.0% to the top. The partition takes the larger share, because
-its current passes down through Metal5 and Metal1 to the cells, while the top's
-share covers only the thick TopMetal2 and TopMetal1 between the chip's grid and
-the partitions' pins. Release run 1.0 (``runs/release.rst``) reads a static
-drop of 0.084% in the partition and 0.047% at the top, with ideal supplies at
-each level's supply pins, and a power of 60.2 mW a partition and 256.8 mW for
-the whole block on the workload run at the typical corner.
+The static IR drop target of 3% per rail is shared between the levels, because
+a cell in a partition sees the drop of the top's grid down to the partition's
+pins plus the drop of the partition's own grid. We give 2.0% to the partition
+and 1.0% to the top. The partition takes the larger share, because its current
+passes down from TopMetal1 through via stacks and the Metal1 rails to the
+cells, while the top's share covers only the thick TopMetal2 and TopMetal1
+between the chip's grid and the partitions' pins. Release run 1.0
+(``runs/release.rst``) reads a static drop of 0.084% in the partition and
+0.047% at the top, with ideal supplies at each level's supply pins, and a power
+of 60.2 mW a partition and 256.8 mW for the whole block on the workload run at
+the typical corner.
 
 Memory selection
 ~~~~~~~~~~~~~~~~

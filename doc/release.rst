@@ -274,8 +274,8 @@ E1 (beam queue overflow)      No record waits more than 67 clk_quarter cycles fo
 ============================= ===================================================================
 
 The processor rule that comes with the release: the hop entry for a carrier's
-n-th marker is accepted at least four clk_quarter cycles before the carrier's
-(n+4)-th marker reaches the block (Integration notes).
+n-th marker is accepted at least four clk_quarter cycles before that
+carrier's (n+4)-th marker arrives at the sample port (Integration notes).
 
 The outline, pins, partitions and clock tree are release 1.0's. The ECO adds
 383 registers on 50 new clock leaves beside released ones, and two top scan
