@@ -17,19 +17,7 @@ $(THRESHOLD_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(SEARCH_RTL) tb
 	$(call content_key,$^)
 
 $(THRESHOLD_SRC)/stamp: $(THRESHOLD_BUILD)/src.key
-	rm -rf $(THRESHOLD_SRC) && mkdir -p $(THRESHOLD_SRC)
-	cp -r rtl tb model designs $(THRESHOLD_SRC)/
-	mkdir -p $(THRESHOLD_SRC)/tests/cases && cp tests/cases/README.rst $(THRESHOLD_SRC)/tests/cases/
-	for patch in $(ECO_PATCHES) $(THRESHOLD_PATCHES); do patch -s -p1 -d $(THRESHOLD_SRC) < $$patch || exit 1; done
-	python3 $(THRESHOLD_SRC)/model/test_sfs_model.py
-	python3 $(THRESHOLD_SRC)/model/sfs_cases.py --out $(THRESHOLD_SRC)/tests/cases --jobs $(NUM_CORES)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  design["files"] = [sys.argv[2] + name for name in design["files"]]; \
-	  design["bench"]["files"] = [sys.argv[2] + name for name in design["bench"]["files"]]; \
-	  design["bench"]["data"] = [sys.argv[2] + name for name in design["bench"]["data"]]; \
-	  design["bench"]["plusargs"] = [arguments + " +cases=" + sys.argv[2] + "tests/cases/" for arguments in design["bench"]["plusargs"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=1)' $(THRESHOLD_SRC)/designs/firenzo_sfs.json $(THRESHOLD_SRC)/
-	touch $@
+	$(call patched_sources,$(THRESHOLD_SRC),$(ECO_PATCHES) $(THRESHOLD_PATCHES))
 
 # Function checks of the patched design through the ECO's own configuration
 threshold-bench: $(THRESHOLD_SRC)/stamp

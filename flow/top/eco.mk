@@ -15,20 +15,26 @@ $(ECO_BUILD)/src.key: $(ECO_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv $(wildca
 	@mkdir -p $(ECO_BUILD)
 	$(call content_key,$^)
 
-$(ECO_SRC)/stamp: $(ECO_BUILD)/src.key
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model designs $(ECO_SRC)/
-	mkdir -p $(ECO_SRC)/tests/cases && cp tests/cases/README.rst $(ECO_SRC)/tests/cases/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/model/test_sfs_model.py
-	python3 $(ECO_SRC)/model/sfs_cases.py --out $(ECO_SRC)/tests/cases --jobs $(NUM_CORES)
+# $(call patched_sources,FOLDER,PATCHES): the frozen sources in FOLDER with PATCHES applied in order, the
+# model's tests, the cases that the patched model writes, and the design file pointed at that folder
+define patched_sources
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl tb model designs $(1)/
+	mkdir -p $(1)/tests/cases && cp tests/cases/README.rst $(1)/tests/cases/
+	for patch in $(2); do patch -s -p1 -d $(1) < $$patch || exit 1; done
+	python3 $(1)/model/test_sfs_model.py
+	python3 $(1)/model/sfs_cases.py --out $(1)/tests/cases --jobs $(NUM_CORES)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  design["files"] = [sys.argv[2] + name for name in design["files"]]; \
 	  design["bench"]["files"] = [sys.argv[2] + name for name in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [sys.argv[2] + name for name in design["bench"]["data"]]; \
 	  design["bench"]["plusargs"] = [arguments + " +cases=" + sys.argv[2] + "tests/cases/" for arguments in design["bench"]["plusargs"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=1)' $(ECO_SRC)/designs/firenzo_sfs.json $(ECO_SRC)/
-	touch $@
+	  json.dump(design, open(sys.argv[1], "w"), indent=1)' $(1)/designs/firenzo_sfs.json $(1)/
+	touch $(1)/stamp
+endef
+
+$(ECO_SRC)/stamp: $(ECO_BUILD)/src.key
+	$(call patched_sources,$(ECO_SRC),$(ECO_PATCHES))
 
 # Function checks of the patched design through the ECO's own configuration
 eco-bench: $(ECO_SRC)/stamp
