@@ -223,6 +223,7 @@ include flow/grade.mk
 include flow/base.mk
 include flow/threshold.mk
 include flow/threshold_checks.mk
+include flow/ring.mk
 
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -364,13 +365,15 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches, both ECOs' patched benches and the checks of the 200 MHz grade and the base run
-# side by side, then the rules inside the design and both ECOs' loop unit benches
+# The released benches, the overrun ECO's and release 1.5's patched benches and the checks of the 200 MHz
+# grade and the base run side by side, then the rules inside the design, both ECOs' loop unit benches and
+# the ring's unit bench
 ci-bench:
-	$(MAKE) --no-print-directory -j 5 search-bench top-bench eco-bench threshold-bench ci-grade ci-base
+	$(MAKE) --no-print-directory -j 5 search-bench top-bench eco-bench ring-bench ci-grade ci-base
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory eco-loop-bench
 	$(MAKE) --no-print-directory threshold-loop-bench
+	$(MAKE) --no-print-directory ring-unit-bench
 
 # Both benches with the memory rules, the segment sum entry and the premises of the undecided mutants
 # bound inside the design. Then copies of the RTL that must each fail with their own message: an idle

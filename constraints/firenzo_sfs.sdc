@@ -182,15 +182,17 @@ if {!$shifting} {
   set_input_delay {*}[at_mean_arrival clk_fast] 0.0 [get_ports rst_n]
   set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  # ring_rst_n reaches the ring's own synchronizer and the clk_quarter copy of the settings. A bound of
-  # one fast period keeps both releases within the same clk_quarter cycle.
+  # ring_rst_n reaches the ring's synchronizer and, from release 1.5, the clk_quarter one that clears the
+  # settings copy. A bound of one fast period has that copy out of reset before the ring's third edge,
+  # the first at which a load can flip the toggle.
   set_input_delay {*}[at_mean_arrival clk_ring] 0.0 [get_ports ring_rst_n]
   set_max_delay $fast_period -ignore_clock_latency -from [get_ports ring_rst_n]
   set_false_path -hold -from [get_ports ring_rst_n]
 
   # Ring settings into clk_quarter
-  # The settings are held still while a synchronized load toggle moves them into clk_quarter, so
-  # they need only settle within one clk_quarter period less its uncertainty; hold has no meaning.
+  # Each copy into clk_quarter follows a change of the synchronized load toggle, and the settings are
+  # still from one load to the next, so they need only settle within one clk_quarter period less its
+  # uncertainty, and hold has no meaning. Releases up to 1.4 also copy once as clk_quarter leaves reset.
   set_max_delay [expr {0.97 * $quarter_period}] -ignore_clock_latency \
     -from [get_clocks clk_ring] -to [get_clocks clk_quarter]
   set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_quarter]

@@ -328,12 +328,14 @@ a host starts sending on the fourth.
    ``hop_ready`` low, and then sends windows again. A partition stores samples
    from at most 28 clk_fast cycles after ``rst_n`` rises, once its clk_fast
    domain is released, and ignores a marker before then. Windows wait for
-   the clear. The ring is
-   unaffected, and the settings are copied into clk_quarter again.
+   the clear. The ring and the clk_quarter copy of its settings are
+   unaffected, so the last load, one made during the reset included, is in
+   force when the domains leave reset.
 
 ``ring_rst_n`` alone, in mid-traffic:
-   The segment, the output registers and the settings return to zero, in
-   both domains, and searches go on with those settings from the next pass.
+   The segment, the output registers and the settings return to zero in
+   both domains as ``ring_rst_n`` falls, and searches go on with those
+   settings from the next pass.
    Every threshold bit is then 0, so hits are off until the next load. Each
    beam's next dwell is a miss, and a locked beam unlocks at it by the miss
    rule (``miss_limit`` is 0) with its frequency and timing kept. Nothing in

@@ -222,8 +222,8 @@ Resets
 ------
 
 ``rst_n`` resets the clk_fast, clk_half and clk_quarter domains of both levels,
-and ``ring_rst_n`` resets the ring domain and the clk_quarter copy of the
-settings. Both assert asynchronously and release through ``sfs_reset_sync``
+all but the clk_quarter copy of the ring settings, and ``ring_rst_n`` resets
+the ring domain and that copy. Both assert asynchronously and release through ``sfs_reset_sync``
 on each domain's own clock, with two stages at the top and three in each
 partition. Their minimum lengths and what each does alone in mid-traffic are
 specified in Interface (Resets).
@@ -239,8 +239,19 @@ no later than the same domain of a partition, because the top has fewer stages.
 Inside a level a request from a slower domain to a faster one is held until it
 is taken, because the faster domain can still be in reset for a few cycles.
 
-The clk_quarter copy of the settings is cleared by either reset and takes a new
-copy once both are released.
+The clk_quarter copy of the settings (``u_ring.settings``) belongs to the ring.
+``ring_rst_n`` clears it at once through a clk_quarter synchronizer of its own
+(``u_reset_settings``), which also clears the load toggle's synchronizer, and
+``rst_n`` leaves both running. The copy is taken only when the synchronized
+load toggle changes, two clk_quarter edges or more after the load, by which
+time the settings have settled (the constraints bound them to 0.97 of a
+clk_quarter period). We don't copy at a reset's release, because such a copy
+could meet a load whose toggle the synchronizer has not yet seen and take a mix
+of two loads. Nothing reads the copy while the rest of clk_quarter is in reset,
+so a load made during ``rst_n`` is simply in force at its release. After
+``ring_rst_n`` rises, ``u_reset_settings`` releases within three clk_quarter
+cycles, before the ring's third clk_ring edge, the first at which a load can
+flip the toggle, and with the toggle and its synchronizer both at zero.
 
 The 2-bit divider counter has no reset. All four of its states are legal and
 the divided clocks keep their period through ``rst_n``. Because an unknown

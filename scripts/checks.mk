@@ -128,10 +128,12 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@tail -1 $(CHECK_FAULTS)/utilization_low.log
 	@echo "checks-fault: every check failed its bad input, as it must"
 
-# Whole sign-off of both levels of the ECO-ready base, of the threshold ECO on it, of both released levels,
-# of the overrun ECO and of both levels of the 200 MHz grade, then the own checks on the released, the
-# ECO, the grade's, the base's and the threshold ECO's layouts, in this order, on layouts built first.
-# SIGNOFF_FLAGS passes --record or --release to every run.
+# Whole sign-off of both levels of the ECO-ready base, of release 1.5's top on its partition, of both
+# released levels, of the overrun ECO and of both levels of the 200 MHz grade, then the own checks on the
+# released, the ECO, the grade's, the base's and release 1.5's layouts, in this order, on layouts built
+# first. The threshold ECO's metal stage and checks (flow/threshold.mk, flow/threshold_checks.mk) are no
+# longer part of it, since release 1.5 builds that change from its RTL. SIGNOFF_FLAGS passes --record or
+# --release to every run.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -145,11 +147,11 @@ signoff_level  = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLA
                  | tee $(BUILD)/signoff/$(1).log; grep -q "^SIGNOFF PASS $(2)[: ]" $(BUILD)/signoff/$(1).log \
                  || echo $(1) >> $(SIGNOFF_MISSED)
 
-signoff: search-final search-views top-final eco-final grade-layouts base-layouts threshold-layouts
+signoff: search-final search-views top-final eco-final grade-layouts base-layouts ring-layouts
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_MISSED)
 	$(call signoff_level,sfs_search_base,sfs_search_base)
 	$(call signoff_level,firenzo_sfs_base,firenzo_sfs_base)
-	$(call signoff_level,firenzo_sfs_threshold,firenzo_sfs_threshold)
+	$(call signoff_level,firenzo_sfs_ring,firenzo_sfs_ring)
 	$(call signoff_level,sfs_search,sfs_search)
 	$(call signoff_level,firenzo_sfs,firenzo_sfs)
 	$(call signoff_level,firenzo_sfs_eco,firenzo_sfs-eco)
@@ -166,14 +168,11 @@ signoff: search-final search-views top-final eco-final grade-layouts base-layout
 	$(MAKE) --no-print-directory base-floorplan-fault || echo base-floorplan-fault >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory base-scan-shift || echo base-scan-shift >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory base-reset-x || echo base-reset-x >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-checks || echo threshold-checks >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-spares-fault || echo threshold-spares-fault >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-masks || echo threshold-masks >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-masks-fault || echo threshold-masks-fault >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-scan-shift || echo threshold-scan-shift >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-reset-x || echo threshold-reset-x >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-loop-bench || echo threshold-loop-bench >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-handoff || echo threshold-handoff >> $(SIGNOFF_MISSED)
-	$(MAKE) --no-print-directory threshold-lef-fault || echo threshold-lef-fault >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-checks || echo ring-checks >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-scan-shift || echo ring-scan-shift >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-reset-x || echo ring-reset-x >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-unit-bench || echo ring-unit-bench >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-handoff || echo ring-handoff >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-lef-fault || echo ring-lef-fault >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: every level SIGNOFF PASS, the ECOs', the 200 MHz grade's and the base's included, and every check passed"
+	@echo "signoff: every level SIGNOFF PASS, the overrun ECO's, the 200 MHz grade's, the base's and release 1.5's included, and every check passed"

@@ -1,6 +1,5 @@
-# Top level: what the release, the overrun ECO and every speed grade share, included by
-# signoff/firenzo_sfs.toml, signoff/firenzo_sfs_eco.toml and signoff/firenzo_sfs_200.toml beside their own
-# limits. Each names its own partition views.
+# Top level: what every top shares, included by each top's configuration beside its own limits. Each
+# names its own partition views, and the ring's reset and settings crossings, which release 1.5 changed.
 
 # clk_half and clk_quarter are gated from clk_fast at the top, so their edges are a subset of clk_fast's
 related_clocks = [["clk_fast", "clk_half", "clk_quarter"]]
@@ -87,22 +86,9 @@ modes = ["func"]
 reason = "rst_n is asynchronous and reaches only the reset synchronizers"
 
 [[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_reset_ring.chain"]
-modes = ["func"]
-reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.publish_toggle"]
 reason = "the ring's load toggle, taken into clk_quarter by two stages"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.ring_settings"]
-to = ["u_ring.settings"]
-reason = "ring settings held between loads, copied into clk_quarter when the synchronized toggle changes"
 
 [[allow]]
 what = "latch"

@@ -1,4 +1,4 @@
-include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml"]
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml", "signoff/firenzo_sfs.ring_1_4.toml"]
 design = "designs/firenzo_sfs.json"
 
 # The top's mutant proofs model about 150,000 cells, and in release run 1.0 every survivor's proof ended

@@ -2,7 +2,7 @@
 # patched sources. The constraint file is the release's; each mode passes the grade's clk_fast period to
 # it in CLK_FAST_PERIOD. The design file is generated from the ECO's by scripts/grade_design.py
 # (make grade-designs).
-include = ["signoff/firenzo_sfs_200.limits.toml", "signoff/firenzo_sfs.common.toml"]
+include = ["signoff/firenzo_sfs_200.limits.toml", "signoff/firenzo_sfs.common.toml", "signoff/firenzo_sfs.ring_1_4.toml"]
 design = "build/grade_200/designs/firenzo_sfs_200.json"
 
 # The same RTL and bench as the overrun ECO's, so the same room for the mutant proofs

@@ -1,6 +1,6 @@
 # Top level of the ECO-ready base (Specification, ECO-ready base), built afresh from the overrun ECO's
 # patched sources in release 1.1's outline and pins, with spare groups and decoupling cells
-include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml"]
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml", "signoff/firenzo_sfs.ring_1_4.toml"]
 design = "build/eco/src/designs/firenzo_sfs.json"
 
 # The same RTL and bench as the overrun ECO's, so the same room for the mutant proofs

@@ -1,6 +1,6 @@
 # Overrun ECO on the released top (Overrun ECO). The frozen table comes from the ECO stage, which
 # lists the cells it added and removed (make eco-final fails while the committed copy differs).
-include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_eco.frozen.toml", "signoff/firenzo_sfs.common.toml"]
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_eco.frozen.toml", "signoff/firenzo_sfs.common.toml", "signoff/firenzo_sfs.ring_1_4.toml"]
 name = "firenzo_sfs-eco"
 design = "build/eco/src/designs/firenzo_sfs.json"
 

@@ -2,7 +2,7 @@
 # hits off while lock_threshold is not positive, built from the base's spares
 # The frozen table comes from the ECO stage, which lists the nets it rerouted (make fails while the
 # committed copy differs).
-include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_threshold.frozen.toml", "signoff/firenzo_sfs.common.toml"]
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs_threshold.frozen.toml", "signoff/firenzo_sfs.common.toml", "signoff/firenzo_sfs.ring_1_4.toml"]
 name = "firenzo_sfs_threshold"
 design = "build/threshold/src/designs/firenzo_sfs.json"
 

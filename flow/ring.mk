@@ -1,0 +1,110 @@
+# Release 1.5 (Specification, Ring settings copy): ring_rst_n clears the clk_quarter copy of the ring
+# settings through a reset synchronizer of its own, and every copy follows a load toggle. The RTL, model,
+# bench and case changes are patches in eco/ring, applied after the overrun and threshold ECOs' patches.
+# The top is laid out afresh from them with the base's settings, outline and pins, on the base's partition.
+
+RING_BUILD   := $(BUILD)/ring
+RING_SRC     := $(RING_BUILD)/src
+RING_PATCHES := $(wildcard $(addprefix eco/ring/,rtl.patch model.patch tb.patch tests.patch))
+RING_RTL      = $(RING_SRC)/rtl/sfs_pkg.sv $(filter-out $(RING_SRC)/rtl/sfs_pkg.sv,$(wildcard $(RING_SRC)/rtl/*.v))
+RING_TOP     := $(BUILD)/firenzo_sfs_ring
+RING_CHECKS  := $(RING_BUILD)/checks
+
+.PHONY: ring-src ring-bench ring-unit-bench ring-layouts ring-checks ring-scan-shift ring-reset-x ring-handoff \
+        ring-lef-fault ring-images
+
+ring-src: $(RING_SRC)/stamp
+
+$(RING_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(RING_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv \
+                       $(wildcard model/*.py) designs/firenzo_sfs.json tests/cases/README.rst FORCE
+	@mkdir -p $(RING_BUILD)
+	$(call content_key,$^)
+
+$(RING_SRC)/stamp: $(RING_BUILD)/src.key
+	$(call patched_sources,$(RING_SRC),$(ECO_PATCHES) $(THRESHOLD_PATCHES) $(RING_PATCHES))
+
+# Function checks of the patched design through the level's own configuration
+ring-bench: $(RING_SRC)/stamp
+	signoff run signoff/firenzo_sfs_ring.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/firenzo_sfs_ring.bench
+
+# The ring's unit bench across its clock crossing on the patched RTL, then on release 1.4's, which must
+# fail a load at rst_n's release and a held ring_rst_n
+RING_UNIT := $(RING_BUILD)/unit_bench
+
+ring-unit-bench: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp
+	tools/ring_bench.sh $(RING_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/patched
+	@tools/ring_bench.sh $(THRESHOLD_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/released released; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "ring-unit-bench: no failure on release 1.4's RTL (status $$status)"; exit 1; fi; \
+	  for part in "ERROR A " "ERROR C "; do \
+	    grep -q "^$$part" $(RING_UNIT)/released/sfs_ring_tb.log \
+	      || { echo "ring-unit-bench: release 1.4's RTL does not fail case$${part#ERROR}"; exit 1; }; \
+	  done; \
+	  echo "ring-unit-bench: release 1.4's RTL fails cases A and C, as it must:"; \
+	  grep -m1 "^ERROR A " $(RING_UNIT)/released/sfs_ring_tb.log; grep -m1 "^ERROR C " $(RING_UNIT)/released/sfs_ring_tb.log
+
+# Layout: the base's top stages on the patched RTL, in a folder of its own
+RING_TOP_VARS := $(BASE_SEARCH_VARS) TOP_BUILD=$(RING_TOP) TOP_RTL='$$(RING_RTL)' \
+                 TOP_GRADE=flow/base/firenzo_sfs.tcl TOP_SIGNOFF=firenzo_sfs_ring TOP_SPARES=1 \
+                 TOP_PINS=$(GRADE_WORK)/firenzo_sfs_pins.tcl
+
+ring-top-%: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl FORCE
+	SIGNOFF_MODE=func $(MAKE) --no-print-directory $(RING_TOP_VARS) top-$*
+
+ring-layouts: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
+	$(MAKE) --no-print-directory base-search-final base-search-views ring-top-final
+
+# Design checks: flat timing in func, shift and enable at both corners, the clock checks and the
+# crossing arrival report, the floorplan against release 1.1's and the spares. Every part runs.
+ring-checks: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
+	@status=0; \
+	$(MAKE) --no-print-directory $(RING_TOP_VARS) CHECKS=$(RING_CHECKS) CHECK_MODES="func shift enable" checks || status=1; \
+	$(MAKE) --no-print-directory BASE_TOP=$(RING_TOP) BASE_CHECKS=$(RING_CHECKS) base-floorplan || status=1; \
+	$(MAKE) --no-print-directory BASE_TOP=$(RING_TOP) BASE_CHECKS=$(RING_CHECKS) base-spares || status=1; \
+	exit $$status
+
+ring-scan-shift: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
+	$(MAKE) --no-print-directory $(RING_TOP_VARS) SHIFT=$(RING_CHECKS)/scan_shift scan-shift
+
+ring-reset-x: $(RING_SRC)/stamp
+	@mkdir -p $(RING_CHECKS)/reset_x
+	for seed in 1 2 3 4; do \
+	  tools/reset_x.sh $(RING_CHECKS)/reset_x/seed$$seed $$seed $(RING_SRC)/rtl > $(RING_CHECKS)/reset_x/seed$$seed.log 2>&1 \
+	    || { tail -5 $(RING_CHECKS)/reset_x/seed$$seed.log; exit 1; }; \
+	  tail -1 $(RING_CHECKS)/reset_x/seed$$seed.log; \
+	done
+
+# Hand-off: the base's partition and the new top with its spare lists. The top keeps the base's pins,
+# so its abstract must equal the base's pin by pin.
+RING_HANDOFF := $(BUILD)/handoff_ring
+
+ring-handoff: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
+	$(MAKE) --no-print-directory base-handoff
+	rm -rf $(RING_HANDOFF)
+	$(MAKE) --no-print-directory $(RING_TOP_VARS) HANDOFF=$(RING_HANDOFF) HANDOFF_TOP=$(RING_TOP) \
+	  HANDOFF_CHECKS=$(RING_CHECKS) HANDOFF_CHECK_VARS=CHECKS=$(RING_CHECKS) \
+	  search-final search-views top-final handoff-files
+	$(LEF_COMPARE) $(RING_HANDOFF)/firenzo_sfs/firenzo_sfs.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef
+	cp $(BASE_SEARCH)/spares.txt $(RING_HANDOFF)/sfs_search/sfs_search_spares.txt
+	cp $(RING_TOP)/spares.txt $(RING_HANDOFF)/firenzo_sfs/firenzo_sfs_spares.txt
+	cd $(RING_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+# The comparison must fail on a copy of the new top's abstract with the clk_fast pin 10 nm to the right
+RING_LEF_FAULTS := $(RING_CHECKS)/fault_lef
+
+ring-lef-fault:
+	@rm -rf $(RING_LEF_FAULTS) && mkdir -p $(RING_LEF_FAULTS)
+	awk '$$1 == "PIN" && $$2 == "clk_fast" { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.01; $$4 += 0.01; pin = 0; moved = 1 } \
+	  { print } END { if (!moved) exit 1 }' $(RING_TOP)/views/firenzo_sfs.lef > $(RING_LEF_FAULTS)/clk_fast_moved.lef
+	@if $(LEF_COMPARE) $(RING_LEF_FAULTS)/clk_fast_moved.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef \
+	    > $(RING_LEF_FAULTS)/compare.log 2>&1; then echo "compare_lef passed an abstract with clk_fast moved"; exit 1; fi
+	@grep -q "^FAIL: pin clk_fast differs" $(RING_LEF_FAULTS)/compare.log || { cat $(RING_LEF_FAULTS)/compare.log; exit 1; }
+	@echo "compare_lef failed the abstract with clk_fast moved, as it must: $$(grep -m1 '^FAIL' $(RING_LEF_FAULTS)/compare.log)"
+
+# Layout picture of the new top
+ring-images: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
+	$(MAKE) --no-print-directory $(RING_TOP_VARS) doc/images/firenzo_sfs_ring_routed.png
+
+doc/images/firenzo_sfs_ring_routed.png: export IMAGE_NETS := 1
+doc/images/firenzo_sfs_ring_routed.png: $(RING_TOP)/final.odb scripts/layout_image.tcl
+	$(call layout_image,$(KIT_LEF) $(PLATFORM_DIR)/lef/$(TOP_MEMORY).lef $(BASE_SEARCH)/views/sfs_search.lef,$(RING_TOP)/final.def,$@,1600)

@@ -1,0 +1,44 @@
+# Top level of release 1.5 (Specification, Ring settings copy): the threshold ECO's patched sources with
+# the ring's clk_quarter copy cleared by ring_rst_n, laid out afresh with the base's settings, outline
+# and pins, on the base's partition
+include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml"]
+name = "firenzo_sfs_ring"
+design = "build/ring/src/designs/firenzo_sfs.json"
+
+# The same size of top as the base's, so the same room for the mutant proofs
+patience = 8
+
+[files]
+synth = "build/firenzo_sfs_ring/synth.v"
+def = "build/firenzo_sfs_ring/final.def"
+gds = "build/firenzo_sfs_ring/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/firenzo_sfs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/firenzo_sfs.sdc"]
+
+[[macro]]
+name = "sfs_search"
+lef = "build/sfs_search_base/views/sfs_search.lef"
+gds = "build/sfs_search_base/final.gds"
+lib = { slow = "build/sfs_search_base/views/sfs_search_slow_1p08V_125C.lib", typical = "build/sfs_search_base/views/sfs_search_typ_1p20V_25C.lib", fast = "build/sfs_search_base/views/sfs_search_fast_1p32V_m40C.lib" }
+# The partition's own run is the base's, which is not named after the module
+report = "build/signoff/sfs_search_base/report.json"
+
+# The ring's crossings
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.chain", "u_reset_settings.chain"]
+modes = ["func"]
+reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer and the clk_quarter one that clears the settings copy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_settings"]
+to = ["u_ring.settings"]
+reason = "ring settings held still from one load to the next, copied into clk_quarter only when the synchronized load toggle changes"
