@@ -225,6 +225,10 @@ include flow/threshold.mk
 include flow/threshold_checks.mk
 include flow/ring.mk
 
+# The top's synthesis key takes its sources here, once the patched copies' lists that TOP_RTL can name
+# are defined, so that a change to a patched copy's RTL synthesizes that top again
+$(TOP_BUILD)/synth.key: $(TOP_RTL)
+
 # Layout pictures for the documents
 KIT_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
