@@ -182,9 +182,9 @@ if {!$shifting} {
   set_input_delay {*}[at_mean_arrival clk_fast] 0.0 [get_ports rst_n]
   set_max_delay $fast_period -ignore_clock_latency -from [get_ports rst_n]
   set_false_path -hold -from [get_ports rst_n]
-  # ring_rst_n reaches the ring's synchronizer and, from release 1.5, the clk_quarter one that clears the
-  # settings copy. A bound of one fast period has that copy out of reset before the ring's third edge,
-  # the first at which a load can flip the toggle.
+  # ring_rst_n reaches the ring's reset synchronizer and, from release 1.5, the settings copy's reset
+  # synchronizer (with rst_n) and the clk_quarter synchronizer that clears the copy. A bound of one fast
+  # period ends that clear before the ring's third edge, the first at which a load can flip the toggle.
   set_input_delay {*}[at_mean_arrival clk_ring] 0.0 [get_ports ring_rst_n]
   set_max_delay $fast_period -ignore_clock_latency -from [get_ports ring_rst_n]
   set_false_path -hold -from [get_ports ring_rst_n]

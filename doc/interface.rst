@@ -334,8 +334,9 @@ a host starts sending on the fourth.
 
 ``ring_rst_n`` alone, in mid-traffic:
    The segment, the output registers and the settings return to zero in
-   both domains as ``ring_rst_n`` falls, and searches go on with those
-   settings from the next pass.
+   both domains, in the ring domain as ``ring_rst_n`` falls and in
+   clk_quarter within three ``clk_quarter`` cycles, all bits at one edge.
+   Searches go on with those settings from the next pass.
    Every threshold bit is then 0, so hits are off until the next load. Each
    beam's next dwell is a miss, and a locked beam unlocks at it by the miss
    rule (``miss_limit`` is 0) with its frequency and timing kept. Nothing in

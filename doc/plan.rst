@@ -223,7 +223,7 @@ Resets
 
 ``rst_n`` resets the clk_fast, clk_half and clk_quarter domains of both levels,
 all but the clk_quarter copy of the ring settings, and ``ring_rst_n`` resets
-the ring domain and that copy. Both assert asynchronously and release through ``sfs_reset_sync``
+the ring domain and clears that copy. Both assert asynchronously and release through ``sfs_reset_sync``
 on each domain's own clock, with two stages at the top and three in each
 partition. Their minimum lengths and what each does alone in mid-traffic are
 specified in Interface (Resets).
@@ -239,19 +239,24 @@ no later than the same domain of a partition, because the top has fewer stages.
 Inside a level a request from a slower domain to a faster one is held until it
 is taken, because the faster domain can still be in reset for a few cycles.
 
-The clk_quarter copy of the settings (``u_ring.settings``) belongs to the ring.
-``ring_rst_n`` clears it at once through a clk_quarter synchronizer of its own
-(``u_reset_settings``), which also clears the load toggle's synchronizer, and
-``rst_n`` leaves both running. The copy is taken only when the synchronized
-load toggle changes, two clk_quarter edges or more after the load, by which
-time the settings have settled (the constraints bound them to 0.97 of a
-clk_quarter period). We don't copy at a reset's release, because such a copy
-could meet a load whose toggle the synchronizer has not yet seen and take a mix
-of two loads. Nothing reads the copy while the rest of clk_quarter is in reset,
-so a load made during ``rst_n`` is simply in force at its release. After
-``ring_rst_n`` rises, ``u_reset_settings`` releases within three clk_quarter
-cycles, before the ring's third clk_ring edge, the first at which a load can
-flip the toggle, and with the toggle and its synchronizer both at zero.
+The clk_quarter copy of the settings (``u_ring.settings``) belongs to the ring,
+and it is copied only at clk_quarter edges, so a reader sees whole settings or
+zeros, never a mix. The copy follows each change of the synchronized load
+toggle, two clk_quarter edges or more after the load, by which time the
+settings have settled (the constraints bound them to 0.97 of a clk_quarter
+period). ``ring_rst_n`` clears the ring side at once and reaches the copy
+through a synchronizer of its own (``u_clear_sync``). While it is low the copy
+takes the ring side's zeros at every edge, from the third clk_quarter edge
+after ``ring_rst_n`` falls, and the last of those copies comes within three
+clk_quarter cycles of its rise, before the ring's third clk_ring edge, the
+first at which a load can flip the toggle. ``rst_n`` leaves the copy running,
+because a copy made at its release could meet a load whose toggle the
+synchronizer has not yet seen and take a mix of two loads. Nothing in
+clk_quarter reads the copy while ``rst_n`` holds it in reset, so a load made
+during ``rst_n`` is simply in force at the release. The copy and its
+synchronizers have an asynchronous reset (``u_reset_settings``) only for the
+time that both resets are low, at power-up among others, when every reader is
+in reset too.
 
 The 2-bit divider counter has no reset. All four of its states are legal and
 the divided clocks keep their period through ``rst_n``. Because an unknown

@@ -36,12 +36,12 @@ ring-unit-bench: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp
 	tools/ring_bench.sh $(RING_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/patched
 	@tools/ring_bench.sh $(THRESHOLD_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/released released; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "ring-unit-bench: no failure on release 1.4's RTL (status $$status)"; exit 1; fi; \
-	  for part in "ERROR A " "ERROR C "; do \
-	    grep -q "^$$part" $(RING_UNIT)/released/sfs_ring_tb.log \
-	      || { echo "ring-unit-bench: release 1.4's RTL does not fail case$${part#ERROR}"; exit 1; }; \
+	  for part in A C; do \
+	    grep -q "^ERROR case $$part, " $(RING_UNIT)/released/sfs_ring_tb.log \
+	      || { echo "ring-unit-bench: release 1.4's RTL does not fail case $$part"; exit 1; }; \
 	  done; \
 	  echo "ring-unit-bench: release 1.4's RTL fails cases A and C, as it must:"; \
-	  grep -m1 "^ERROR A " $(RING_UNIT)/released/sfs_ring_tb.log; grep -m1 "^ERROR C " $(RING_UNIT)/released/sfs_ring_tb.log
+	  grep -m1 "^ERROR case A, " $(RING_UNIT)/released/sfs_ring_tb.log; grep -m1 "^ERROR case C, " $(RING_UNIT)/released/sfs_ring_tb.log
 
 # Layout: the base's top stages on the patched RTL, in a folder of its own
 RING_TOP_VARS := $(BASE_SEARCH_VARS) TOP_BUILD=$(RING_TOP) TOP_RTL='$$(RING_RTL)' \

@@ -31,14 +31,21 @@ report = "build/signoff/sfs_search_base/report.json"
 
 # The ring's crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_ring.u_clear_sync.stage1"]
+modes = ["func"]
+reason = "ring_rst_n taken into clk_quarter by two stages, whose output makes the settings copy take the ring side's zeros at clk_quarter edges"
+
+[[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_ring.chain", "u_reset_settings.chain"]
 modes = ["func"]
-reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer and the clk_quarter one that clears the settings copy"
+reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchronizer, the settings copy's (with rst_n) and the synchronizer of the copy's clear"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.ring_settings"]
 to = ["u_ring.settings"]
-reason = "ring settings held still from one load to the next, copied into clk_quarter only when the synchronized load toggle changes"
+reason = "ring settings held still from one load to the next and at zero while ring_rst_n is low, copied into clk_quarter only on a change of the synchronized load toggle or while the synchronized ring_rst_n is low"
