@@ -371,13 +371,14 @@ ci-early: search-early top-early
 
 # The released benches, the overrun ECO's and release 1.5's patched benches and the checks of the 200 MHz
 # grade and the base run side by side, then the rules inside the design, both ECOs' loop unit benches and
-# the ring's unit bench
+# the ring's unit bench, and reset_ring on release 1.4's RTL, which must fail
 ci-bench:
 	$(MAKE) --no-print-directory -j 5 search-bench top-bench eco-bench ring-bench ci-grade ci-base
 	$(MAKE) --no-print-directory bench-rules
 	$(MAKE) --no-print-directory eco-loop-bench
 	$(MAKE) --no-print-directory threshold-loop-bench
 	$(MAKE) --no-print-directory ring-unit-bench
+	$(MAKE) --no-print-directory ring-bench-released
 
 # Both benches with the memory rules, the segment sum entry and the premises of the undecided mutants
 # bound inside the design. Then copies of the RTL that must each fail with their own message: an idle

@@ -10,7 +10,7 @@ RING_RTL      = $(RING_SRC)/rtl/sfs_pkg.sv $(filter-out $(RING_SRC)/rtl/sfs_pkg.
 RING_TOP     := $(BUILD)/firenzo_sfs_ring
 RING_CHECKS  := $(RING_BUILD)/checks
 
-.PHONY: ring-src ring-bench ring-unit-bench ring-layouts ring-checks ring-scan-shift ring-reset-x ring-handoff \
+.PHONY: ring-src ring-bench ring-bench-released ring-unit-bench ring-layouts ring-checks ring-scan-shift ring-reset-x ring-handoff \
         ring-lef-fault ring-images
 
 ring-src: $(RING_SRC)/stamp
@@ -27,6 +27,22 @@ $(RING_SRC)/stamp: $(RING_BUILD)/src.key
 ring-bench: $(RING_SRC)/stamp
 	signoff run signoff/firenzo_sfs_ring.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/firenzo_sfs_ring.bench
+
+# The top bench's reset_ring run with its new cases on release 1.4's RTL, which must fail the update
+# under a held ring_rst_n after one load (dwell 33) and the window read just after a release (dwell 34)
+RING_RELEASED_BENCH := $(abspath $(RING_BUILD))/bench_released
+
+ring-bench-released: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp
+	@rm -rf $(RING_RELEASED_BENCH)
+	@cd $(RING_SRC) && $(CURDIR)/tools/bench_rules.sh firenzo_sfs $(RING_RELEASED_BENCH) $(abspath $(THRESHOLD_SRC))/rtl \
+	  reset_ring > $(RING_RELEASED_BENCH).log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "ring-bench-released: no failure on release 1.4's RTL (status $$status)"; exit 1; fi
+	@for dwell in 33 34; do \
+	  grep -q "^ERROR cycle [0-9]*: dwell $$dwell: " $(RING_RELEASED_BENCH)/reset_ring.log \
+	    || { echo "ring-bench-released: release 1.4's RTL does not fail dwell $$dwell"; exit 1; }; \
+	done
+	@echo "ring-bench-released: release 1.4's RTL fails the held ring_rst_n and the window read, as it must:"
+	@grep "^ERROR cycle [0-9]*: dwell 3[34]: " $(RING_RELEASED_BENCH)/reset_ring.log
 
 # The ring's unit bench across its clock crossing on the patched RTL, then on release 1.4's, which must
 # fail a load at rst_n's release and a held ring_rst_n

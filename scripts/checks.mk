@@ -172,6 +172,7 @@ signoff: search-final search-views top-final eco-final grade-layouts base-layout
 	$(MAKE) --no-print-directory ring-scan-shift || echo ring-scan-shift >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory ring-reset-x || echo ring-reset-x >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory ring-unit-bench || echo ring-unit-bench >> $(SIGNOFF_MISSED)
+	$(MAKE) --no-print-directory ring-bench-released || echo ring-bench-released >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory ring-handoff || echo ring-handoff >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory ring-lef-fault || echo ring-lef-fault >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
