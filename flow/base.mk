@@ -107,13 +107,18 @@ base-checks: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 base-scan-shift: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	$(MAKE) --no-print-directory $(BASE_TOP_VARS) SHIFT=$(BASE_WORK)/scan_shift scan-shift
 
-base-reset-x: $(ECO_SRC)/stamp
-	@mkdir -p $(BASE_WORK)/reset_x
+# $(call reset_x_seeds,OUT_DIR,RTL_DIR): the four-state reset check from each of four starts of the divider
+define reset_x_seeds
+	@mkdir -p $(1)
 	for seed in 1 2 3 4; do \
-	  tools/reset_x.sh $(BASE_WORK)/reset_x/seed$$seed $$seed $(ECO_SRC)/rtl > $(BASE_WORK)/reset_x/seed$$seed.log 2>&1 \
-	    || { tail -5 $(BASE_WORK)/reset_x/seed$$seed.log; exit 1; }; \
-	  tail -1 $(BASE_WORK)/reset_x/seed$$seed.log; \
+	  tools/reset_x.sh $(1)/seed$$seed $$seed $(2) > $(1)/seed$$seed.log 2>&1 \
+	    || { tail -5 $(1)/seed$$seed.log; exit 1; }; \
+	  tail -1 $(1)/seed$$seed.log; \
 	done
+endef
+
+base-reset-x: $(ECO_SRC)/stamp
+	$(call reset_x_seeds,$(BASE_WORK)/reset_x,$(ECO_SRC)/rtl)
 
 # Hand-off views of the base in a folder of their own, with each level's spare list
 BASE_HANDOFF := $(BUILD)/handoff_base

@@ -83,12 +83,7 @@ ring-scan-shift: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	$(MAKE) --no-print-directory $(RING_TOP_VARS) SHIFT=$(RING_CHECKS)/scan_shift scan-shift
 
 ring-reset-x: $(RING_SRC)/stamp
-	@mkdir -p $(RING_CHECKS)/reset_x
-	for seed in 1 2 3 4; do \
-	  tools/reset_x.sh $(RING_CHECKS)/reset_x/seed$$seed $$seed $(RING_SRC)/rtl > $(RING_CHECKS)/reset_x/seed$$seed.log 2>&1 \
-	    || { tail -5 $(RING_CHECKS)/reset_x/seed$$seed.log; exit 1; }; \
-	  tail -1 $(RING_CHECKS)/reset_x/seed$$seed.log; \
-	done
+	$(call reset_x_seeds,$(RING_CHECKS)/reset_x,$(RING_SRC)/rtl)
 
 # Hand-off: the base's partition and the new top with its spare lists. The top keeps the base's pins,
 # so its abstract must equal the base's pin by pin.

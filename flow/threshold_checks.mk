@@ -101,12 +101,7 @@ threshold-scan-shift: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 
 # Four-state reset check on the patched RTL
 threshold-reset-x: $(THRESHOLD_SRC)/stamp
-	@mkdir -p $(THRESHOLD_CHECKS)/reset_x
-	for seed in 1 2 3 4; do \
-	  tools/reset_x.sh $(THRESHOLD_CHECKS)/reset_x/seed$$seed $$seed $(THRESHOLD_SRC)/rtl > $(THRESHOLD_CHECKS)/reset_x/seed$$seed.log 2>&1 \
-	    || { tail -5 $(THRESHOLD_CHECKS)/reset_x/seed$$seed.log; exit 1; }; \
-	  tail -1 $(THRESHOLD_CHECKS)/reset_x/seed$$seed.log; \
-	done
+	$(call reset_x_seeds,$(THRESHOLD_CHECKS)/reset_x,$(THRESHOLD_SRC)/rtl)
 
 # Hand-off
 # The base's partition and the ECO's top, with the top's enable constraints too, the spare lists, the
