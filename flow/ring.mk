@@ -101,16 +101,8 @@ ring-handoff: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	cd $(RING_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # The comparison must fail on a copy of the new top's abstract with the clk_fast pin 10 nm to the right
-RING_LEF_FAULTS := $(RING_CHECKS)/fault_lef
-
 ring-lef-fault:
-	@rm -rf $(RING_LEF_FAULTS) && mkdir -p $(RING_LEF_FAULTS)
-	awk '$$1 == "PIN" && $$2 == "clk_fast" { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.01; $$4 += 0.01; pin = 0; moved = 1 } \
-	  { print } END { if (!moved) exit 1 }' $(RING_TOP)/views/firenzo_sfs.lef > $(RING_LEF_FAULTS)/clk_fast_moved.lef
-	@if $(LEF_COMPARE) $(RING_LEF_FAULTS)/clk_fast_moved.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef \
-	    > $(RING_LEF_FAULTS)/compare.log 2>&1; then echo "compare_lef passed an abstract with clk_fast moved"; exit 1; fi
-	@grep -q "^FAIL: pin clk_fast differs" $(RING_LEF_FAULTS)/compare.log || { cat $(RING_LEF_FAULTS)/compare.log; exit 1; }
-	@echo "compare_lef failed the abstract with clk_fast moved, as it must: $$(grep -m1 '^FAIL' $(RING_LEF_FAULTS)/compare.log)"
+	$(MAKE) --no-print-directory LEF_FAULT_TOP=$(RING_TOP) LEF_FAULTS=$(RING_CHECKS)/fault_lef lef-fault
 
 # Layout picture of the new top
 ring-images: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl

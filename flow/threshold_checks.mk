@@ -131,13 +131,19 @@ threshold-handoff: $(ECO_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	cp $(THRESHOLD_CHECKS)/mask_list.txt $(THRESHOLD_TOP_OUT)/firenzo_sfs_mask_list.txt
 	cd $(THRESHOLD_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
-# The comparison must fail on a copy of the ECO's abstract with the clk_fast pin 10 nm to the right
-LEF_FAULTS := $(THRESHOLD_CHECKS)/fault_lef
+# The comparison must fail on a copy of a top's abstract (the ECO's, or LEF_FAULT_TOP's) with the
+# clk_fast pin 10 nm to the right
+LEF_FAULT_TOP ?= $(THRESHOLD_LAYOUT)
+LEF_FAULTS    ?= $(THRESHOLD_CHECKS)/fault_lef
 
-threshold-lef-fault:
+.PHONY: lef-fault
+
+threshold-lef-fault: lef-fault
+
+lef-fault:
 	@rm -rf $(LEF_FAULTS) && mkdir -p $(LEF_FAULTS)
 	awk '$$1 == "PIN" && $$2 == "clk_fast" { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.01; $$4 += 0.01; pin = 0; moved = 1 } \
-	  { print } END { if (!moved) exit 1 }' $(THRESHOLD_LAYOUT)/views/firenzo_sfs.lef > $(LEF_FAULTS)/clk_fast_moved.lef
+	  { print } END { if (!moved) exit 1 }' $(LEF_FAULT_TOP)/views/firenzo_sfs.lef > $(LEF_FAULTS)/clk_fast_moved.lef
 	@if $(LEF_COMPARE) $(LEF_FAULTS)/clk_fast_moved.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef > $(LEF_FAULTS)/compare.log 2>&1; then \
 	  echo "compare_lef passed an abstract with clk_fast moved"; exit 1; fi
 	@grep -q "^FAIL: pin clk_fast differs" $(LEF_FAULTS)/compare.log || { cat $(LEF_FAULTS)/compare.log; exit 1; }
