@@ -147,11 +147,14 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.key
 	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/groute.odb \
 	  $(call layout_stage,$(TOP_DIR)/route.tcl,$(TOP_BUILD)/route.log)
 
-$(TOP_BUILD)/final.key: $(TOP_BUILD)/route.odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
+# A level with an ECO stage after routing names that stage's database in TOP_FINAL_FROM
+TOP_FINAL_FROM ?= route
+
+$(TOP_BUILD)/final.key: $(TOP_BUILD)/$(TOP_FINAL_FROM).odb $(TOP_LATE) $(TOP_DIR)/final.tcl FORCE
 	$(call content_key,$^)
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.key
-	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/route.odb \
+	$(TOP_LATE_ENV) INPUT_DB=$(TOP_BUILD)/$(TOP_FINAL_FROM).odb \
 	  $(call layout_stage,$(TOP_DIR)/final.tcl,$(TOP_BUILD)/final.log)
 
 # GDS: the routed DEF with the kit's cells and memories and the routed partition
