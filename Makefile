@@ -384,7 +384,8 @@ ci-bench:
 # bound inside the design. Then copies of the RTL that must each fail with their own message: an idle
 # dwell bank selected (every partition run), and for the premises (the partition's searches run) a
 # product valid one element early, a gap in the replay, symbol_seen reset to 1, load_seen inverted while
-# the clk_fast domain is in reset, and symbol_toggle reset to 1
+# the clk_fast domain is in reset, and symbol_toggle reset to 1, and (the partition's late run) a search
+# launch held until every announced dwell has its window
 bench-rules:
 	tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/sfs_search
 	tools/bench_rules.sh firenzo_sfs $(BUILD)/bench_rules/firenzo_sfs
@@ -424,6 +425,15 @@ bench-rules:
 	@grep -q "symbol_seen 0 where a copy without reset holds 1, at a clk_quarter edge out of reset" \
 	  $(BUILD)/bench_rules/premise_toggle.log || { tail -5 $(BUILD)/bench_rules/premise_toggle.log; exit 1; }
 	@echo "bench-rules failed symbol_toggle reset to 1 on its seen premise, as it must"
+	rm -rf $(BUILD)/bench_rules/premise_rtl/pick && mkdir -p $(BUILD)/bench_rules/premise_rtl/pick && cp rtl/* $(BUILD)/bench_rules/premise_rtl/pick/
+	sed -i "s/if (eligible != 2'b00) begin/if (eligible != 2'b00 \&\& (announced \& ~windowed) == 2'b00) begin/" \
+	  $(BUILD)/bench_rules/premise_rtl/pick/sfs_search_ctl.v
+	@if diff -q rtl $(BUILD)/bench_rules/premise_rtl/pick > /dev/null; then echo "bench-rules: the pick copy of the RTL is unchanged"; exit 1; fi
+	@if tools/bench_rules.sh sfs_search $(BUILD)/bench_rules/premise_pick $(BUILD)/bench_rules/premise_rtl/pick late \
+	    > $(BUILD)/bench_rules/premise_pick.log 2>&1; then echo "bench-rules passed the pick copy of the RTL"; exit 1; fi
+	@grep -q "search launched with both banks full and windowed, so pick chooses between them" \
+	  $(BUILD)/bench_rules/premise_pick/late.log || { tail -5 $(BUILD)/bench_rules/premise_pick.log; exit 1; }
+	@echo "bench-rules failed a launch held until every announced dwell has its window on its pick premise, as it must"
 
 search-bench:
 	signoff run signoff/sfs_search.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/sfs_search.bench
