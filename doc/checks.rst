@@ -246,11 +246,38 @@ threshold-lef-fault`` build these inputs and pass only when each check fails
 as it must. ``make threshold-loop-bench`` also runs the loop's unit bench on
 the base's RTL, where the worked case must fail.
 
+Checks of release 1.5
+---------------------
+
+Release 1.5's top is laid out afresh, so it gets the base's design checks
+(``make ring-checks``: flat timing in func, shift and enable at both corners,
+the clock checks and the crossing report, the floorplan against release 1.1's
+and the spare check), the scan shift through all twenty chains (``make
+ring-scan-shift``), the reset check on its patched RTL (``make
+ring-reset-x``), the hand-off with its abstract held to the base's pin by pin
+(``make ring-handoff``) and that comparison's bad copy (``make
+ring-lef-fault``). Two benches show the settings copy on both RTLs.
+
+``make ring-unit-bench`` runs ``tb/sfs_ring_tb.sv``, a bench of the ring unit
+that places every clk_ring edge itself and delays each settings bit on its way
+to clk_quarter (by a force on ``ring_settings``, which only the clk_quarter
+copy reads). It sweeps a load across the release of ``rst_n`` (case A) and of
+``ring_rst_n`` (case B) in 1 ns steps with the settings 0 to 21 ns late, holds
+``ring_rst_n`` after one, two and three loads (case C) and loads during
+``rst_n`` (case D). Every load must be in clk_quarter within four clk_quarter
+cycles and 20 us later, and a monitor fails any value that is neither zero nor
+a loaded word. The target fails unless the patched RTL passes and release
+1.4's RTL, wired as release 1.4 wires it, fails cases A and C. ``make
+ring-bench-released`` runs the top bench's reset_ring with release 1.5's
+cases on release 1.4's RTL and fails unless the update under a held
+``ring_rst_n`` (dwell 33) and the window read just after a release (dwell 34)
+fail there.
+
 Premise checks in simulation
 ----------------------------
 
-Five mutants of the top survive sign-off because their proofs stop undecided
-at the CPU limit (Top mutant bar, third attempt). For four of them the claim
+Five mutants of the top up to release 1.4 survive sign-off because their
+proofs stop undecided at the CPU limit (Top mutant bar, third attempt). For four of them the claim
 that no port shows them rests on a property of the design, and
 ``tb/premise_rules.sv`` checks each property in every run of both testbenches.
 ``make bench-rules`` binds it inside the design beside the memory rules, and
@@ -271,7 +298,23 @@ mutant  checker, bound in                   checked
         ``sfs_search_ctl``, for             ``load_seen`` equals ``load_toggle`` at every release of
         ``symbol_seen`` and ``load_seen``   ``rst_fast_n``, and a copy of each seen register without
         never reset                         reset matches it at every clk_quarter edge out of reset
+95      ``pick_premise_rules`` in           no search is launched from IDLE while both banks are full
+(1.5)   ``sfs_search_ctl``, for ``pick``    and windowed, so ``pick`` never chooses between them
+        with ``!newest`` stuck at 1
 ======= =================================== ==========================================================
+
+Mutant 95 was drawn in release 1.5's sign-off. ``pick`` chooses the older bank
+only when both banks are eligible in IDLE, and Interface makes that state
+unreachable: a marker while a bank fills cuts that dwell short, so banks fill
+one at a time in dwell order, and windows come in dwell order, so the older
+dwell is eligible first and is launched at once. The checker samples at the
+rising edge, because ``bank_full`` comes from the clk_fast packer and can
+change after the falling edge of the gated clk_quarter. ``make bench-rules``
+also runs the partition's late run on a copy of the RTL that holds a launch
+until every announced dwell has its window, which must fail the checker. The
+other two survivors of that draw, 92 and 101, show at the ports, and the
+shared and overlap runs gained a section each that fails on them
+(``runs/ring_copy.rst``, Mutants).
 
 Each checker samples its inputs on the falling edge of its clock, so it sees
 what the next rising edge takes.

@@ -43,7 +43,53 @@ diff -ruN a/model/sfs_cases.py b/model/sfs_cases.py
  def full_scale_block(case, phase):
      """Row 0 at full scale, with a small perpendicular part along row 16 that row 0 does not see."""
      settings = case.settings[0]
-@@ -628,9 +647,15 @@
+@@ -491,6 +510,16 @@
+     for beam in (0xFB, 0xFB, 0x0D):
+         case.hop(START + 43000, 2, beam)
+     case.set_ready(0, 1)
++
++    # Carrier 3 cancels a dwell in bank 1 while it searches bank 0 on beam 0x5C. The dwell that restarts
++    # in bank 1 on the same beam must still wait for that search's update, so its window is centred on
++    # the carrier and hypothesis 4 wins. This section draws from a generator of its own.
++    case.rng = np.random.default_rng(112)
++    time = 120000
++    frequency = sector_frequency(case, 6)
++    case.intend(case.dwell(3, time, signal(case, frequency), 0x5C), hypothesis=6)
++    case.intend(case.dwell(3, time + 5000, noise(case), 0x5D), kind=1, beam=0x5D)
++    case.intend(case.dwell(3, time + 5300, signal(case, frequency + 60), 0x5C), hypothesis=4)
+     return case
+ 
+ 
+@@ -537,6 +566,28 @@
+     case.dwell(3, START + 45192, noise(case), 72, lead=1000)
+     case.dwell(3, START + 45256, signal(case, frequency - 400), 73, lead=1000)
+     case.set_ready(0, 1)
++
++    # Two dwells of carrier 2 on one beam wait for their entries, which then come back to back. Carriers
++    # 0 and 1 take entries of their own in the same cycles, and their reads win the beam memory when the
++    # older dwell first asks, so the later dwell has its entry before the older one is read. The older
++    # one must still be read first, and the later one's read waits for its update. This section draws
++    # from a generator of its own.
++    case.rng = np.random.default_rng(113)
++    time = 130000
++    burst = time + 6000
++    older = case.dwell(2, time, signal(case, frequency + 150), None)
++    later = case.dwell(2, time + 3000, signal(case, frequency - 150), None)
++    case.hop(burst, 2, 0x3A)
++    case.hop(burst, 2, 0x3A)
++    case.intend(older, kind=0, beam=0x3A)
++    case.intend(later, kind=0, beam=0x3A)
++
++    # The two markers, 8 and 4 cycles ahead of the burst, were placed against the RTL so that one of the
++    # two reads meets the older dwell's first request at every phase of the clock divider. The records
++    # do not depend on it, but the race does, so these markers must move with any change of the
++    # partition's event timing or of the hop port.
++    case.dwell(0, burst - 8, noise(case), 0x0A)
++    case.dwell(1, burst - 4, noise(case), 0x1A)
+     return case
+ 
+ 
+@@ -628,9 +679,15 @@
  # Cycles in which reset_ring runs on the unloaded ring
  UNLOADED = 76000
  
@@ -60,7 +106,7 @@ diff -ruN a/model/sfs_cases.py b/model/sfs_cases.py
      case = Case("reset_ring", taps, 16)
  
      # Before the first load every setting is zero, and a zero threshold turns hits off. Carrier 0 sends
-@@ -715,12 +740,44 @@
+@@ -715,12 +772,44 @@
      hits_off = case.vary_settings(main, lock_threshold=-32768, miss_limit=3)
      case.ring_load(time, hits_off)
      time += 3000

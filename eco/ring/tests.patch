@@ -15,7 +15,23 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  
  ========================= ====================================================================
  case                      what it covers
-@@ -44,8 +45,13 @@
+@@ -27,11 +28,13 @@
+                           loss of lock, beams 0 and 1, 2, 4 ... 128 so that every beam address
+                           bit matters, the ``search_cycles`` figure and the power activity
+ shared                    one beam on two carriers, a read held behind a pending update of
+-                          the same carrier, a read released by a cancel
++                          the same carrier, a read released by a cancel, a read held behind
++                          a search in bank 0 after a cancel in bank 1
+ overlap                   a dwell filling during a search, overrun, cancels, late and full hop
+                           schedules, both banks full with the older dwell in either bank,
+                           markers at the 64-cycle minimum, slow and long dwells, stray
+-                          samples before the first marker
++                          samples before the first marker, two late dwells on one beam whose
++                          entries both arrive before the older one is read
+ reports                   report memory overflow, the dropped count, the drain rate, random
+                           ``report_ready`` stalls, SFFI symbols at full scale
+ reset_fast                ``rst_n`` alone in mid-traffic at each phase of ``clk_quarter`` and
+@@ -44,8 +47,13 @@
                            resets together, ``ring_rst_n`` alone during searches with locked
                            beams that unlock at their next dwell and keep their frequency, a
                            threshold of -32,768 under which a locked beam keeps its lock below
@@ -31,7 +47,7 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  sffi                      noise-free SFFI rows 16, 0, 1 and 31, peaks at offsets 736 (SFFI
                            decoded), 737 and 768 (no SFFI) and 800 (outside the peak search)
  ring                      loads that carry a second block's settings through Firenzo, two
-@@ -105,7 +111,8 @@
+@@ -105,7 +113,8 @@
  ring load     5    [7:0] settings, shifted in after the ring operation before it, [8] start
                     right after that operation, [9] send the next block's settings
                     [23:16] first
