@@ -94,7 +94,8 @@ ring-reset-x: $(RING_SRC)/stamp
 	$(call reset_x_seeds,$(RING_CHECKS)/reset_x,$(RING_SRC)/rtl)
 
 # Hand-off: the base's partition and the new top with its spare lists. The top keeps the base's pins,
-# so its abstract must equal the base's pin by pin.
+# so its abstract must equal the base's pin by pin, all but the pins' antenna areas, which come from the
+# new wiring.
 RING_HANDOFF := $(BUILD)/handoff_ring
 
 ring-handoff: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
@@ -103,14 +104,15 @@ ring-handoff: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	$(MAKE) --no-print-directory $(RING_TOP_VARS) HANDOFF=$(RING_HANDOFF) HANDOFF_TOP=$(RING_TOP) \
 	  HANDOFF_CHECKS=$(RING_CHECKS) HANDOFF_CHECK_VARS=CHECKS=$(RING_CHECKS) \
 	  search-final search-views top-final handoff-files
-	$(LEF_COMPARE) $(RING_HANDOFF)/firenzo_sfs/firenzo_sfs.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef
+	$(LEF_COMPARE) --ignore-antenna $(RING_HANDOFF)/firenzo_sfs/firenzo_sfs.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef
 	cp $(BASE_SEARCH)/spares.txt $(RING_HANDOFF)/sfs_search/sfs_search_spares.txt
 	cp $(RING_TOP)/spares.txt $(RING_HANDOFF)/firenzo_sfs/firenzo_sfs_spares.txt
 	cd $(RING_HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # The comparison must fail on a copy of the new top's abstract with the clk_fast pin 10 nm to the right
 ring-lef-fault:
-	$(MAKE) --no-print-directory LEF_FAULT_TOP=$(RING_TOP) LEF_FAULTS=$(RING_CHECKS)/fault_lef lef-fault
+	$(MAKE) --no-print-directory LEF_FAULT_TOP=$(RING_TOP) LEF_FAULTS=$(RING_CHECKS)/fault_lef \
+	  LEF_FAULT_FLAGS=--ignore-antenna lef-fault
 
 # Layout picture of the new top
 ring-images: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl

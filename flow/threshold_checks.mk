@@ -144,7 +144,8 @@ lef-fault:
 	@rm -rf $(LEF_FAULTS) && mkdir -p $(LEF_FAULTS)
 	awk '$$1 == "PIN" && $$2 == "clk_fast" { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.01; $$4 += 0.01; pin = 0; moved = 1 } \
 	  { print } END { if (!moved) exit 1 }' $(LEF_FAULT_TOP)/views/firenzo_sfs.lef > $(LEF_FAULTS)/clk_fast_moved.lef
-	@if $(LEF_COMPARE) $(LEF_FAULTS)/clk_fast_moved.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef > $(LEF_FAULTS)/compare.log 2>&1; then \
+	@if $(LEF_COMPARE) $(LEF_FAULT_FLAGS) $(LEF_FAULTS)/clk_fast_moved.lef $(BASE_HANDOFF)/firenzo_sfs/firenzo_sfs.lef \
+	    > $(LEF_FAULTS)/compare.log 2>&1; then \
 	  echo "compare_lef passed an abstract with clk_fast moved"; exit 1; fi
 	@grep -q "^FAIL: pin clk_fast differs" $(LEF_FAULTS)/compare.log || { cat $(LEF_FAULTS)/compare.log; exit 1; }
 	@echo "compare_lef failed the abstract with clk_fast moved, as it must: $$(grep -m1 '^FAIL' $(LEF_FAULTS)/compare.log)"

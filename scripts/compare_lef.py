@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Compare two abstracts line by line, with each macro's pins taken in any order."""
+"""Compare two abstracts line by line, with each macro's pins taken in any order.
+
+With --ignore-antenna the pins' antenna areas are left out, since they come from the wiring inside a
+layout and differ between two layouts with the same pins."""
 import re
 import sys
 
 PIN_START = re.compile(r"^\s*PIN\s+(\S+)")
+ANTENNA = re.compile(r"^\s*ANTENNA\w*\s")
 
 
-def read(path):
+def read(path, ignore_antenna):
     """Return the lines outside pins, the pins by name and the pin order."""
     lines, pins, order = [], {}, []
     current = None
@@ -23,7 +27,8 @@ def read(path):
                 lines.append("PIN")
                 continue
             if current is not None:
-                pins[current].append(line)
+                if not (ignore_antenna and ANTENNA.match(line)):
+                    pins[current].append(line)
                 if re.match(rf"^\s*END\s+{re.escape(current)}\s*$", line):
                     current = None
                 continue
@@ -35,11 +40,14 @@ def read(path):
     return lines, pins, order
 
 
-if len(sys.argv) != 3:
-    sys.exit("usage: compare_lef.py A.lef B.lef")
-first, second = sys.argv[1:]
-lines_a, pins_a, order_a = read(first)
-lines_b, pins_b, order_b = read(second)
+arguments = sys.argv[1:]
+ignore_antenna = "--ignore-antenna" in arguments
+arguments = [argument for argument in arguments if argument != "--ignore-antenna"]
+if len(arguments) != 2:
+    sys.exit("usage: compare_lef.py [--ignore-antenna] A.lef B.lef")
+first, second = arguments
+lines_a, pins_a, order_a = read(first, ignore_antenna)
+lines_b, pins_b, order_b = read(second, ignore_antenna)
 
 differences = []
 for name in sorted(set(pins_a) | set(pins_b)):
@@ -60,4 +68,6 @@ if differences:
     print(f"compare_lef: {first} and {second} differ")
     sys.exit(1)
 note = ", in another order" if order_a != order_b else ""
+if ignore_antenna:
+    note += ", antenna areas left out"
 print(f"compare_lef: {first} and {second} are equal, {len(pins_a)} pins{note}")
