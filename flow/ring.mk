@@ -15,7 +15,7 @@ RING_CHECKS  := $(RING_BUILD)/checks
 
 ring-src: $(RING_SRC)/stamp
 
-$(RING_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(RING_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv \
+$(RING_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(RING_PATCHES) $(SEARCH_RTL) $(wildcard tb/*.sv) \
                        $(wildcard model/*.py) designs/firenzo_sfs.json tests/cases/README.rst FORCE
 	@mkdir -p $(RING_BUILD)
 	$(call content_key,$^)

@@ -11,7 +11,7 @@ THRESHOLD_RTL      = $(THRESHOLD_SRC)/rtl/sfs_pkg.sv $(filter-out $(THRESHOLD_SR
 
 threshold-src: $(THRESHOLD_SRC)/stamp
 
-$(THRESHOLD_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv $(wildcard model/*.py) \
+$(THRESHOLD_BUILD)/src.key: $(ECO_PATCHES) $(THRESHOLD_PATCHES) $(SEARCH_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) \
                             designs/firenzo_sfs.json tests/cases/README.rst FORCE
 	@mkdir -p $(THRESHOLD_BUILD)
 	$(call content_key,$^)

@@ -10,7 +10,7 @@ ECO_RTL      = $(ECO_SRC)/rtl/sfs_pkg.sv $(filter-out $(ECO_SRC)/rtl/sfs_pkg.sv,
 # The frozen RTL, bench, model and cases stay as released; the ECO's copies live under build/eco/src
 eco-src: $(ECO_SRC)/stamp
 
-$(ECO_BUILD)/src.key: $(ECO_PATCHES) $(SEARCH_RTL) tb/firenzo_sfs_tb.sv $(wildcard model/*.py) designs/firenzo_sfs.json \
+$(ECO_BUILD)/src.key: $(ECO_PATCHES) $(SEARCH_RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) designs/firenzo_sfs.json \
                       tests/cases/README.rst FORCE
 	@mkdir -p $(ECO_BUILD)
 	$(call content_key,$^)
