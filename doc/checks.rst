@@ -254,8 +254,9 @@ Release 1.5's top is laid out afresh, so it gets the base's design checks
 the clock checks and the crossing report, the floorplan against release 1.1's
 and the spare check), the scan shift through all twenty chains (``make
 ring-scan-shift``), the reset check on its patched RTL (``make
-ring-reset-x``), the hand-off with its abstract held to the base's pin by pin
-(``make ring-handoff``) and that comparison's bad copy (``make
+ring-reset-x``), the hand-off with its abstract held to the base's pin by pin,
+all but the pins' antenna areas, which come from its own wiring (``make
+ring-handoff``) and that comparison's bad copy (``make
 ring-lef-fault``). Two benches show the settings copy on both RTLs.
 
 ``make ring-unit-bench`` runs ``tb/sfs_ring_tb.sv``, a bench of the ring unit
@@ -277,12 +278,15 @@ Premise checks in simulation
 ----------------------------
 
 Five mutants of the top up to release 1.4 survive sign-off because their
-proofs stop undecided at the CPU limit (Top mutant bar, third attempt). For four of them the claim
-that no port shows them rests on a property of the design, and
-``tb/premise_rules.sv`` checks each property in every run of both testbenches.
-``make bench-rules`` binds it inside the design beside the memory rules, and
-sign-off's own bench does not compile it. The file holds one checker module
-for each property.
+proofs stop undecided at the CPU limit (Top mutant bar, third attempt). For
+four of them the claim that no port shows them rests on a property of the
+design, and ``tb/premise_rules.sv`` checks each property in every run of both
+testbenches, with one checker module for each. Release 1.5's mutant 95 has a
+checker of its own in ``tb/pick_premise_rules.sv``, which shares the first
+file's error count. ``make bench-rules`` binds both inside the design beside
+the memory rules, fails a run in which either reports an error or the pick
+checker prints no count, and fails a level at which no run launches a
+search. Sign-off's own bench compiles neither.
 
 ======= =================================== ==========================================================
 mutant  checker, bound in                   checked

@@ -10,8 +10,6 @@ package premise_state;
   int replay_elements;
   int seen_releases;
   int seen_edges;
-  int pick_launches;
-  int pick_overlaps;
   int errors;
   bit reported;
 
@@ -261,12 +259,9 @@ module seen_premise_rules (
 
   final begin
     if (!reported)
-      $display("premise rules: fill %s (%0d products), replay %s (%0d elements), seen copies %s (%0d edges), %s, %0d errors",
+      $display("premise rules: fill %s (%0d products), replay %s (%0d elements), seen copies %s (%0d edges), %0d errors",
                exercised(fill_streams, "streams"), fill_reads, exercised(replay_streams, "streams"), replay_elements,
-               exercised(seen_releases, "releases"), seen_edges,
-               $sformatf("pick %s (%0d cycles with both banks eligible)", exercised(pick_launches, "launches"),
-                         pick_overlaps),
-               errors);
+               exercised(seen_releases, "releases"), seen_edges, errors);
     reported = 1'b1;
   end
 
@@ -281,60 +276,4 @@ bind sfs_search_ctl seen_premise_rules u_seen_premise (
   .symbol_toggle (symbol_toggle),
   .load_seen     (load_seen),
   .load_toggle   (load_toggle)
-);
-
-// Search launches of the quarter-rate control. pick chooses between the banks only when both are full
-// and windowed in IDLE. A bank fills only while the other is not filling, and windows come in dwell
-// order, so the older dwell is always eligible first and is launched at once.
-module pick_premise_rules (
-  input wire       clk,
-  input wire       rst_n,
-  input wire [2:0] state,
-  input wire [1:0] eligible
-);
-
-  import premise_state::*;
-
-  localparam logic [2:0] IDLE = 3'd0;
-  localparam logic [2:0] LAUNCH = 3'd1;
-
-  string      path;
-  bit         waiting;
-  logic [1:0] offered;
-
-  initial begin
-    path = $sformatf("%m");
-    waiting = 1'b0;
-  end
-
-  // Sampled at the rising edge, as the control takes them, because bank_full comes from the clk_fast
-  // packer and can change after the falling edge of the gated clk_quarter
-  always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
-      waiting = 1'b0;
-    end else if ($isunknown(state) || $isunknown(eligible)) begin
-      fail(path, "unknown state or eligible");
-      waiting = 1'b0;
-    end else begin
-      if (eligible == 2'b11)
-        pick_overlaps++;
-
-      // A launch shows as LAUNCH one edge after IDLE saw a bank eligible
-      if (waiting && state == LAUNCH) begin
-        pick_launches++;
-        if (offered == 2'b11)
-          fail(path, "search launched with both banks full and windowed, so pick chooses between them");
-      end
-      waiting = state == IDLE && eligible != 2'b00;
-      offered = eligible;
-    end
-  end
-
-endmodule
-
-bind sfs_search_ctl pick_premise_rules u_pick_premise (
-  .clk      (clk),
-  .rst_n    (rst_n),
-  .state    (state),
-  .eligible (eligible)
 );
