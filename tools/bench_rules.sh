@@ -32,6 +32,7 @@ failed=0
 fill_total=0
 replay_total=0
 seen_total=0
+pick_total=0
 for run in $runs; do
   log=$out/$run.log
   poppy sim --threads "${NUM_CORES:-4}" --build-threads "${NUM_CORES:-4}" -nospecify -DFUNCTIONAL --top "$bench" \
@@ -39,7 +40,7 @@ for run in $runs; do
     "$kit"/RM_IHPSG13_1P_512x32_c2_bm_bist.v "$kit"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     "$kit"/RM_IHPSG13_1P_256x64_c2_bm_bist.v "$kit"/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     "$kit"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    -f "$out/files.f" "$root/tb/$bench.sv" "$root/tb/memory_rules.sv" "$root/tb/premise_rules.sv" > "$log" 2>&1 || true
+    -f "$out/files.f" "$root/tb/$bench.sv" "$root/tb/memory_rules.sv" "$root/tb/premise_rules.sv" "$root/tb/pick_premise_rules.sv" > "$log" 2>&1 || true
   # The design's own assertions see unknown values at time zero, before rst_n first falls
   late_failures=$(grep -A1 "AssertFail" "$log" | grep "Time:" | grep -vc "Time: 0 " || true)
   premises=$(grep -m 1 "^premise rules: " "$log" || true)
@@ -50,10 +51,17 @@ for run in $runs; do
     seen_total=$((seen_total + BASH_REMATCH[3]))
     premise_errors=${BASH_REMATCH[4]}
   fi
+  pick=$(grep -m 1 "^pick premise: " "$log" || true)
+  if [[ "$pick" =~ ^pick\ premise:\ ([0-9]+)\ launches ]]; then
+    pick_total=$((pick_total + BASH_REMATCH[1]))
+  else
+    premise_errors="unread pick line"
+  fi
   if grep -q "^BENCH PASS" "$log" && grep -q "^memory rules: [1-9][0-9]* reads .* 0 errors" "$log" \
      && [ "$premise_errors" = 0 ] && [ "$late_failures" = 0 ]; then
     echo "bench rules: $level $run passed, $(grep '^memory rules' "$log" | cut -d: -f2)"
     echo "bench rules: $level $run ${premises#premise rules: }"
+    echo "bench rules: $level $run $pick"
   else
     echo "bench rules: $level $run FAILED"
     grep -m 5 "ERROR\|rror" "$log" || tail -3 "$log"
@@ -64,12 +72,12 @@ for run in $runs; do
 done
 
 # A premise that no run exercises is not checked at this level
-for premise in "fill $fill_total" "replay $replay_total" "seen $seen_total"; do
+for premise in "fill $fill_total" "replay $replay_total" "seen $seen_total" "pick $pick_total"; do
   if [ "${premise#* }" = 0 ]; then
     echo "bench rules: $level premise ${premise% *} exercised in no run"
     failed=1
   fi
 done
 echo "bench rules: $level premises over all runs, fill $fill_total streams, replay $replay_total streams," \
-  "seen copies $seen_total releases"
+  "seen copies $seen_total releases, pick $pick_total launches"
 exit $failed
