@@ -745,3 +745,66 @@ Threshold ECO, and the runs that cover them are recorded in
        is added inside an existing run.
      - the ECO's bench runs with the patched model's new records, and coverage
        of the loop update on the patched RTL
+
+Cases found in the ring settings copy
+-------------------------------------
+
+These faults of release 1.4's ring settings copy were shown on concrete
+cases, and release 1.5 fixes them (Design plan, Resets). The runs that cover
+them are recorded in ``runs/ring_copy.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``ring_rst_n`` alone leaves the loaded settings in force in
+       clk_quarter. The copy there is reset by ``rst_n`` alone, and the ring's
+       reset reaches it only through the load toggle, which is already 0
+       after an odd number of loads. A locked beam whose update meets a held
+       ``ring_rst_n`` after one load comes out a hit with its frequency moved,
+       and a window read until the ring's third edge after a short
+       ``ring_rst_n`` takes the old ``window_step``.
+     - high
+     - ``ring_rst_n`` reaches the copy through a clk_quarter synchronizer, and
+       while it is low the copy takes the ring side's zeros at every edge.
+     - reset_ring (dwells 32 to 35), ``make ring-bench-released``, the ring
+       unit bench's case C
+   * - R2
+     - A load that meets ``rst_n``'s release can leave clk_quarter on old or
+       mixed settings until the next load. The copy at the release is not
+       qualified by the toggle, and ``toggle_seen`` restarts at 0, so with
+       ``publish_toggle`` at 1 the load's toggle change is never seen. With
+       the settings 3 ns behind the toggle and the load 2 ns before the first
+       clk_quarter edge out of reset, the threshold stays 0 after a load of
+       1,200.
+     - high
+     - ``rst_n`` leaves the copy and its synchronizers running, and a copy is
+       made only on a toggle change or while the synchronized ``ring_rst_n``
+       is low.
+     - the ring unit bench's cases A and D, ``make ring-unit-bench``
+   * - R3
+     - With the split delay of case A (half the settings bits 3 ns late, half
+       21 ns), release 1.4 also takes a mix of two loads for a few cycles
+       when a load comes 24 to 41 ns after the first clk_quarter edge out of
+       reset, because the reset values make the synchronizer report a change
+       that no load made.
+     - medium
+     - As R2: no copy is made without a toggle change.
+     - the ring unit bench's mixed-value monitor, case A
+   * - R4
+     - A first form of the fix cleared the copy asynchronously from a
+       clk_quarter reset synchronizer of ``ring_rst_n``. A reader that runs
+       on, such as a loop update, could then take a part-cleared word at the
+       assertion, since the clear reaches 292 registers with skew.
+     - medium
+     - The copy is cleared by taking the ring side's zeros at a clk_quarter
+       edge, so every bit changes at one edge. Its asynchronous reset acts
+       only while both resets are low, when every reader is in reset.
+     - by construction (the RTL's copy has no other path to zero); the
+       benches run in zero delay and cannot show a part-cleared word

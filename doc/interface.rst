@@ -306,13 +306,14 @@ Resets
 
 ``rst_n`` must be low for at least 16 ``clk_fast`` cycles with ``clk_fast``
 running, and ``ring_rst_n`` for at least two ``clk_ring`` cycles with
-``clk_ring`` running. Both assert asynchronously and release on each
-domain's clock through two synchronizer stages at the top and three in each
-partition, so the top never leaves reset after a partition. Within a level the
-clk_quarter domain is released first, then clk_half and then clk_fast: each
-synchronizer is held in reset until the slower domain's synchronizer has
-released, so a marker can never reach a bank whose dwell events are still in
-reset.
+``clk_ring`` running, and with ``clk_fast`` running too unless ``rst_n`` is
+low, because clk_quarter takes ``ring_rst_n`` through a synchronizer. Both
+assert asynchronously and release on each domain's clock through two
+synchronizer stages at the top and three in each partition, so the top never
+leaves reset after a partition. Within a level the clk_quarter domain is
+released first, then clk_half and then clk_fast: each synchronizer is held in
+reset until the slower domain's synchronizer has released, so a marker can
+never reach a bank whose dwell events are still in reset.
 
 The processor sends no marker in the first 28 ``clk_fast`` cycles after
 ``rst_n`` rises. The ring takes data from the third ``clk_ring`` edge after
@@ -335,7 +336,7 @@ a host starts sending on the fourth.
 ``ring_rst_n`` alone, in mid-traffic:
    The segment, the output registers and the settings return to zero in
    both domains, in the ring domain as ``ring_rst_n`` falls and in
-   clk_quarter within three ``clk_quarter`` cycles, all bits at one edge.
+   clk_quarter within four ``clk_quarter`` cycles, all bits at one edge.
    Searches go on with those settings from the next pass.
    Every threshold bit is then 0, so hits are off until the next load. Each
    beam's next dwell is a miss, and a locked beam unlocks at it by the miss

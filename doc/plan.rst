@@ -247,8 +247,8 @@ settings have settled (the constraints bound them to 0.97 of a clk_quarter
 period). ``ring_rst_n`` clears the ring side at once and reaches the copy
 through a synchronizer of its own (``u_clear_sync``). While it is low the copy
 takes the ring side's zeros at every edge, from the third clk_quarter edge
-after ``ring_rst_n`` falls, and the last of those copies comes within three
-clk_quarter cycles of its rise, before the ring's third clk_ring edge, the
+after ``ring_rst_n`` falls (the fourth when the fall meets an edge), and the
+last of those copies comes within three clk_quarter cycles of its rise, before the ring's third clk_ring edge, the
 first at which a load can flip the toggle. ``rst_n`` leaves the copy running,
 because a copy made at its release could meet a load whose toggle the
 synchronizer has not yet seen and take a mix of two loads. Nothing in
@@ -625,8 +625,12 @@ Verification
 Each level has a self-checking testbench that sign-off runs. The partition's
 (``tb/sfs_search_tb.sv``) drives one ``sfs_search`` at its own ports, and its
 eight runs are described in ``tests/partition_bench.rst``. The top-level
-testbench runs as a set of named runs (``+test=NAME``). The table lists what each one covers. It records no results,
-which are kept with the runs.
+testbench runs as a set of named runs (``+test=NAME``), the released nine and
+the patches' three (overrun, engine_wait and entry_rule_break), whose cases
+each release's patches extend. The table lists what each one covers, as in
+release 1.5. The ring unit has a bench of its own across its clock crossing
+(Design checks). The benches record no results, which are kept with the
+runs.
 
 =============== =====================================================================================
 run             covers
@@ -635,15 +639,16 @@ workload        all four carriers at the shortest dwell spacing, residual freque
                 hypothesis sector, lock and misses, every beam address bit, ``FIGURE search_cycles``,
                 activity for power
 shared          beams shared between carriers at once, reads held behind a pending update of the same
-                carrier, a hold released by a cancel
+                carrier, a hold released by a cancel, a hold kept over a cancel in the other bank
 overlap         back-to-back dwells over a search, dwells cut short, overrun, hop schedule empty and
-                full, late and stray samples
+                full, late and stray samples, two late dwells on one beam whose entries arrive together
 reports         backpressure, full report memory (kind 3), one transfer per ``clk_quarter_out`` cycle
 reset_fast      ``rst_n`` alone in mid-traffic at each phase of clk_quarter, at the minimum length and
                 longer, a marker in the first cycle in which samples must be stored, entries offered
                 during the reset, a ring load inside a long reset
 reset_ring      ``ring_rst_n`` alone in mid-traffic, loads during searches and during the transfer into
-                clk_quarter, both resets together
+                clk_quarter, both resets together, ``ring_rst_n`` held through a locked beam's update
+                after two and after one load, a release just before a window read
 sffi            Hadamard rows 16, 0, 1 and 31 noise-free, peaks at offsets 736, 737, 768 and 800
 ring            one load of Firenzo and a model of the next block with two independent pairs of
                 settings, a load during two searches

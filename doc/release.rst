@@ -1,12 +1,80 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 is the revision to go to production. Its top, the level
+``firenzo_sfs_ring``, is laid out afresh from the threshold ECO's RTL with the
+ring settings copy mended (Design plan, Resets; review cases R1 to R4), with
+the base's settings, outline, pins, spare groups and decap cells, on the
+base's partition ``sfs_search_base``, unchanged. Its figures come from the
+whole sign-off runs and design checks recorded in ``runs/ring_copy.rst``.
+
+What changes at the ports (Interface, Configuration ring and Resets):
+
+* ``ring_rst_n`` alone sets the settings in clk_quarter to zero within four
+  clk_quarter cycles, all bits at one edge, and holds them there while it is
+  low, so a locked beam's next update is a miss with its frequency kept
+  whatever the number of loads before. Release 1.4 kept the loaded settings in
+  clk_quarter after an odd number of loads until the ring's third edge after
+  the release.
+* A load during ``rst_n`` or at its release is in force in clk_quarter within
+  four clk_quarter cycles of its load edge, and no copy mixes two loads.
+  Release 1.4 could stay on zero or mixed settings until the next load.
+* ``clk_fast`` must run during ``ring_rst_n`` unless ``rst_n`` is low too.
+
+What the revision is:
+
+* An RTL patch (``eco/ring/rtl.patch``) after the overrun and threshold ECOs'
+  patches: ``ring_rst_n`` reaches the copy through a two-stage clk_quarter
+  synchronizer (``u_ring.u_clear_sync``), a copy is made only on a toggle
+  change or while that synchronizer's output is high, and the copy's
+  asynchronous reset (``u_reset_settings``) acts only while both resets are
+  low. The ring side no longer flips the toggle after its own reset. The
+  change moves the reset of 292 registers, more than the top's 36 spare
+  buffers could drive in metal, so the top was laid out again.
+* A new top layout, every top mask new, with one scripted ECO stage on the
+  routed database (``flow/ring/forward_delay.tcl``) that swaps the forwarded
+  clock's delay cell in place for flat shift hold. The LEF abstract equals the
+  base's pin by pin but for the pins' antenna areas, and the floorplan
+  comparison finds release 1.1's die, core, memory and partition places and
+  all 208 pins.
+* New cases in reset_ring (a held ``ring_rst_n`` through a locked beam's
+  update after two and after one load, a release just before a window read),
+  shared and overlap (mutants 92 and 101), the ring's unit bench
+  (``tb/sfs_ring_tb.sv``), and a premise check for mutant 95. The top bench
+  keeps twelve runs.
+
+Sign-off: ``sfs_search_base`` and ``firenzo_sfs_ring`` SIGNOFF PASS in whole
+runs in the work tree at commit 025aadb, with every design check,
+the scan shift, the reset check, both benches on release 1.4's RTL and the
+hand-off passed. No ``--release`` run was made.
+
+Figures of release 1.5 against release 1.4:
+
+======================================== ============== =============================== ===============================
+target                                   limit          release 1.4 (threshold ECO)     release 1.5
+======================================== ============== =============================== ===============================
+setup slack, slow, OCV                   >= 0           +0.399 ns partition, +1.223 ns  +0.399 ns partition, +0.415 ns
+                                                        top, +0.418 ns flat             top, +0.418 ns flat
+hold slack, every corner and mode        >= 0           +0.029 ns partition, +0.059 ns  +0.029 ns partition, +0.076 ns
+                                                        top, +0.067 ns flat             top, +0.020 ns flat
+skew within a domain, flat, slow         0.6 ns         0.376 ns (clk_half)             0.510 ns (clk_quarter)
+insertion from the clk_fast port, slow   5.0 ns         2.551 ns                        3.256 ns
+power, workload, typical corner          none           59.8 mW partition, 256.1 mW top 59.8 mW partition, 256.3 mW top
+top wire length                          none           3,572,150 um                    3,782,943 um
+DRC and LVS                              clean          clean at both levels            clean at both levels
+mutants caught, all modules              85%            83.3% (25 of 30) top, open      86.7% (26 of 30) top, and 95.0%
+                                                                                        (19 of 20) in control logic
+======================================== ============== =============================== ===============================
+
 Release 1.4
 -----------
 
-Release 1.4 is the threshold ECO, the revision of the ECO-ready base to go
-to production: a metal-only change on the base's routed top, as the level
-``firenzo_sfs_threshold`` (Threshold ECO in ``doc/eco.rst``). The partition is
+Release 1.4 is the threshold ECO, a metal-only change on the base's routed
+top, as the level ``firenzo_sfs_threshold`` (Threshold ECO in
+``doc/eco.rst``), which release 1.5 builds from its RTL. The partition is
 the base's ``sfs_search_base``, unchanged. Release 1.1, the 200 MHz grade and
 the base stay as they were. Its figures come from release run 1.4
 (``runs/release_1_4.rst``) and its record (``runs/threshold_eco.rst``).
