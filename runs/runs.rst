@@ -349,6 +349,96 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,036, 701,697 (base and threshold ECO), 363,903, 644,858, 688,922, 362,711 and 701,884
+   * - base-partition-signoff
+     - a2d0c9f
+     - whole sign-off of sfs_search_base in the work tree, its layout rebuilt from committed files on a new machine: SIGNOFF PASS, 30 passed
+     - +0.399
+     - 0
+     - +0.029 (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036
+   * - ring-layout-1
+     - 9636001
+     - release 1.5's top from the first form of the mend (copy reset from a clk_quarter synchronizer of ring_rst_n), synthesis to GDS in 3.3 min; design checks
+     - fast +1.134, half +1.555, quarter +1.745 (flow); +0.418 flat
+     - 0
+     - +0.120 (flow, fast); +0.072 flat (func, fast)
+     - none
+     - 0
+     - not recorded
+   * - ring-layout-2
+     - d2ae583
+     - the second form (clear through u_clear_sync), 3.6 min; design checks fail flat shift hold on clk_quarter_out
+     - fast +0.680, half +1.380, quarter +1.713 (flow); +0.418 flat
+     - 0
+     - -0.038 flat (shift, slow), -0.017 flat (shift, fast)
+     - none
+     - 0
+     - 721,710
+   * - ring-signoff-1
+     - 9636001 + tree
+     - whole sign-off of ring-layout-2: SIGNOFF PASS, 30 passed, mutants 86.7% and 85.0% (the pending row unused)
+     - +0.415 (divider to clk_half gate)
+     - 0
+     - +0.070 (shift, fast, clk_quarter_out)
+     - none
+     - 0 (sign-off DRC)
+     - 721,710
+   * - ring-forward
+     - 0ab21bf
+     - the forwarded clock's delay cell swapped in place on the routed top (27 s with the final stage and GDS); design checks all pass
+     - +0.418 flat
+     - 0
+     - +0.020 flat (shift, fast), +0.091 flat (func, fast)
+     - none
+     - 0
+     - 721,710
+   * - ring-signoff-2
+     - 0ab21bf
+     - whole sign-off of ring-forward: SIGNOFF PASS, 30 passed
+     - +0.415
+     - 0
+     - +0.076 (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 721,710
+   * - ring-signoff-3
+     - 163b774
+     - whole sign-off of the same layout with the new shared and overlap cases: mutants 26 of 30 and 19 of 20, then the machine was shut down; verdict lost (its lock check could not pass, tb/premise_rules.sv having changed)
+     - not read
+     - not read
+     - not read
+     - none
+     - not read
+     - 721,710
+   * - rebuild
+     - 477b671
+     - every layout built again from committed files on a new machine (the partition in about one minute, release 1.5's top in five); design checks give the first machine's figures
+     - +0.418 flat
+     - 0
+     - +0.020 flat (shift, fast), +0.091 flat (func, fast)
+     - none
+     - 0
+     - 363,036, 721,710
+   * - base-partition-signoff-2
+     - 025aadb
+     - whole sign-off of sfs_search_base on the rebuilt layout, after a first run on it failed lock alone on tb/premise_rules.sv: SIGNOFF PASS, 29 passed
+     - +0.399
+     - 0
+     - +0.029 (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036
+   * - ring-signoff-4
+     - 025aadb
+     - whole sign-off of the rebuilt layout (the same as ring-forward): SIGNOFF PASS, 30 passed, mutants 86.7% (26 of 30) and 95.0% (19 of 20), coverage 99.86% and 99.20%
+     - +0.415 (divider to clk_half gate)
+     - 0
+     - +0.076 (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 721,710
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -366,5 +456,6 @@ rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
 ``release_1_1.rst`` (release run 1.1), ``grade_200.rst`` (the 200 MHz grade's
 runs), ``release_1_2.rst`` (release run 1.2), ``base.rst`` (the ECO-ready
 base's runs and the mutant retry), ``release_1_3.rst`` (release run 1.3),
-``threshold_eco.rst`` (the threshold ECO's stage, checks and tries) and
-``release_1_4.rst`` (release run 1.4).
+``threshold_eco.rst`` (the threshold ECO's stage, checks and tries),
+``release_1_4.rst`` (release run 1.4) and ``ring_copy.rst`` (release 1.5's
+faults, mend, layout and sign-off).
