@@ -213,3 +213,31 @@ the worked case. ``env -i PATH=$PATH HOME= bash .ci/run`` in a fresh clone of
 The ECO's bench added 78 s to ``ci-bench``, which leaves about a minute under
 the 20-minute aim. The ECO's layout stage, its design checks, spare check,
 mask list and hand-off are not in CI; ``make signoff`` runs them.
+
+Release 1.5 in CI
+-----------------
+
+``ci-bench`` runs ``make ring-bench`` (lock, design, bench, coverage and
+mutants on release 1.5's patched RTL) in place of the threshold ECO's bench,
+and after the loop unit benches ``make ring-unit-bench`` (the ring unit's
+bench on the mended RTL, then on release 1.4's, which must fail cases A and
+C) and ``make ring-bench-released`` (reset_ring with release 1.5's cases on
+release 1.4's RTL, which must fail dwells 33 and 34). ``bench-rules`` now
+compiles the pick premise too. ``env -i PATH=$PATH HOME= bash .ci/run`` in a
+fresh clone of b1fcd15, on a new machine and with nothing else running,
+passed in 29 minutes 19 seconds::
+
+    ci: ci-model passed in 5 s
+    ci: reset-x passed in 2 s
+    ci: ci-flow passed in 35 s
+    ci: ci-top passed in 129 s
+    ci: ci-layout passed in 383 s
+    ci: ci-early passed in 73 s
+    ci: ci-bench passed in 1131 s
+
+That is over the 20-minute aim. The benches with mutants (released top,
+overrun ECO, release 1.5 and the partition) run side by side for about 17
+minutes of ``ci-bench``, and the layout stages took about twice their time on
+the earlier machine. Release 1.5's layout, design checks, scan shift, reset
+check and hand-off are not in CI; ``make signoff`` runs them. The threshold
+ECO's stage and checks are in neither any more.
