@@ -49,7 +49,8 @@ What the revision is:
 Sign-off: ``sfs_search_base`` and ``firenzo_sfs_ring`` SIGNOFF PASS in whole
 runs in the work tree at commit 025aadb, with every design check,
 the scan shift, the reset check, both benches on release 1.4's RTL and the
-hand-off passed. No ``--release`` run was made.
+hand-off passed, and ``signoff run --release`` on both levels at commit
+81f2e91 SIGNOFF PASS as well (``runs/ring_copy.rst``).
 
 Figures of release 1.5 against release 1.4:
 

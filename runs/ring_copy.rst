@@ -144,7 +144,16 @@ the same in every run below and equal release run 1.4's.
   86.7% (26 of 30; survivors 4, 10, 14 and 29) and 95.0% (19 of 20; survivor
   95).
 
-The verdict lines, from the logs in ``build/signoff``::
+* release-signoff (commit 81f2e91, the same layouts, no design change since
+  025aadb): ``signoff run --release`` on each level, with the record check
+  comparing every figure with ``runs/signoff.csv``. ``sfs_search_base``
+  SIGNOFF PASS, 30 passed, and ``firenzo_sfs_ring`` SIGNOFF PASS, 31 passed,
+  the same mutants caught and the same figures. Sign-off left the kit's
+  extra DRC rules out of both release runs ("a release of over 10,000
+  cells"); the whole runs before them ran those rules and passed.
+
+The verdict lines of the whole runs at 025aadb, from the logs in
+``build/signoff``::
 
     PASS  lock         2 of 2 items passed, 1 s
     PASS  slack        39 of 39 items passed, 74 s
@@ -162,6 +171,15 @@ The verdict lines, from the logs in ``build/signoff``::
     PASS  drc          3 of 3 items passed, 3999 s
     figures: bench_search_cycles=33577 bench_dwell_cycles=33717 synth_cells=28413 die_area_um2=6.4689e+06 core_area_um2=6.4081e+06 cell_area_um2=7.2171e+05 wire_length_um=3.7829e+06 power_mw=256.27 period_ns=5.555 setup_slack_ns=0.4154 hold_slack_ns=0.076149 timed_endpoints=27212 exceptions=13 excepted_endpoints=628 max_delays_ns=27.108
     SIGNOFF PASS firenzo_sfs_ring: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The release runs' record, DRC and verdict lines::
+
+    PASS  drc          3 of 3 items passed, 411 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sfs_search_base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1031 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS firenzo_sfs_ring: 31 passed; not applicable: frozen, rebuilt, faults
 
 Mutants
 -------

@@ -439,6 +439,15 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 721,710
+   * - release-signoff
+     - 81f2e91
+     - signoff run --release on sfs_search_base and firenzo_sfs_ring, record compared: SIGNOFF PASS, 30 and 31 passed (DRC without the kit's extra rules at both levels)
+     - +0.399 partition, +0.415 top
+     - 0
+     - +0.029 partition, +0.076 top (shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 363,036, 721,710
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
