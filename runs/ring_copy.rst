@@ -203,7 +203,10 @@ and 101 of the control draw alive:
   bench-rules``) it saw 29 launches in the partition bench and 39 at the
   top, and no cycle with both banks eligible, and it fails a copy of the
   RTL that holds a launch until every announced dwell has its window. That
-  is a simulation check, not a proof.
+  is a simulation check, not a proof. Once by hand, ``tools/bench_rules.sh``
+  ran the partition's late run with a copy of the checker that prints its
+  count under another name, and failed it as it must ("sfs_search late
+  FAILED", "premise pick exercised in no run", exit 1).
 
 Not run or open
 ---------------
