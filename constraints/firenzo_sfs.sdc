@@ -190,9 +190,11 @@ if {!$shifting} {
   set_false_path -hold -from [get_ports ring_rst_n]
 
   # Ring settings into clk_quarter
-  # Each copy into clk_quarter follows a change of the synchronized load toggle, and the settings are
-  # still from one load to the next, so they need only settle within one clk_quarter period less its
-  # uncertainty, and hold has no meaning. Releases up to 1.4 also copy once as clk_quarter leaves reset.
+  # Each copy into clk_quarter follows a change of the synchronized load toggle, two clk_quarter edges
+  # or more after the load edge, and the ring side's register moves only at a load edge, so the settings
+  # need only settle within one clk_quarter period less its uncertainty, and hold has no meaning. From
+  # release 1.6 ring_rst_n leaves that register as loaded. In release 1.5 it clears the register at once,
+  # which can meet a copy on its way, and releases up to 1.4 also copy once as clk_quarter leaves reset.
   set_max_delay [expr {0.97 * $quarter_period}] -ignore_clock_latency \
     -from [get_clocks clk_ring] -to [get_clocks clk_quarter]
   set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_quarter]

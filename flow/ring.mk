@@ -1,11 +1,13 @@
-# Release 1.5 (Specification, Ring settings copy): ring_rst_n clears the clk_quarter copy of the ring
-# settings through a reset synchronizer of its own, and every copy follows a load toggle. The RTL, model,
-# bench and case changes are patches in eco/ring, applied after the overrun and threshold ECOs' patches.
-# The top is laid out afresh from them with the base's settings, outline and pins, on the base's partition.
+# Ring settings copy (Specification, Ring settings copy). Release 1.5 clears the clk_quarter copy of the
+# ring settings through a synchronizer of ring_rst_n, and every copy follows a load toggle (eco/ring).
+# Release 1.6 leaves the ring side's register as loaded at ring_rst_n, and the copy takes zeros of its
+# own (eco/ring_reset). The patches apply after the overrun and threshold ECOs' patches, and the top is
+# laid out afresh from release 1.6 with the base's settings, outline and pins, on the base's partition.
 
 RING_BUILD   := $(BUILD)/ring
 RING_SRC     := $(RING_BUILD)/src
-RING_PATCHES := $(wildcard $(addprefix eco/ring/,rtl.patch model.patch tb.patch tests.patch))
+RING_PATCHES := $(wildcard $(addprefix eco/ring/,rtl.patch model.patch tb.patch tests.patch)) \
+                $(wildcard $(addprefix eco/ring_reset/,rtl.patch tb.patch))
 RING_RTL      = $(RING_SRC)/rtl/sfs_pkg.sv $(filter-out $(RING_SRC)/rtl/sfs_pkg.sv,$(wildcard $(RING_SRC)/rtl/*.v))
 RING_TOP     := $(BUILD)/firenzo_sfs_ring
 RING_CHECKS  := $(RING_BUILD)/checks
@@ -44,12 +46,32 @@ ring-bench-released: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp
 	@echo "ring-bench-released: release 1.4's RTL fails the held ring_rst_n and the window read, as it must:"
 	@grep "^ERROR cycle [0-9]*: dwell 3[34]: " $(RING_RELEASED_BENCH)/reset_ring.log
 
-# The ring's unit bench across its clock crossing on the patched RTL, then on release 1.4's, which must
-# fail a load at rst_n's release and a held ring_rst_n
+# Release 1.5's RTL, for the unit bench's case that it must fail
+RING_1_5_RTL     := $(RING_BUILD)/release_1_5
+RING_1_5_PATCHES := eco/rtl.patch eco/threshold/rtl.patch eco/ring/rtl.patch
+
+$(RING_BUILD)/release_1_5.key: $(RING_1_5_PATCHES) $(wildcard rtl/*) FORCE
+	$(call content_key,$^)
+
+$(RING_1_5_RTL)/stamp: $(RING_BUILD)/release_1_5.key
+	rm -rf $(RING_1_5_RTL) && mkdir -p $(RING_1_5_RTL) && cp -r rtl $(RING_1_5_RTL)/
+	for patch in $(RING_1_5_PATCHES); do patch -s -p1 -d $(RING_1_5_RTL) < $$patch || exit 1; done
+	touch $@
+
+# The ring's unit bench across its clock crossing on the patched RTL. Release 1.5's RTL must fail a
+# ring_rst_n that falls while a load's copy is on its way, and release 1.4's a load at rst_n's release
+# and a held ring_rst_n.
 RING_UNIT := $(RING_BUILD)/unit_bench
 
-ring-unit-bench: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp
+ring-unit-bench: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp $(RING_1_5_RTL)/stamp
 	tools/ring_bench.sh $(RING_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/patched
+	@tools/ring_bench.sh $(RING_1_5_RTL)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/release_1_5; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "ring-unit-bench: no failure on release 1.5's RTL (status $$status)"; exit 1; fi; \
+	  grep -q "^ERROR case E, delay split 3/21 ns, load phase [0-9.]* ns, ring_rst_n [0-9]* ns after the load edge: .*(mixed copy)" \
+	    $(RING_UNIT)/release_1_5/sfs_ring_tb.log \
+	    || { echo "ring-unit-bench: release 1.5's RTL does not fail case E with a mixed copy"; exit 1; }; \
+	  echo "ring-unit-bench: release 1.5's RTL fails case E, as it must:"; \
+	  grep -m1 "^ERROR case E, " $(RING_UNIT)/release_1_5/sfs_ring_tb.log
 	@tools/ring_bench.sh $(THRESHOLD_SRC)/rtl $(RING_SRC)/tb/sfs_ring_tb.sv $(RING_UNIT)/released released; status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "ring-unit-bench: no failure on release 1.4's RTL (status $$status)"; exit 1; fi; \
 	  for part in A C; do \

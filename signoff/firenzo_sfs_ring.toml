@@ -1,6 +1,6 @@
-# Top level of release 1.5 (Specification, Ring settings copy): the threshold ECO's patched sources with
-# the ring's clk_quarter copy cleared by ring_rst_n, laid out afresh with the base's settings, outline
-# and pins, on the base's partition
+# Top level of release 1.6 (Specification, Ring settings copy): the threshold ECO's patched sources with
+# the ring's clk_quarter copy cleared by ring_rst_n through a synchronizer and the ring side's register
+# left as loaded, laid out afresh with the base's settings, outline and pins, on the base's partition
 include = ["signoff/firenzo_sfs.limits.toml", "signoff/firenzo_sfs.common.toml"]
 name = "firenzo_sfs_ring"
 design = "build/ring/src/designs/firenzo_sfs.json"
@@ -35,7 +35,7 @@ scheme = "synchroniser"
 from = ["ring_rst_n"]
 to = ["u_ring.u_clear_sync.stage1"]
 modes = ["func"]
-reason = "ring_rst_n taken into clk_quarter by two stages, whose output makes the settings copy take the ring side's zeros at clk_quarter edges"
+reason = "ring_rst_n taken into clk_quarter by two stages, whose output makes the settings copy take zeros of its own at clk_quarter edges"
 
 [[crossing]]
 scheme = "reset"
@@ -48,4 +48,4 @@ reason = "ring_rst_n is asynchronous and reaches only the ring's reset synchroni
 scheme = "qualified"
 from = ["u_ring.ring_settings"]
 to = ["u_ring.settings"]
-reason = "ring settings held still from one load to the next and at zero while ring_rst_n is low, copied into clk_quarter only on a change of the synchronized load toggle or while the synchronized ring_rst_n is low"
+reason = "ring side's settings register written only at a load edge and left as loaded by ring_rst_n, copied into clk_quarter only on a change of the synchronized load toggle, two clk_quarter edges or more after the load and at least four clk_ring cycles before the next, and never while the synchronized ring_rst_n is high"
