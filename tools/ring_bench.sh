@@ -25,7 +25,7 @@ fi
 if grep -q "^RING BENCH FAIL" "$log"; then
   echo "ring bench: $rtl FAILED"
   grep "^case \|^RING BENCH" "$log"
-  for name in self-test "case A," "case B," "case C," "case D,"; do
+  for name in self-test "case A," "case B," "case C," "case D," "case E,"; do
     grep -m 2 "^ERROR $name" "$log"
   done
   exit 1
