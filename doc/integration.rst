@@ -3,7 +3,7 @@ Integration notes
 
 Firenzo-SFS is handed over as two hard blocks: the search partition
 ``sfs_search``, placed four times, and the top ``firenzo_sfs``, which contains
-them. The revision to go to production is release 1.5 (see Release 1.5), a
+them. The revision to go to production is release 1.6 (see Release 1.6), a
 top laid out afresh on the ECO-ready base's partition (see ECO-ready base),
 with spare cells and decap cells and release 1.1's outline and pins. This page
 describes release 1.1 first, whose figures the later releases repeat where no
@@ -38,7 +38,7 @@ The block is handed over on these conditions, which the chip must meet:
 Hand-off views
 --------------
 
-``make ring-handoff`` collects release 1.5's views in ``build/handoff_ring/``
+``make ring-handoff`` collects release 1.6's views in ``build/handoff_ring/``
 in the same form, with each level's spare list. ``make handoff`` builds
 release 1.1's views from a clean checkout and collects them in
 ``build/handoff/``: the partition's from its released database and the top's
@@ -379,33 +379,39 @@ of both levels ahead of plain fill: 77.1 pF in each partition and 217.2 pF
 at the top's own level, 525.6 pF in the whole block at the typical corner.
 They count as fill. The block still carries no metal or active density fill.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is the revision to go to production. Its top (level
+Release 1.6 is the revision to go to production. Its top (level
 ``firenzo_sfs_ring``) is laid out afresh from the threshold ECO's RTL with
 the ring settings copy mended (Design plan, Resets), with the base's
 settings, outline, pins, spare groups and decap cells, on the base's
-partition ``sfs_search_base``, which is unchanged. The mend moves the reset
-of the 292 settings registers and adds two synchronizers, which would need a
-buffer tree of some 40 buffers at the kit's fanout limit of 8 where the top's
-spare groups hold 36 buffers over the whole band, so it was not made in metal.
+partition ``sfs_search_base``, which is unchanged. Release 1.5 made the first
+mend, and release 1.6 corrects it for a ``ring_rst_n`` that falls while a
+load's copy is on its way. Against release 1.4 the mend moves the reset of the
+292 ring-side settings registers, adds a choice of zero in front of the 292
+copy registers and adds two synchronizers. That is far more than the top's
+spare groups hold (36 buffers over the whole band), so it was not made in
+metal.
 Every mask of the top changes, and the partition's GDS is the base's. The LEF
 abstract equals the base's pin by pin, all but the pins' antenna areas, which
 come from the new wiring (``make ring-handoff``), and the floorplan
 comparison finds release 1.1's die, core, memory and partition
-places and all 208 pins. The one cell changed after routing, the forwarded
-clock's delay cell, is swapped in place by a scripted stage
-(``flow/ring/forward_delay.tcl``).
+places and all 208 pins. No cell changes after routing. Release 1.5's top
+needed its forwarded clock's delay cell swapped in place for flat shift hold
+(``flow/ring/forward_delay.tcl``, as of commit 9634cbc), and release 1.6's
+top meets that hold without it.
 
 What the host sees:
 
 * ``ring_rst_n`` alone sets every setting in clk_quarter to zero within four
-  clk_quarter cycles and holds it there while ``ring_rst_n`` is low, so hits
-  are off and a locked beam unlocks at its next dwell with its frequency kept,
-  whatever the number of loads before. In release 1.4 the loaded settings
-  stayed in force after an odd number of loads until the ring's third edge
-  after the release.
+  clk_quarter cycles, all bits at one edge, and holds it there while
+  ``ring_rst_n`` is low, so hits are off and a locked beam unlocks at its next
+  dwell with its frequency kept, whatever the number of loads before. A load
+  whose copy is still on its way at the fall arrives whole first. In release
+  1.4 the loaded settings stayed in force after an odd number of loads until
+  the ring's third edge after the release, and in release 1.5 such a fall
+  could leave a mix of the load and zeros in clk_quarter for two cycles.
 * A load during ``rst_n`` or at its release is in force in clk_quarter within
   four clk_quarter cycles of its load edge. In release 1.4 a load that met the
   release could leave clk_quarter on zero or mixed settings until the next
@@ -420,8 +426,8 @@ Threshold revision
 ------------------
 
 Release 1.4 is the ECO-ready base with the threshold ECO (Threshold ECO) made
-in the top's metal and via layers. Release 1.5 builds the same rule from its
-RTL, and the ECO's stage and checks run as of commit c5e317a. The partitions
+in the top's metal and via layers. Releases 1.5 and 1.6 build the same rule
+from their RTL, and the ECO's stage and checks run as of commit c5e317a. The partitions
 are the base's, unchanged.
 The top keeps every cell of the base in its place and size, spares included,
 and sign-off's frozen check counts no cell added, removed, moved or resized.

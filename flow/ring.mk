@@ -84,15 +84,7 @@ ring-unit-bench: $(RING_SRC)/stamp $(THRESHOLD_SRC)/stamp $(RING_1_5_RTL)/stamp
 # Layout: the base's top stages on the patched RTL, in a folder of its own
 RING_TOP_VARS := $(BASE_SEARCH_VARS) TOP_BUILD=$(RING_TOP) TOP_RTL='$$(RING_RTL)' \
                  TOP_GRADE=flow/base/firenzo_sfs.tcl TOP_SIGNOFF=firenzo_sfs_ring TOP_SPARES=1 \
-                 TOP_PINS=$(GRADE_WORK)/firenzo_sfs_pins.tcl TOP_FINAL_FROM=forward
-
-# The routed top's ECO stage: the forwarded clock's delay cell one step slower (flow/ring/forward_delay.tcl)
-$(RING_TOP)/forward.key: $(RING_TOP)/route.odb $(TOP_LATE) flow/ring/forward_delay.tcl flow/common/checks.tcl FORCE
-	$(call content_key,$^)
-
-$(RING_TOP)/forward.odb: $(RING_TOP)/forward.key
-	$(TOP_LATE_ENV) INPUT_DB=$(RING_TOP)/route.odb \
-	  $(call layout_stage,flow/ring/forward_delay.tcl,$(RING_TOP)/forward.log)
+                 TOP_PINS=$(GRADE_WORK)/firenzo_sfs_pins.tcl
 
 ring-top-%: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl FORCE
 	SIGNOFF_MODE=func $(MAKE) --no-print-directory $(RING_TOP_VARS) top-$*

@@ -1,5 +1,8 @@
 # Release 1.5's top: the forwarded clock's delay cell one step slower, on the routed database
 #
+# Release 1.6's top meets flat shift hold without it, so this stage is no longer part of the build.
+# It runs as of commit 9634cbc, where make ring-layouts applies it to release 1.5's top.
+#
 # In shift, flat timing over the partitions' registers found clk_quarter_out 38 ps early at the slow
 # corner and 17 ps at the fast one. sg13g2_dlygate4sd2_1 has sd1's outline and pin shapes (its input
 # pin a little wider), so the cell is swapped in place and every wire stays.
