@@ -97,6 +97,7 @@ ring-layouts: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 ring-checks: $(RING_SRC)/stamp $(GRADE_WORK)/firenzo_sfs_pins.tcl
 	@status=0; \
 	$(MAKE) --no-print-directory $(RING_TOP_VARS) CHECKS=$(RING_CHECKS) CHECK_MODES="func shift enable" checks || status=1; \
+	$(MAKE) --no-print-directory $(RING_TOP_VARS) CHECKS=$(RING_CHECKS) reset-order reset-order-fault || status=1; \
 	$(MAKE) --no-print-directory BASE_TOP=$(RING_TOP) BASE_CHECKS=$(RING_CHECKS) base-floorplan || status=1; \
 	$(MAKE) --no-print-directory BASE_TOP=$(RING_TOP) BASE_CHECKS=$(RING_CHECKS) base-spares || status=1; \
 	exit $$status

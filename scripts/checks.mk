@@ -71,6 +71,39 @@ checks:
 	done; \
 	exit $$status
 
+# Order of a ring_rst_n fall at the ring settings copy (review case R6), on a routed top from release
+# 1.5 on, at both corners. The fall must reach the clear synchronizer before it can reach
+# ring_settings. The check must fail on a copy of the top's SPEF whose net into the clear
+# synchronizer has 100000 times its resistance.
+ORDER_FAULTS  = $(CHECKS)/fault_order
+
+.PHONY: reset-order reset-order-fault
+
+reset-order: $(SEARCH_SPEF) $(TOP_SPEF)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do \
+	  rm -f $(CHECKS)/ring_reset_order_$$corner.rpt; \
+	  $(FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$$corner $(CHECK_RUN) scripts/ring_reset_order.tcl \
+	    > $(CHECKS)/ring_reset_order_$$corner.log 2>&1 || status=1; \
+	  if [ -s $(CHECKS)/ring_reset_order_$$corner.rpt ]; then tail -1 $(CHECKS)/ring_reset_order_$$corner.rpt; \
+	  else tail -5 $(CHECKS)/ring_reset_order_$$corner.log; status=1; fi; \
+	done; exit $$status
+
+reset-order-fault: $(SEARCH_SPEF) $(TOP_SPEF)
+	@rm -rf $(ORDER_FAULTS) && mkdir -p $(ORDER_FAULTS)
+	@net=$$(awk '/u_ring\.u_clear_sync\.stage1\$$_DFF_PP0_/ { inside = 1 } \
+	  inside && /\.D\(/ { sub(/.*\.D\(/, ""); sub(/\).*/, ""); print; exit }' $(CHECK_TOP)/final.v); \
+	  if [ -z "$$net" ]; then echo "reset-order-fault: no net into the clear synchronizer"; exit 1; fi; \
+	  echo "reset-order-fault: net $$net into the clear synchronizer made slow"; \
+	  awk -v net=$$net -v scale=100000 -f scripts/slow_net.awk $(TOP_SPEF) > $(ORDER_FAULTS)/firenzo_sfs.spef
+	@if $(FLAT_ENV) CHECK_DIR=$(ORDER_FAULTS) CHECK_TOP_SPEF=$(ORDER_FAULTS)/firenzo_sfs.spef CHECK_MODE=func \
+	    CHECK_CORNER=slow $(CHECK_RUN) scripts/ring_reset_order.tcl > $(ORDER_FAULTS)/ring_reset_order.log 2>&1; then \
+	  echo "ring_reset_order passed a top whose clear synchronizer input is slow"; exit 1; fi
+	@grep -q "^ring_reset_order slow: .*: FAIL" $(ORDER_FAULTS)/ring_reset_order.log \
+	  || { tail -20 $(ORDER_FAULTS)/ring_reset_order.log; exit 1; }
+	@grep "^ring_reset_order slow: " $(ORDER_FAULTS)/ring_reset_order.log
+	@echo "reset-order-fault: the order check failed the slow clear path, as it must"
+
 # Bad inputs, on which each check must fail
 # The SPEF of u_search2 gets 100000 times the resistance on its clk_fast pin net, which delays and
 # slows the whole clk_fast tree of that partition. The partition's DEF loses its rows above
@@ -83,15 +116,7 @@ CHECK_RUN  = $(OPENROAD_EXE) -threads $(NUM_CORES) -exit
 
 checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
-	awk -v net=clk_fast -v scale=100000 ' \
-	  $$1 ~ /^\*[0-9]+$$/ && $$2 == net && id == "" { id = $$1 } \
-	  $$1 == "*D_NET" { inside = ($$2 == id || $$2 == net) } \
-	  /^\*(CONN|CAP|END)/ { resistors = 0 } \
-	  resistors && NF == 4 { $$4 = $$4 * scale; scaled++ } \
-	  /^\*RES/ { resistors = inside } \
-	  { print } \
-	  END { if (!scaled) { print "no resistor of " net " found" > "/dev/stderr"; exit 1 } }' \
-	  $(SEARCH_SPEF) > $(FAULT_SPEF)
+	awk -v net=clk_fast -v scale=100000 -f scripts/slow_net.awk $(SEARCH_SPEF) > $(FAULT_SPEF)
 	@if $(FAULT_ENV) $(CHECK_RUN) scripts/flat_timing.tcl > $(CHECK_FAULTS)/flat_timing.log 2>&1; then \
 	  echo "flat_timing passed a partition with a slow clock pin net"; exit 1; fi
 	@grep -q "^flat_timing func slow: .*: FAIL (.*WNS" $(CHECK_FAULTS)/flat_timing.log \
