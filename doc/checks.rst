@@ -246,10 +246,10 @@ threshold-lef-fault`` build these inputs and pass only when each check fails
 as it must. ``make threshold-loop-bench`` also runs the loop's unit bench on
 the base's RTL, where the worked case must fail.
 
-Checks of release 1.5
----------------------
+Checks of the ring settings copy
+--------------------------------
 
-Release 1.5's top is laid out afresh, so it gets the base's design checks
+Release 1.6's top is laid out afresh, so it gets the base's design checks
 (``make ring-checks``: flat timing in func, shift and enable at both corners,
 the clock checks and the crossing report, the floorplan against release 1.1's
 and the spare check), the scan shift through all twenty chains (``make
@@ -257,22 +257,28 @@ ring-scan-shift``), the reset check on its patched RTL (``make
 ring-reset-x``), the hand-off with its abstract held to the base's pin by pin,
 all but the pins' antenna areas, which come from its own wiring (``make
 ring-handoff``) and that comparison's bad copy (``make
-ring-lef-fault``). Two benches show the settings copy on both RTLs.
+ring-lef-fault``). Two benches show the settings copy on the earlier RTLs.
 
 ``make ring-unit-bench`` runs ``tb/sfs_ring_tb.sv``, a bench of the ring unit
 that places every clk_ring edge itself and delays each settings bit on its way
-to clk_quarter (by a force on ``ring_settings``, which only the clk_quarter
-copy reads). It sweeps a load across the release of ``rst_n`` (case A) and of
-``ring_rst_n`` (case B) in 1 ns steps with the settings 0 to 21 ns late, holds
-``ring_rst_n`` after one, two and three loads (case C) and loads during
-``rst_n`` (case D). Every load must be in clk_quarter within four clk_quarter
-cycles and 20 us later, and a monitor fails any value that is neither zero nor
-a loaded word. The target fails unless the patched RTL passes and release
-1.4's RTL, wired as release 1.4 wires it, fails cases A and C. ``make
-ring-bench-released`` runs the top bench's reset_ring with release 1.5's
-cases on release 1.4's RTL and fails unless the update under a held
-``ring_rst_n`` (dwell 33) and the window read just after a release (dwell 34)
-fail there.
+to clk_quarter. The delayed value is forced onto ``ring_settings``, which only
+the clk_quarter copy reads, and it comes from an unforced twin of the ring
+unit, so it follows the load and reset rules of the RTL under test. The bench
+sweeps a load across the release of ``rst_n`` (case A) and of ``ring_rst_n``
+(case B) in 1 ns steps with the settings 0 to 21 ns late, holds
+``ring_rst_n`` after one, two and three loads (case C), loads during
+``rst_n`` (case D), and drops ``ring_rst_n`` 1 to 120 ns after a load edge
+at six phases of that edge against clk_quarter (case E, with a seventh delay
+setting that brings the threshold's low byte 2 ns after the register and the
+rest 10 ns). Every load must be in clk_quarter within four clk_quarter cycles,
+the zeros within four clk_quarter cycles of a ``ring_rst_n`` fall, and a
+monitor fails any value that is neither zero nor a loaded word. The target
+fails unless the patched RTL passes, release 1.5's RTL fails case E with a
+mixed copy under the split delay, and release 1.4's RTL, wired as release 1.4
+wires it, fails cases A and C. ``make ring-bench-released`` runs the top
+bench's reset_ring with the ring cases on release 1.4's RTL and fails unless
+the update under a held ``ring_rst_n`` (dwell 33) and the window read just
+after a release (dwell 34) fail there.
 
 Premise checks in simulation
 ----------------------------

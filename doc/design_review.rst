@@ -749,9 +749,10 @@ Threshold ECO, and the runs that cover them are recorded in
 Cases found in the ring settings copy
 -------------------------------------
 
-These faults of release 1.4's ring settings copy were shown on concrete
-cases, and release 1.5 fixes them (Design plan, Resets). The runs that cover
-them are recorded in ``runs/ring_copy.rst``.
+These faults of the ring settings copy were shown on concrete cases. Release
+1.5 fixes R1 to R4 of release 1.4, and release 1.6 fixes R5 of release 1.5
+(Design plan, Resets). The runs that cover them are recorded in
+``runs/ring_copy.rst`` and ``runs/ring_reset.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -803,8 +804,37 @@ them are recorded in ``runs/ring_copy.rst``.
        on, such as a loop update, could then take a part-cleared word at the
        assertion, since the clear reaches 292 registers with skew.
      - medium
-     - The copy is cleared by taking the ring side's zeros at a clk_quarter
-       edge, so every bit changes at one edge. Its asynchronous reset acts
-       only while both resets are low, when every reader is in reset.
-     - by construction (the RTL's copy has no other path to zero); the
-       benches run in zero delay and cannot show a part-cleared word
+     - The copy is cleared at a clk_quarter edge, selected by the synchronized
+       ``ring_rst_n``, so every bit changes at one edge. Its asynchronous
+       reset acts only while both resets are low, when every reader is in
+       reset. Release 1.5 took the ring side's zeros, which R5 shows to be
+       unsafe, and release 1.6 takes zeros of its own.
+     - the ring unit bench's cases C and E, whose monitor judges the copy
+       between every two clk_quarter edges with slow settings paths; the
+       skew of an asynchronous clear across 292 registers is not simulated
+   * - R5
+     - In release 1.5 a ``ring_rst_n`` that falls between a load's edge and
+       that load's copy clears the ring side's register while the copy takes
+       it. With the split delay, a load of 1,200 after one of 1,000 and a fall
+       29 to 46 ns after the load edge leave ``lock_threshold`` 160 in
+       clk_quarter for two cycles, so a loop update written then is a hit.
+     - high
+     - ``ring_rst_n`` leaves the ring side's register as loaded, and the copy
+       takes zeros of its own while the synchronized ``ring_rst_n`` is high.
+     - the ring unit bench's case E (falls 1 to 120 ns after the load edge
+       under every delay setting), ``make ring-unit-bench``
+   * - R6
+     - A ``ring_rst_n`` fall that reaches the ring side's register through the
+       segment's reset within its setup window of a load edge can leave a
+       mixed word there, and that load's own toggle change then asks for a
+       copy. The zeros win only if the clear synchronizer takes the fall no
+       later than the toggle synchronizer takes the change.
+     - low
+     - None in the RTL. In release 1.6's routed top the fall reaches the
+       clear synchronizer at least 1.31 ns (fast corner) and 3.22 ns (slow)
+       before it can reach the register, so the clear is taken at the same
+       clk_quarter edge as the toggle change or earlier. No constraint holds
+       that margin, so a new layout must measure it again.
+     - static timing on the routed top (``runs/ring_reset.rst``); not
+       simulated, since a zero-delay bench cannot place a fall inside a setup
+       window

@@ -334,8 +334,8 @@ whatever peak the dwell gave. An all-zero dwell (a blanked or absent carrier)
 has a zero best peak, whose CORDIC angle is the sum of the angle table,
 18,181 (0x4705).
 
-The ECO is release 1.4. Release 1.5 carries its rule in the RTL that its new
-top is laid out from, so the stage and checks below are no longer part of
+The ECO is release 1.4. Releases 1.5 and 1.6 carry its rule in the RTL that
+their tops are laid out from, so the stage and checks below are no longer part of
 ``make signoff`` or CI. They run as of commit c5e317a.
 
 Take the ring unloaded and carrier 0 on beam 7, with two dwells of 1,024

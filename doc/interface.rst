@@ -334,10 +334,12 @@ a host starts sending on the fourth.
    force when the domains leave reset.
 
 ``ring_rst_n`` alone, in mid-traffic:
-   The segment, the output registers and the settings return to zero in
-   both domains, in the ring domain as ``ring_rst_n`` falls and in
-   clk_quarter within four ``clk_quarter`` cycles, all bits at one edge.
-   Searches go on with those settings from the next pass.
+   The segment and the output registers return to zero as ``ring_rst_n``
+   falls, and the settings in clk_quarter within four ``clk_quarter``
+   cycles, all bits at one edge. A load whose copy into clk_quarter is still
+   on its way at the fall arrives whole before the zeros. The ring side keeps
+   its last load, but nothing copies it again before the next load after the
+   release. Searches go on with the zero settings from the next pass.
    Every threshold bit is then 0, so hits are off until the next load. Each
    beam's next dwell is a miss, and a locked beam unlocks at it by the miss
    rule (``miss_limit`` is 0) with its frequency and timing kept. Nothing in

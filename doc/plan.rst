@@ -240,16 +240,29 @@ Inside a level a request from a slower domain to a faster one is held until it
 is taken, because the faster domain can still be in reset for a few cycles.
 
 The clk_quarter copy of the settings (``u_ring.settings``) belongs to the ring,
-and it is copied only at clk_quarter edges, so a reader sees whole settings or
-zeros, never a mix. The copy follows each change of the synchronized load
-toggle, two clk_quarter edges or more after the load, by which time the
-settings have settled (the constraints bound them to 0.97 of a clk_quarter
-period). ``ring_rst_n`` clears the ring side at once and reaches the copy
-through a synchronizer of its own (``u_clear_sync``). While it is low the copy
-takes the ring side's zeros at every edge, from the third clk_quarter edge
-after ``ring_rst_n`` falls (the fourth when the fall meets an edge), and the
-last of those copies comes within three clk_quarter cycles of its rise, before the ring's third clk_ring edge, the
-first at which a load can flip the toggle. ``rst_n`` leaves the copy running,
+and it is written only at clk_quarter edges, with a whole load or with zeros,
+so a reader sees whole settings or zeros, never a mix. The copy follows each
+change of the synchronized load toggle, two clk_quarter edges or more after the
+load, by which time the ring side's register (``u_ring.ring_settings``) has
+settled (the constraints bound that path to 0.97 of a clk_quarter period). That
+register moves only at a load edge. ``ring_rst_n`` clears the segment, the
+output registers and the toggle at once but leaves the register as loaded, so
+a fall between a load and its copy cannot change the bits that the copy is
+taking. Two loads at least four clk_ring cycles apart (Interface, Configuration
+ring) keep each copy ahead of the next write.
+
+``ring_rst_n`` reaches the copy through a synchronizer of its own
+(``u_clear_sync``). While its output is high the copy takes zeros of its own at
+every edge, ahead of any toggle change, from the third clk_quarter edge after
+``ring_rst_n`` falls (the fourth when the fall meets an edge). A load whose copy
+is still on its way at the fall therefore reaches clk_quarter whole for a cycle
+or two before the zeros. The last clear comes within three clk_quarter cycles
+of the rise, before the ring's third clk_ring edge, the first at which a load
+can flip the toggle. A load while ``ring_rst_n`` is low writes the ring side's
+register but flips no toggle, so it is never copied, and the next load
+overwrites it.
+
+``rst_n`` leaves the copy running,
 because a copy made at its release could meet a load whose toggle the
 synchronizer has not yet seen and take a mix of two loads. Nothing in
 clk_quarter reads the copy while ``rst_n`` holds it in reset, so a load made
@@ -628,7 +641,7 @@ eight runs are described in ``tests/partition_bench.rst``. The top-level
 testbench runs as a set of named runs (``+test=NAME``), the released nine and
 the patches' three (overrun, engine_wait and entry_rule_break), whose cases
 each release's patches extend. The table lists what each one covers, as in
-release 1.5. The ring unit has a bench of its own across its clock crossing
+release 1.6. The ring unit has a bench of its own across its clock crossing
 (Design checks). The benches record no results, which are kept with the
 runs.
 
