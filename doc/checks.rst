@@ -259,6 +259,14 @@ all but the pins' antenna areas, which come from its own wiring (``make
 ring-handoff``) and that comparison's bad copy (``make
 ring-lef-fault``). Two benches show the settings copy on the earlier RTLs.
 
+``make ring-checks`` also times the order of a ``ring_rst_n`` fall at the
+settings copy (review case R6) with ``scripts/ring_reset_order.tcl``, on the
+flat routed design at each corner. Timing runs through the registers'
+asynchronous reset, and the fall's latest arrival at the clear synchronizer
+(``u_ring.u_clear_sync``) must come before its earliest arrival at any of the
+292 ``ring_settings`` inputs. A copy of the top's SPEF whose net into the
+clear synchronizer has 100,000 times its resistance must fail it.
+
 ``make ring-unit-bench`` runs ``tb/sfs_ring_tb.sv``, a bench of the ring unit
 that places every clk_ring edge itself and delays each settings bit on its way
 to clk_quarter. The delayed value is forced onto ``ring_settings``, which only

@@ -834,7 +834,7 @@ These faults of the ring settings copy were shown on concrete cases. Release
        clear synchronizer at least 1.31 ns (fast corner) and 3.22 ns (slow)
        before it can reach the register, so the clear is taken at the same
        clk_quarter edge as the toggle change or earlier. No constraint holds
-       that margin, so a new layout must measure it again.
-     - static timing on the routed top (``runs/ring_reset.rst``); not
-       simulated, since a zero-delay bench cannot place a fall inside a setup
-       window
+       that margin, so the design checks measure it on every layout.
+     - ``make ring-checks`` (the order check at both corners, and its bad
+       SPEF copy); not simulated, since a zero-delay bench cannot place a
+       fall inside a setup window

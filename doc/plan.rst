@@ -248,7 +248,10 @@ settled (the constraints bound that path to 0.97 of a clk_quarter period). That
 register moves only at a load edge. ``ring_rst_n`` clears the segment, the
 output registers and the toggle at once but leaves the register as loaded, so
 a fall between a load and its copy cannot change the bits that the copy is
-taking. Two loads at least four clk_ring cycles apart (Interface, Configuration
+taking. Only a fall that meets a load edge itself can reach the register,
+through the segment's reset, and then the clear synchronizer takes the fall no
+later than the toggle synchronizer takes that load's change, so the zeros win
+(review case R6). Two loads at least four clk_ring cycles apart (Interface, Configuration
 ring) keep each copy ahead of the next write.
 
 ``ring_rst_n`` reaches the copy through a synchronizer of its own
