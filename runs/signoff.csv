@@ -61,19 +61,19 @@ firenzo_sfs_base,timed_endpoints,27201
 firenzo_sfs_base,wire_length_um,3.56637e+06
 firenzo_sfs_ring,bench_dwell_cycles,33717
 firenzo_sfs_ring,bench_search_cycles,33577
-firenzo_sfs_ring,cell_area_um2,721710
+firenzo_sfs_ring,cell_area_um2,702735
 firenzo_sfs_ring,core_area_um2,6.40814e+06
 firenzo_sfs_ring,die_area_um2,6.46894e+06
 firenzo_sfs_ring,excepted_endpoints,628
 firenzo_sfs_ring,exceptions,13
-firenzo_sfs_ring,hold_slack_ns,0.076149
+firenzo_sfs_ring,hold_slack_ns,0.088536
 firenzo_sfs_ring,max_delays_ns,27.1084
 firenzo_sfs_ring,period_ns,5.555
-firenzo_sfs_ring,power_mw,256.275
-firenzo_sfs_ring,setup_slack_ns,0.415399
-firenzo_sfs_ring,synth_cells,28413
-firenzo_sfs_ring,timed_endpoints,27212
-firenzo_sfs_ring,wire_length_um,3.78294e+06
+firenzo_sfs_ring,power_mw,255.969
+firenzo_sfs_ring,setup_slack_ns,1.12593
+firenzo_sfs_ring,synth_cells,28299
+firenzo_sfs_ring,timed_endpoints,26920
+firenzo_sfs_ring,wire_length_um,3.61074e+06
 firenzo_sfs_threshold,bench_dwell_cycles,33717
 firenzo_sfs_threshold,bench_search_cycles,33577
 firenzo_sfs_threshold,cell_area_um2,701697
