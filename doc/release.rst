@@ -1,15 +1,83 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 is the revision to go to production. Its top, the level
+``firenzo_sfs_ring``, is laid out afresh from release 1.5's RTL with the ring
+settings copy corrected for a ``ring_rst_n`` that falls while a load's copy
+is on its way (Design plan, Resets; review cases R5 and R6), with the base's
+settings, outline, pins, spare groups and decap cells, on the base's
+partition ``sfs_search_base``, unchanged. Its figures come from the whole
+sign-off run and the design checks recorded in ``runs/ring_reset.rst``.
+
+What changes at the ports (Interface, Resets): a ``ring_rst_n`` that falls
+between a load's edge and that load's copy leaves the whole load and then
+zeros in clk_quarter, never a mix. In release 1.5 such a fall, with settings
+bits slow on their way, left a mix of the load and zeros for two
+clk_quarter cycles, so that a loop update written then could take a
+threshold that no load had set. Nothing else changes.
+
+What the revision is:
+
+* An RTL patch (``eco/ring_reset/rtl.patch``) after release 1.5's: the ring
+  side's settings register loses its reset and moves only at a load edge,
+  and the clk_quarter copy takes zeros of its own while the synchronized
+  ``ring_rst_n`` is high, ahead of a toggle change.
+* A new top layout from it. Release 1.5's delay swap of the forwarded clock is
+  not needed on the new clock tree, so no cell changes after routing, and the
+  swap's script runs as of commit 9634cbc. The LEF abstract equals the base's
+  pin by pin but for the pins' antenna areas, and the floorplan comparison
+  finds release 1.1's die, core, memory and partition places and all 208
+  pins.
+* Case E in the ring unit bench (``eco/ring_reset/tb.patch``), which fails on
+  release 1.5's RTL, and a design check of the order in which a fall reaches
+  the clear synchronizer and the ring side's register (review case R6).
+
+Sign-off: ``firenzo_sfs_ring`` SIGNOFF PASS in ``signoff run --release`` at
+commit 5bbf505 (31 passed, every figure within the record's 2%, DRC without
+the kit's extra rules as sign-off does for a release of this size). The whole
+run before it, at commit 65a6a6b, passed every other check, the extra DRC
+rules included, and failed the record comparison alone, since the figures had
+moved from release 1.5's row; the record was then renewed. The partition
+``sfs_search_base`` is unchanged, and its whole run at commit 025aadb stands.
+Every design check, the order check, the scan shift, the reset check, the
+benches on release 1.5's and 1.4's RTL and the hand-off passed
+(``runs/ring_reset.rst``).
+
+Figures of release 1.6 against release 1.5:
+
+======================================== ============== =============================== ===============================
+target                                   limit          release 1.5                     release 1.6
+======================================== ============== =============================== ===============================
+setup slack, slow, OCV                   >= 0           +0.399 ns partition, +0.415 ns  +0.399 ns partition, +1.126 ns
+                                                        top, +0.418 ns flat             top, +0.418 ns flat
+hold slack, every corner and mode        >= 0           +0.029 ns partition, +0.076 ns  +0.029 ns partition, +0.089 ns
+                                                        top, +0.020 ns flat             top, +0.084 ns flat
+skew within a domain, flat, slow         0.6 ns         0.510 ns (clk_quarter)          0.266 ns (clk_half)
+insertion from the clk_fast port, slow   5.0 ns         3.256 ns                        2.579 ns
+static IR drop, top                      1.0%           0.049%                          0.045%
+power, workload, typical corner          none           59.8 mW partition, 256.3 mW top 59.8 mW partition, 256.0 mW top
+top synthesized cells                    none           28,413                          28,299
+top cell area                            none           721,710 um2                     702,735 um2
+top wire length                          none           3,782,943 um                    3,610,738 um
+DRC and LVS                              clean          clean at both levels            clean at both levels
+mutants caught, all modules and control  85% / 70%      86.7% (26 of 30) and 95.0%      the same draw, the same
+                                                        (19 of 20) top                  survivors
+ring unit bench, case E                  pass           156 of 30,240 checks fail       0 of 30,240 fail
+======================================== ============== =============================== ===============================
+
 Release 1.5
 -----------
 
-Release 1.5 is the revision to go to production. Its top, the level
-``firenzo_sfs_ring``, is laid out afresh from the threshold ECO's RTL with the
+Release 1.5's top, the level ``firenzo_sfs_ring`` as of commit 9634cbc, is
+laid out afresh from the threshold ECO's RTL with the
 ring settings copy mended (Design plan, Resets; review cases R1 to R4), with
 the base's settings, outline, pins, spare groups and decap cells, on the
-base's partition ``sfs_search_base``, unchanged. Its figures come from the
-whole sign-off runs and design checks recorded in ``runs/ring_copy.rst``.
+base's partition ``sfs_search_base``, unchanged. Release 1.6 replaces it. Its
+figures come from the whole sign-off runs and design checks recorded in
+``runs/ring_copy.rst``.
 
 What changes at the ports (Interface, Configuration ring and Resets):
 

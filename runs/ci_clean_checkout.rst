@@ -241,3 +241,31 @@ minutes of ``ci-bench``, and the layout stages took about twice their time on
 the earlier machine. Release 1.5's layout, design checks, scan shift, reset
 check and hand-off are not in CI; ``make signoff`` runs them. The threshold
 ECO's stage and checks are in neither any more.
+
+Release 1.6 in CI
+-----------------
+
+``ci-bench`` runs ``make ring-bench`` on release 1.6's patched RTL, and
+``make ring-unit-bench`` now runs the ring unit's bench three times: on the
+mended RTL, on release 1.5's, which must fail case E with a mixed copy, and
+on release 1.4's, which must fail cases A and C. The flat checks' SPEF fault
+takes its awk from ``scripts/slow_net.awk``. ``env -i PATH=$PATH HOME= bash
+.ci/run`` in a fresh clone of commit cd931d4 passed in 33 minutes 13
+seconds::
+
+    ci: ci-model passed in 8 s
+    ci: reset-x passed in 3 s
+    ci: ci-flow passed in 58 s
+    ci: ci-top passed in 222 s
+    ci: ci-layout passed in 520 s
+    ci: ci-early passed in 88 s
+    ci: ci-bench passed in 1093 s
+
+The machine was not idle. The top's sign-off DRC (one KLayout process) and
+short timing runs of the order check ran beside ``ci-top`` and
+``ci-layout``, which took 1.7 and 1.4 times their time in the rehearsal of
+release 1.5, while ``ci-bench`` ran alone and took 1,093 s against 1,131 s.
+That is over the 20-minute aim either way. Later commits change records,
+documents and the sign-off record only. Release 1.6's layout, design checks,
+scan shift, reset check and hand-off are not in CI; ``make signoff`` runs
+them.

@@ -448,6 +448,24 @@ the fast corner (1.32 V, -40 C), and DRC is the router's own checker.
      - none
      - 0 (sign-off DRC)
      - 363,036, 721,710
+   * - ring-reset-signoff-2
+     - 65a6a6b
+     - whole sign-off of release 1.6's top (``firenzo_sfs_ring``) without --record: SIGNOFF FAIL on the record comparison alone, 30 passed (figures moved from release 1.5's row)
+     - +1.126 top
+     - 0
+     - +0.089 top (func and shift, fast)
+     - none
+     - 0 (sign-off DRC, the kit's extra rules included)
+     - 702,735
+   * - ring-reset-release
+     - 5bbf505
+     - signoff run --release on firenzo_sfs_ring after the record was renewed (--record --only at 65a6a6b): SIGNOFF PASS, 31 passed, record compared (DRC without the kit's extra rules)
+     - +1.126 top
+     - 0
+     - +0.089 top (func and shift, fast)
+     - none
+     - 0 (sign-off DRC)
+     - 702,735
 
 Area is the standard-cell area without the macros and fill. Each run has a
 record beside this page: ``search_east_pins.rst``, ``top_partition_views.rst``
@@ -466,5 +484,5 @@ rounds and sign-off), ``release_eco.rst`` (the release run with the ECO),
 runs), ``release_1_2.rst`` (release run 1.2), ``base.rst`` (the ECO-ready
 base's runs and the mutant retry), ``release_1_3.rst`` (release run 1.3),
 ``threshold_eco.rst`` (the threshold ECO's stage, checks and tries),
-``release_1_4.rst`` (release run 1.4) and ``ring_copy.rst`` (release 1.5's
-faults, mend, layout and sign-off).
+``release_1_4.rst`` (release run 1.4), ``ring_copy.rst`` (release 1.5's
+faults, mend, layout and sign-off) and ``ring_reset.rst`` (release 1.6's).
