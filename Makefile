@@ -369,9 +369,10 @@ ci-layout: search-final top-final scan-shift checks checks-fault
 
 ci-early: search-early top-early
 
-# The released benches, the overrun ECO's and release 1.5's patched benches and the checks of the 200 MHz
+# The released benches, the overrun ECO's and release 1.6's patched benches and the checks of the 200 MHz
 # grade and the base run side by side, then the rules inside the design, both ECOs' loop unit benches and
-# the ring's unit bench, and reset_ring on release 1.4's RTL, which must fail
+# the ring's unit bench (with its failures on release 1.5's and 1.4's RTL), and reset_ring on release
+# 1.4's RTL, which must fail
 ci-bench:
 	$(MAKE) --no-print-directory -j 5 search-bench top-bench eco-bench ring-bench ci-grade ci-base
 	$(MAKE) --no-print-directory bench-rules

@@ -153,9 +153,9 @@ checks-fault: $(SEARCH_SPEF) $(TOP_SPEF)
 	@tail -1 $(CHECK_FAULTS)/utilization_low.log
 	@echo "checks-fault: every check failed its bad input, as it must"
 
-# Whole sign-off of both levels of the ECO-ready base, of release 1.5's top on its partition, of both
+# Whole sign-off of both levels of the ECO-ready base, of release 1.6's top on its partition, of both
 # released levels, of the overrun ECO and of both levels of the 200 MHz grade, then the own checks on the
-# released, the ECO, the grade's, the base's and release 1.5's layouts, in this order, on layouts built
+# released, the ECO, the grade's, the base's and release 1.6's layouts, in this order, on layouts built
 # first. The threshold ECO's metal stage and checks (flow/threshold.mk, flow/threshold_checks.mk) are no
 # longer part of it, since release 1.5 builds that change from its RTL. SIGNOFF_FLAGS passes --record or
 # --release to every run.
@@ -201,4 +201,4 @@ signoff: search-final search-views top-final eco-final grade-layouts base-layout
 	$(MAKE) --no-print-directory ring-handoff || echo ring-handoff >> $(SIGNOFF_MISSED)
 	$(MAKE) --no-print-directory ring-lef-fault || echo ring-lef-fault >> $(SIGNOFF_MISSED)
 	@if [ -s $(SIGNOFF_MISSED) ]; then echo "signoff: not passed: $$(cat $(SIGNOFF_MISSED) | tr '\n' ' ')"; exit 1; fi
-	@echo "signoff: every level SIGNOFF PASS, the overrun ECO's, the 200 MHz grade's, the base's and release 1.5's included, and every check passed"
+	@echo "signoff: every level SIGNOFF PASS, the overrun ECO's, the 200 MHz grade's, the base's and release 1.6's included, and every check passed"
