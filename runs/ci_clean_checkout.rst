@@ -265,7 +265,18 @@ The machine was not idle. The top's sign-off DRC (one KLayout process) and
 short timing runs of the order check ran beside ``ci-top`` and
 ``ci-layout``, which took 1.7 and 1.4 times their time in the rehearsal of
 release 1.5, while ``ci-bench`` ran alone and took 1,093 s against 1,131 s.
-That is over the 20-minute aim either way. Later commits change records,
-documents and the sign-off record only. Release 1.6's layout, design checks,
+A second rehearsal, in a fresh clone of commit f0e3f24 with nothing else
+running, passed in 29 minutes 15 seconds::
+
+    ci: ci-model passed in 5 s
+    ci: reset-x passed in 2 s
+    ci: ci-flow passed in 40 s
+    ci: ci-top passed in 132 s
+    ci: ci-layout passed in 399 s
+    ci: ci-early passed in 73 s
+    ci: ci-bench passed in 1103 s
+
+That is over the 20-minute aim, as release 1.5's was. Later commits change
+records and documents only. Release 1.6's layout, design checks,
 scan shift, reset check and hand-off are not in CI; ``make signoff`` runs
 them.
