@@ -278,9 +278,11 @@ sweeps a load across the release of ``rst_n`` (case A) and of ``ring_rst_n``
 ``rst_n`` (case D), and drops ``ring_rst_n`` 1 to 120 ns after a load edge
 at six phases of that edge against clk_quarter (case E, with a seventh delay
 setting that brings the threshold's low byte 2 ns after the register and the
-rest 10 ns). Every load must be in clk_quarter within four clk_quarter cycles,
-the zeros within four clk_quarter cycles of a ``ring_rst_n`` fall, and a
-monitor fails any value that is neither zero nor a loaded word. The target
+rest 10 ns). Every load that no ``ring_rst_n`` fall meets must be in
+clk_quarter within four clk_quarter cycles, the zeros within four clk_quarter
+cycles of a ``ring_rst_n`` fall, and a monitor fails any value that is neither
+zero nor a loaded word. Case E does not judge whether the load that the fall
+meets arrives before the zeros or is dropped (Interface, Resets). The target
 fails unless the patched RTL passes, release 1.5's RTL fails case E with a
 mixed copy under the split delay, and release 1.4's RTL, wired as release 1.4
 wires it, fails cases A and C. ``make ring-bench-released`` runs the top

@@ -408,7 +408,9 @@ What the host sees:
   clk_quarter cycles, all bits at one edge, and holds it there while
   ``ring_rst_n`` is low, so hits are off and a locked beam unlocks at its next
   dwell with its frequency kept, whatever the number of loads before. A load
-  whose copy is still on its way at the fall arrives whole first. In release
+  whose copy is still on its way at the fall arrives whole first, or is
+  dropped when the fall comes before the next clk_quarter edge after its load
+  edge; the host loads again after the release. In release
   1.4 the loaded settings stayed in force after an odd number of loads until
   the ring's third edge after the release, and in release 1.5 such a fall
   could leave a mix of the load and zeros in clk_quarter for two cycles.

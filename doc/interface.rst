@@ -337,7 +337,10 @@ a host starts sending on the fourth.
    The segment and the output registers return to zero as ``ring_rst_n``
    falls, and the settings in clk_quarter within four ``clk_quarter``
    cycles, all bits at one edge. A load whose copy into clk_quarter is still
-   on its way at the fall arrives whole before the zeros. The ring side keeps
+   on its way at the fall arrives whole for one or two clk_quarter cycles
+   before the zeros if a clk_quarter edge comes between its load edge and the
+   fall, and is dropped otherwise: clk_quarter then keeps the last copied
+   load until the zeros. The ring side keeps
    its last load, but nothing copies it again before the next load after the
    release. Searches go on with the zero settings from the next pass.
    Every threshold bit is then 0, so hits are off until the next load. Each

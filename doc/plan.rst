@@ -259,9 +259,14 @@ ring) keep each copy ahead of the next write.
 every edge, ahead of any toggle change, from the third clk_quarter edge after
 ``ring_rst_n`` falls (the fourth when the fall meets an edge). A load whose copy
 is still on its way at the fall therefore reaches clk_quarter whole for a cycle
-or two before the zeros. The last clear comes within three clk_quarter cycles
-of the rise, before the ring's third clk_ring edge, the first at which a load
-can flip the toggle. A load while ``ring_rst_n`` is low writes the ring side's
+or two before the zeros if a clk_quarter edge comes between its load edge and
+the fall. Otherwise that load is dropped and clk_quarter keeps the last copied
+load until the zeros: the fall resets the toggle at once, and a toggle change
+that no edge sampled before the fall reaches the copy, if at all, at the same
+edge as the clear, which takes priority while ``toggle_seen`` follows the
+toggle. The last clear comes within three clk_quarter cycles of the rise,
+before the ring's third clk_ring edge, the first at which a load can flip the
+toggle. A load while ``ring_rst_n`` is low writes the ring side's
 register but flips no toggle, so it is never copied, and the next load
 overwrites it.
 

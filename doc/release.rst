@@ -14,9 +14,10 @@ sign-off run and the design checks recorded in ``runs/ring_reset.rst``.
 
 What changes at the ports (Interface, Resets): a ``ring_rst_n`` that falls
 between a load's edge and that load's copy leaves the whole load and then
-zeros in clk_quarter, never a mix. In release 1.5 such a fall, with settings
-bits slow on their way, left a mix of the load and zeros for two
-clk_quarter cycles, so that a loop update written then could take a
+zeros in clk_quarter, or drops the load when the fall comes before the next
+clk_quarter edge after its load edge, never a mix. In release 1.5 such a
+fall, with settings bits slow on their way, left a mix of the load and zeros
+for two clk_quarter cycles, so that a loop update written then could take a
 threshold that no load had set. Nothing else changes.
 
 What the revision is:
