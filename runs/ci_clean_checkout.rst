@@ -276,7 +276,18 @@ running, passed in 29 minutes 15 seconds::
     ci: ci-early passed in 73 s
     ci: ci-bench passed in 1103 s
 
-That is over the 20-minute aim, as release 1.5's was. Later commits change
-records and documents only. Release 1.6's layout, design checks,
+That is over the 20-minute aim, as release 1.5's was. A third, in a fresh
+clone of commit 21b896c (documents changed since f0e3f24) with nothing else
+running, passed in 28 minutes 2 seconds::
+
+    ci: ci-model passed in 5 s
+    ci: reset-x passed in 1 s
+    ci: ci-flow passed in 34 s
+    ci: ci-top passed in 131 s
+    ci: ci-layout passed in 385 s
+    ci: ci-early passed in 65 s
+    ci: ci-bench passed in 1060 s
+
+Later commits change records and documents only. Release 1.6's layout, design checks,
 scan shift, reset check and hand-off are not in CI; ``make signoff`` runs
 them.
